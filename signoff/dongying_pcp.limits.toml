@@ -85,3 +85,11 @@ max = 42
 [[goal]]
 figure = "bench_spectrum_period_cycles"
 max = 420
+
+# Outline, fixed at RTL freeze: a die of 2,246.40 x 1,413.72 um (1.6 to 1, sized
+# for 53% starting utilization). One site column or one row more or less moves
+# the area out of these bounds.
+[[goal]]
+figure = "die_area_um2"
+min = 3175500
+max = 3176100
