@@ -5,10 +5,12 @@ set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out
 set_thread_count $env(SYNTH_THREADS)
 
-# the kit's views as the layout platform holds them: slow corner first (it sets the units), SRAM views last
+# the cells' views as the layout platform holds them, slow corner first (it sets the units); the
+# kit's own SRAM Liberty files last
+set sram_lib_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_lib_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_lib_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 read_lef -library $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef

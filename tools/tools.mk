@@ -4,9 +4,10 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 TOOL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+TOOL_SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 TOOL_LIBERTY := $(TOOL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(TOOL_LIBS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(TOOL_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+	$(TOOL_SRAM_LIBS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(TOOL_SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis: $(call synthesize,TOP,FILES,SDC,OUT,LOG)
 synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
