@@ -18,20 +18,87 @@ read_spef $layout_dir/5_route.spef
 set found [misses]
 puts "eco: on the routed database $found"
 
-# Nets that the router's last pass left with a violation get new wires.
-set report [open $layout_dir/5_route_drc.rpt]
-set violated [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} [read $report]] { set name }]]
-close $report
-puts "eco: [llength $violated] nets with router violations"
-if {[llength $violated]} {
+# The violations in a router report: the nets that it names, and the cells within MARGIN um
+# of each.
+proc violations {report_file margin} {
+    set block [ord::get_db_block]
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $text] { set name }]
+    set to_dbu [$block getDbUnitsPerMicron]
+    set cells {}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set left [expr {($x0 - $margin) * $to_dbu}]
+        set bottom [expr {($y0 - $margin) * $to_dbu}]
+        set right [expr {($x1 + $margin) * $to_dbu}]
+        set top [expr {($y1 + $margin) * $to_dbu}]
+        foreach inst [$block getInsts] {
+            set bbox [$inst getBBox]
+            if {[$bbox xMax] < $left || [$bbox xMin] > $right || [$bbox yMax] < $bottom || [$bbox yMin] > $top} continue
+            if {[[$inst getMaster] isBlock] || [string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+            lappend cells $inst
+        }
+    }
+    dict create nets [lsort -unique $nets] cells [lsort -unique $cells]
+}
+
+proc signal_nets {cells} {
+    set names {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            lappend names [[$iterm getNet] getName]
+        }
+    }
+    lsort -unique $names
+}
+
+# New wires for the named nets, and the router's report of what is left.
+proc reroute {names} {
+    set block [ord::get_db_block]
     global_route -start_incremental
-    foreach name $violated {
+    foreach name $names {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route -output_drc $layout_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    detailed_route -output_drc $::layout_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
         -verbose 1
+}
+
+proc violations_left {} {
+    expr {[file exists $::layout_dir/6_eco_drc.rpt] && [file size $::layout_dir/6_eco_drc.rpt]}
+}
+
+# Nets that the router's last pass left with a violation get new wires, and so do the nets of
+# every cell within 3 um of the violation, so that the router finds the pins there free.
+set found_violations [violations $layout_dir/5_route_drc.rpt 3.0]
+set names [lsort -unique [concat [dict get $found_violations nets] [signal_nets [dict get $found_violations cells]]]]
+puts "eco: [llength $names] nets at router violations get new wires"
+if {[llength $names]} { reroute $names }
+
+# Where that is not enough, the cells at the violation get a site of room on each side, the
+# detailed placer moves them and their neighbours, and the nets of every cell that moved get new
+# wires.
+if {[violations_left]} {
+    set found_violations [violations $layout_dir/6_eco_drc.rpt 0.5]
+    set cells [dict get $found_violations cells]
+    puts "eco: [llength $cells] cells at router violations get room: [lmap inst $cells { $inst getName }]"
+    remove_fillers
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+    set_placement_padding -instances $cells -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances $cells -left 0 -right 0
+    set moved [lmap inst [$block getInsts] {
+        expr {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [$inst getLocation] ? $inst : [continue]}
+    }]
+    puts "eco: [llength $moved] cells moved"
+    reroute [lsort -unique [concat [dict get $found_violations nets] [signal_nets $moved]]]
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
 }
 
 # A round on the routed design: the fill gives way, repair works on the extracted wires, the
