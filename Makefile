@@ -4,12 +4,10 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 SIGNOFF_DIR := $(BUILD)/signoff
-KIT_DIR := $(BUILD)/kit
 HANDOFF_DIR := $(BUILD)/handoff
 CONFIG := signoff/$(DESIGN).toml
 
 # floorplan and placement settings
-FLOOR_UTILIZATION ?= 0.53
 WINDOW_DENSITY ?= 0.6
 PLACE_DENSITY ?= 0.6
 PLACE_TIMING_DRIVEN ?= 1
@@ -20,12 +18,13 @@ PYTHON_EXE ?= python3
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FUNC_SDC := constraints/func.sdc
+# the kit's own SRAM Liberty files, which the layout reads
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_VIEWS := $(foreach size,1024x64 64x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
-	$(KIT_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
+	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl $(SRAM_VIEWS)
 
-export LAYOUT_DIR FLOOR_UTILIZATION WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN
-export FLOW_KIT_DIR := $(KIT_DIR)
+export LAYOUT_DIR WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
@@ -54,14 +53,6 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(DESIGN),$(RTL_FILES),$(FUNC_SDC),$(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
 	@grep -m1 -E 'cells' $(SYNTH_DIR)/cell_counts.txt
 
-# The SRAM Liberty gives the read-data pins a load limit of 6.4e-14 in its unit of pF, which
-# reads as zero, so that repair would put a buffer on each of them; the layout reads a copy with
-# the 64 fF that is meant, as the constraints state it.
-$(KIT_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
-	@mkdir -p $(@D)
-	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
-	@grep -q 'max_capacitance : "0.064"' $@
-
 # layout stages
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -71,7 +62,7 @@ route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/1_floorplan.sha256: FORCE | $(NETLIST) $(SRAM_VIEWS)
-	$(call stamp,$(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl $(FUNC_SDC),$(FLOOR_UTILIZATION) $(WINDOW_DENSITY))
+	$(call stamp,$(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl $(FUNC_SDC),$(WINDOW_DENSITY))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
@@ -161,7 +152,7 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # the whole sign-off, then the project's own checks of the targets that it does not measure
 signoff: handoff
 	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full
-	$(MAKE) own_checks
+	$(MAKE) own_checks path_reports
 
 signoff-timing: $(LAYOUT_DIR)/6_final.odb
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/timing
@@ -208,7 +199,7 @@ CLOCK_CORNERS := slow typ fast
 LIBERTY_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PYTHON_EXE ?= python3
 
-.PHONY: own_checks clock_report utilization no_top_metal2 scan_flush reset_x bench-four-state
+.PHONY: own_checks clock_report utilization no_top_metal2 scan_flush reset_x bench-four-state path_reports
 
 own_checks: clock_report utilization no_top_metal2 scan_flush reset_x
 
@@ -224,6 +215,23 @@ clock_report: $(CLOCK_DATABASE)
 			$(call layout,scripts/clock_report.tcl,$$log) || status=1; \
 		grep -E '^(MISS|insertion|skew|SRAM|clock_report|Error)' $$log; \
 	done; exit $$status
+
+# Reports for the run records, on the parasitics that the whole sign-off run extracted: the
+# worst hold endpoints at fast in each mode, by class, and the lockup latches' paths in shift
+# mode at slow and fast.
+PATH_REPORTS := hold:func:fast hold:shift:fast lockup:shift:slow lockup:shift:fast
+
+path_reports: $(FINAL_DATABASE)
+	@mkdir -p $(CHECK_DIR)/paths
+	@for item in $(PATH_REPORTS); do \
+		report=$${item%%:*}; rest=$${item#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
+		spef=$$(ls $(SIGNOFF_DIR)/full/parasitics/$${corner}_*.spef 2> /dev/null); \
+		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; exit 1; }; \
+		out=$(CHECK_DIR)/paths/$${report}_$${mode}_$${corner}; \
+		PATH_REPORT=$$report PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DATABASE=$< PATH_SPEF=$$spef \
+			PATH_OUT=$$out.txt $(call layout,scripts/path_report.tcl,$$out.log) || { tail -3 $$out.log; exit 1; }; \
+		tail -1 $$out.log; \
+	done
 
 # starting utilization from the floorplan, final utilization, the window's area ratio and read path
 utilization: $(LAYOUT_DIR)/1_floorplan.odb $(FINAL_DATABASE)
@@ -251,8 +259,8 @@ scan_flush: $(SCAN_DATABASE)
 	@grep '^scan_chains' $(CHECK_DIR)/scan/chains.log
 	yosys -q -p 'read_liberty -ignore_miss_func $(LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib' \
 		-p 'delete sg13g2_slgcp_1 sg13g2_dllrq_1' -p 'write_verilog -noattr $(CHECK_DIR)/scan/cells.v' -p 'design -reset' \
-		-p 'read_liberty -lib $(LIBERTY_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib' \
-		-p 'read_liberty -lib $(LIBERTY_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib' \
+		-p 'read_liberty -lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib' \
+		-p 'read_liberty -lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib' \
 		-p 'write_verilog -noattr -blackboxes $(CHECK_DIR)/scan/macros.v' > $(CHECK_DIR)/scan/models.log 2>&1
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH \
 		--top-module scan_flush_tb -Mdir $(CHECK_DIR)/scan/obj tests/scan_flush_tb.sv tests/scan_cells.v \

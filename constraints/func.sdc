@@ -21,10 +21,6 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-# The SRAM Liberty gives the read-data pins a load limit of 6.4e-14 in its unit of pF, which
-# reads as zero; 64 fF is meant.
-set_max_capacitance 0.064 [get_pins */A_DOUT*]
-
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]

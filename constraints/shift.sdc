@@ -21,10 +21,6 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-# The SRAM Liberty gives the read-data pins a load limit of 6.4e-14 in its unit of pF, which
-# reads as zero; 64 fF is meant.
-set_max_capacitance 0.064 [get_pins */A_DOUT*]
-
 # every port gets a quarter of the shift period each way
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
@@ -56,13 +52,24 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports cfg_rst_n]
 # no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports cfg_rst_n]
 
-# the functional crossings stay asynchronous in this mode: they are not used while shifting and
-# are bounded as in functional mode. The chain that passes between the clocks does so through a
-# lockup latch, which holds the data for half a period
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks cfg_clk] -to [get_clocks clk]
-# asynchronous crossing: no hold relation between the clocks
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# the acknowledge side, bounded alike
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks cfg_clk]
-# asynchronous crossing: no hold relation between the clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Both clock pins take the tester clock in phase, so clk and cfg_clk are timed as one synchronous
+# pair: the chain that passes between them through the lockup latches keeps its setup and hold
+# checks. The paths that remain between the clocks are the lockup latches' outputs into the
+# first scan flop of the other clock (SCD), and the functional crossings of the register port
+# below.
+
+# While shifting, scan_en = 1 makes every flop take SCD and opens every clock gate, so the D and
+# GATE pins that take the register port's request, address and write data from cfg_clk capture
+# nothing. The timer still checks them, since the scan flops' check arcs carry no condition.
+# These crossings keep the bound of their two-flop synchronizers, as in functional mode.
+set cfg_sources [get_pins {u_cfg_port.cfg_request_level*/CLK u_cfg_port.hold_write*/CLK u_cfg_port.hold_address*/CLK}]
+set core_receivers [get_pins {u_cfg_port.*/D u_regs.*/D u_cfg_port.*/GATE u_regs.*/GATE}]
+set_max_delay -ignore_clock_latency 20.0 -from $cfg_sources -to $core_receivers
+# the same D and GATE pins capture nothing while shifting: no hold relation from cfg_clk
+set_false_path -hold -from $cfg_sources -to $core_receivers
+# the acknowledge level and the held read data into the cfg_clk flops' D pins, alike
+set core_sources [get_pins {u_cfg_port.ack_level*/CLK u_cfg_port.read_data_hold*/CLK}]
+set cfg_receivers [get_pins {u_cfg_port.cfg_rdata*/D u_cfg_port.u_ack_sync.stage1*/D}]
+set_max_delay -ignore_clock_latency 20.0 -from $core_sources -to $cfg_receivers
+# the same D pins capture nothing while shifting: no hold relation from clk
+set_false_path -hold -from $core_sources -to $cfg_receivers

@@ -10,8 +10,9 @@ set db [ord::get_db]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
 
 # sizes of the plan (um)
-set aspect 1.6
-set utilization $::env(FLOOR_UTILIZATION)
+# the core of the outline frozen at RTL freeze, sized then for 53% starting utilization at 1.6 to 1
+set core_width 2226.24
+set core_height 1391.04
 set column_gap 60.0
 set channel 190.0
 set coefficient_channel 40.0
@@ -22,7 +23,7 @@ set site_width 0.48
 set margin_x [expr {$site_width * 21}]
 set margin_y [expr {$row_height * 3}]
 
-# the core from the scan-inserted netlist: every flop counted as its scan twin
+# the starting utilization of the scan-inserted netlist: every flop counted as its scan twin
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,11 +38,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_left $margin_x
 set core_bottom $margin_y

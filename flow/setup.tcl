@@ -10,7 +10,8 @@ read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # slow and fast corners, or the one that a session for a timing view names; the SRAM views are
-# the build's copies with their read-data load limit
+# the kit's own Liberty files
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
 set corner_suffixes {
     slow {1p08V_125C 1p08V_125C}
@@ -20,8 +21,8 @@ define_corners {*}$corners
 foreach corner $corners {
     lassign [dict get $corner_suffixes $corner] cells sram
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_${corner}_$cells.lib
-    read_liberty -corner $corner $::env(FLOW_KIT_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_${corner}_$sram.lib
-    read_liberty -corner $corner $::env(FLOW_KIT_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_${corner}_$sram.lib
+    read_liberty -corner $corner $sram_lib_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist_${corner}_$sram.lib
+    read_liberty -corner $corner $sram_lib_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_${corner}_$sram.lib
 }
 
 # cells that repair and placement may not add: gates without a test enable, plain latches,
@@ -45,6 +46,19 @@ proc read_constraints {} {
 
     # SRAM inputs get 0.1 ns of hold in hand, for the spread of their hold times over the corners
     set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
+
+    # Registers that capture an input port get 0.1 ns of hold in hand too: at the chip the clock
+    # reaches the block with the chip tree's own balance error against the registers that launch
+    # these inputs, and the minimum budget of 0 ns from the mean arrival leaves nothing for it.
+    set data_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid m_axis_tready cfg_req cfg_we cfg_addr[*] \
+        cfg_wdata[*] scan_in[*]}]
+    set capture_clock_pins {}
+    foreach path [find_timing_paths -path_delay min -from $data_inputs -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        set inst [get_full_name [get_property [$path pin] instance]]
+        lappend capture_clock_pins [get_pins $inst/CLK]
+    }
+    set_clock_uncertainty -hold 0.15 [lsort -unique $capture_clock_pins]
     source $::platform/setRC.tcl
 }
 

@@ -4,8 +4,10 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+# the kit's own SRAM Liberty files
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty $sram_lib_dir/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_lib_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 # CHECK_MODE floorplan judges the outline and the starting utilization, func the placed
 # design against every target, shift the constraints alone
 read_db $::env(CHECK_DATABASE)
@@ -59,9 +61,9 @@ lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
 expect {abs($die_width - 2246.40) < 0.005 && abs($die_height - 1413.72) < 0.005} \
-    [format "die %.2f x %.2f um is the frozen 2246.40 x 1413.72 um" $die_width $die_height]
+    [format "die measured %.2f x %.2f um, frozen 2246.40 x 1413.72 um" $die_width $die_height]
 expect {abs($core_width - 2226.24) < 0.005 && abs($core_height - 1391.04) < 0.005} \
-    [format "core %.2f x %.2f um is the frozen 2226.24 x 1391.04 um" $core_width $core_height]
+    [format "core measured %.2f x %.2f um, frozen 2226.24 x 1391.04 um" $core_width $core_height]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}

@@ -25,9 +25,11 @@ foreach path [list $database $sdc] {
 }
 
 # views of the corner
+# the kit's own SRAM Liberty files, the platform's cell Liberty
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 foreach name [dict get $libraries $corner] {
-    read_liberty $platform/lib/$name.lib
+    read_liberty [expr {[string match RM_* $name] ? $sram_lib_dir : "$platform/lib"}]/$name.lib
 }
 read_db $database
 

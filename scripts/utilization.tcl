@@ -16,10 +16,12 @@ set ratio_limit 1.25
 if {$stage ni {start final}} { error "utilization: unknown stage $stage" }
 if {![file readable $database]} { error "utilization: cannot read $database" }
 
+# the kit's own SRAM Liberty files, the platform's cell Liberty
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 foreach name {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C
               RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C} {
-    read_liberty $platform/lib/$name.lib
+    read_liberty [expr {[string match RM_* $name] ? $sram_lib_dir : "$platform/lib"}]/$name.lib
 }
 read_db $database
 set block [ord::get_db_block]

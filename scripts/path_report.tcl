@@ -1,0 +1,144 @@
+# Path reports of one mode at one corner, one corner loaded, on the parasitics that the whole
+# sign-off run extracted (PATH_REPORT):
+#   hold    the worst hold endpoints, each with its class:
+#   sram    an SRAM input pin
+#   scan    a scan data input (SCD) or a lockup latch
+#   port    a path from an input port, or a register that drives an output port
+#   other   any other register-to-register path
+#   lockup  setup and hold of the scan paths into and out of each lockup latch, with the clock
+#           arrival at each side
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default eq ""} { error "path_report: $name is not set" }
+    return $default
+}
+
+set report [setting PATH_REPORT ""]
+set database [setting PATH_DATABASE ""]
+set corner [setting PATH_CORNER ""]
+set mode [setting PATH_MODE ""]
+set spef [setting PATH_SPEF ""]
+set count [setting PATH_COUNT 10]
+set report_file [setting PATH_OUT ""]
+if {$report ni {hold lockup}} { error "path_report: unknown report $report" }
+
+set libraries {
+    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
+}
+if {![dict exists $libraries $corner]} { error "path_report: unknown corner $corner" }
+foreach path [list $database $spef constraints/$mode.sdc] {
+    if {![file readable $path]} { error "path_report: cannot read $path" }
+}
+
+# the kit's own SRAM Liberty files, the platform's cell Liberty
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+foreach name [dict get $libraries $corner] {
+    read_liberty [expr {[string match RM_* $name] ? $sram_lib_dir : "$platform/lib"}]/$name.lib
+}
+read_db $database
+# parasitics before the constraints, whose port budgets count from the mean clock arrival
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+proc endpoint_class {path} {
+    set end [get_full_name [$path pin]]
+    set start [get_full_name [$path startpoint]]
+    set end_master [get_property [get_property [$path pin] instance] ref_name]
+    if {[string match RM_IHPSG13_* $end_master]} { return sram }
+    if {[string match */SCD $end] || [string match sg13g2_dllrq* $end_master]} { return scan }
+    if {[get_ports -quiet $start] ne "" || [get_ports -quiet $end] ne ""} { return port }
+    return other
+}
+
+proc hold_report {} {
+    global count mode corner spef report_file
+    # one path for each endpoint, worst first
+    set paths [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1]
+    set paths [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $paths] 0 [expr {$count - 1}]]
+    if {[llength $paths] == 0} { error "path_report: no hold path found in $mode at $corner" }
+
+    set out [open $report_file w]
+    puts $out "# worst hold endpoints, mode $mode, corner $corner, parasitics $spef"
+    puts $out "# rank slack_ns class endpoint, startpoint, capture clock arrival, data arrival, hold time (ns)"
+    set rank 0
+    foreach path $paths {
+        incr rank
+        set class [endpoint_class $path]
+        set end [get_full_name [$path pin]]
+        set start [get_full_name [$path startpoint]]
+        set slack [expr {[$path slack] * 1e9}]
+        set arrival [expr {[$path data_arrival_time] * 1e9}]
+        set required [expr {[$path data_required_time] * 1e9}]
+        set clock_arrival [expr {[$path target_clk_delay] * 1e9}]
+        set hold_time [expr {[$path margin] * 1e9}]
+        set line [format "%2d %7.3f %-6s %s from %s clock %.3f data %.3f hold %.3f" \
+            $rank $slack $class $end $start $clock_arrival $arrival $hold_time]
+        puts $out $line
+        puts $line
+    }
+    close $out
+
+    # the paths themselves, for what limits each
+    report_checks -path_delay min -group_path_count $count -endpoint_path_count 1 -fields {slew cap fanout} \
+        -digits 3 > [file rootname $report_file].paths
+    puts "path_report: $rank endpoints in $mode at $corner"
+}
+
+# The clock pin of the instance that a pin belongs to.
+proc clock_pin_of {pin} {
+    set inst [get_property $pin instance]
+    foreach name {CLK GATE_N} {
+        set found [get_pins -quiet [get_full_name $inst]/$name]
+        if {$found ne ""} { return $found }
+    }
+    error "path_report: no clock pin on [get_full_name $inst]"
+}
+
+proc arrival_text {pin} {
+    format "%s rise %.3f fall %.3f" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
+}
+
+# Both sides of each lockup latch: the last flop of one clock into the latch, and the latch into
+# the first flop of the other clock.
+proc lockup_report {} {
+    global mode corner spef report_file
+    set latches [lmap cell [get_cells -quiet scan_lockup_*] {
+        expr {[string match sg13g2_dllrq* [get_property $cell ref_name]] ? $cell : [continue]}
+    }]
+    if {[llength $latches] == 0} { error "path_report: no lockup latch found" }
+    set out [open $report_file w]
+    puts $out "# lockup latch paths, mode $mode, corner $corner, parasitics $spef"
+    set found 0
+    set paths_file [file rootname $report_file].paths
+    file delete $paths_file
+    foreach latch $latches {
+        set name [get_full_name $latch]
+        foreach {side select} [list into [list -to [get_pins $name/D]] out [list -through [get_pins $name/Q]]] {
+            foreach delay {max min} {
+                set paths [find_timing_paths -path_delay $delay {*}$select -group_path_count 1 -endpoint_path_count 1]
+                if {[llength $paths] != 1} { error "path_report: no $delay path $side $name" }
+                set path [lindex $paths 0]
+                set start [$path startpoint]
+                set end [$path pin]
+                set check [expr {$delay eq "max" ? "setup" : "hold"}]
+                puts $out [format "%s %s %-5s slack %8.3f from %s (%s) to %s (%s)" $name $side $check \
+                    [expr {[$path slack] * 1e9}] [get_full_name $start] \
+                    [get_full_name [$path startpoint_clock]] [get_full_name $end] \
+                    [get_full_name [$path endpoint_clock]]]
+                puts $out "    launch clock pin [arrival_text [clock_pin_of $start]]"
+                puts $out "    capture clock pin [arrival_text [clock_pin_of $end]]"
+                report_checks -path_delay $delay {*}$select -format full_clock_expanded -digits 3 >> $paths_file
+                incr found
+            }
+        }
+    }
+    close $out
+    puts "path_report: $found lockup paths in $mode at $corner"
+}
+
+${report}_report
