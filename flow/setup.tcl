@@ -44,6 +44,11 @@ proc read_constraints {} {
     set_multicycle_path -setup 3 -from [get_ports scan_en]
     set_multicycle_path -hold 2 -from [get_ports scan_en]
 
+    # Slew is repaired to 2 ns, under the cells' Liberty limit of about 2.5 ns, since the
+    # sign-off's slow corner reads the wires with more resistance than the layout's extraction;
+    # only the nets that tie unused reset pins high come near it
+    set_max_transition 2.0 [current_design]
+
     # SRAM inputs get 0.1 ns of hold in hand, for the spread of their hold times over the corners
     set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
 
