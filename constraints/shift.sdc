@@ -63,7 +63,8 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # nothing. The timer still checks them, since the scan flops' check arcs carry no condition.
 # These crossings keep the bound of their two-flop synchronizers, as in functional mode.
 set cfg_sources [get_pins {u_cfg_port.cfg_request_level*/CLK u_cfg_port.hold_write*/CLK u_cfg_port.hold_address*/CLK}]
-set core_receivers [get_pins {u_cfg_port.*/D u_regs.*/D u_cfg_port.*/GATE u_regs.*/GATE}]
+set core_receivers [get_pins {u_regs.*/D u_regs.*/GATE u_cfg_port.u_request_sync.stage1*/D u_cfg_port.ack_level*/D
+    u_cfg_port.withdrawn*/D u_cfg_port.busy*/D u_cfg_port.read_data_hold*/D u_cfg_port.u_read_hold_gate.*/GATE}]
 set_max_delay -ignore_clock_latency 20.0 -from $cfg_sources -to $core_receivers
 # the same D and GATE pins capture nothing while shifting: no hold relation from cfg_clk
 set_false_path -hold -from $cfg_sources -to $core_receivers
