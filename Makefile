@@ -295,6 +295,19 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1
 
+# Short excerpts of a whole sign-off run and of the own checks and path reports made after it,
+# for the run records: make excerpts RUN=signoff-8 COMMIT=abc1234
+EXCERPT_RUN_DIR ?= $(SIGNOFF_DIR)/full
+EXCERPT_CHECK_DIR ?= $(CHECK_DIR)
+EXCERPT_DIR ?= runs/excerpts
+
+.PHONY: excerpts
+
+excerpts:
+	python3 scripts/excerpts.py --run '$(RUN)' --commit '$(COMMIT)' --signoff $(EXCERPT_RUN_DIR) \
+		--checks $(EXCERPT_CHECK_DIR) --path-reports '$(PATH_REPORTS)' --clock-corners '$(CLOCK_CORNERS)' \
+		--out $(EXCERPT_DIR)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR)
 
