@@ -107,9 +107,11 @@ if {[dict get $found setup] || [dict get $found hold] || [dict get $found limits
     remove_fillers
     global_route -start_incremental
     repair_design
+    set sram_read_buffers [buffer_sram_outputs]
     repair_timing -setup -setup_margin 0.02
     repair_timing -hold -hold_margin 0.02
     detailed_placement
+    release_cells $sram_read_buffers
     global_route -end_incremental
     detailed_route -output_drc $layout_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
         -verbose 1
@@ -128,6 +130,16 @@ write_verilog $layout_dir/6_final.v
 
 read_extraction 6_final
 puts "eco: on the final database [misses]"
+
+# The layout repairs slew to its own 1 ns limit; the limits that sign-off judges are Liberty's
+# and the SDC's, which the final database must meet.
+set_max_transition 100.0 [current_design]
+set limits [dict get [misses] limits]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/6_final_limits.rpt
+read_constraints
+if {$limits} {
+    error "eco: $limits pins break a slew, capacitance or fanout limit of Liberty or the SDC, see $layout_dir/6_final_limits.rpt"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -135,5 +147,4 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -
     -digits 3 > $layout_dir/6_final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
     -digits 3 > $layout_dir/6_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/6_final_limits.rpt
 write_stage_report 6_final [window_netlist_area]

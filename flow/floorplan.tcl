@@ -126,16 +126,18 @@ proc ports_like {patterns} {
 }
 set window_bottom [expr {$corner_turn_top + $halo}]
 set window_top [expr {$coefficient_lower - $halo}]
-set_io_pin_constraint -pin_names [ports_like {s_axis_*}] \
-    -region left:[expr {$window_bottom + 10}]-[expr {$window_top - 10}]
-set_io_pin_constraint -pin_names [ports_like {m_axis_*}] \
-    -region right:[expr {$core_bottom + $sram_height + 10}]-[expr {$upper - 10}]
-set_io_pin_constraint -pin_names [ports_like {clk cfg_clk rst_n cfg_rst_n}] \
-    -region top:[expr {$middle - 10}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names [ports_like {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}] \
-    -region top:[expr {$middle - $strip / 2 + 5}]-[expr {$middle - 10}]
-set_io_pin_constraint -pin_names [ports_like {scan_*}] \
-    -region top:[expr {$middle + 10}]-[expr {$middle + $strip / 2 - 5}]
+set pin_regions [list \
+    {s_axis_*} left [expr {$window_bottom + 10}] [expr {$window_top - 10}] \
+    {m_axis_*} right [expr {$core_bottom + $sram_height + 10}] [expr {$upper - 10}] \
+    {clk cfg_clk rst_n cfg_rst_n} top [expr {$middle - 10}] [expr {$middle + 10}] \
+    {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} top [expr {$middle - $strip / 2 + 5}] [expr {$middle - 10}] \
+    {scan_*} top [expr {$middle + 10}] [expr {$middle + $strip / 2 - 5}]]
+# the spans of the integration notes; pin centres keep 0.5 um inside them, so that the pins,
+# 0.2 um wide, lie wholly within
+foreach {patterns edge low high} $pin_regions {
+    set_io_pin_constraint -pin_names [ports_like $patterns] -region $edge:[expr {$low + 0.5}]-[expr {$high - 0.5}]
+    puts [format "floorplan: pins %s on the %s edge within %.2f to %.2f um" $patterns $edge $low $high]
+}
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
 
 # soft region for the window register file in the west of the north band; other cells and

@@ -16,11 +16,13 @@ global_connect
 write_verilog $layout_dir/3_global_place.v
 save_stage 3_global_place
 
-# ports, fan-out, slew and capacitance, then legal places
+# ports, SRAM read data, fan-out, slew and capacitance, then legal places
 estimate_parasitics -placement
 buffer_ports
+set sram_read_buffers [buffer_sram_outputs]
 repair_design
 detailed_placement
+release_cells $sram_read_buffers
 optimize_mirroring
 check_placement
 global_connect

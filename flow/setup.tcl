@@ -44,10 +44,10 @@ proc read_constraints {} {
     set_multicycle_path -setup 3 -from [get_ports scan_en]
     set_multicycle_path -hold 2 -from [get_ports scan_en]
 
-    # Slew is repaired to 2 ns, under the cells' Liberty limit of about 2.5 ns, since the
-    # sign-off's slow corner reads the wires with more resistance than the layout's extraction;
-    # only the nets that tie unused reset pins high come near it
-    set_max_transition 2.0 [current_design]
+    # Slew is repaired to 1 ns, about a tenth of the core period and well under the cells'
+    # Liberty limits: a slower edge makes a net's delay follow its wire capacitance closely, and
+    # the sign-off's slow corner reads 12% more capacitance than the layout's extraction
+    set_max_transition 1.0 [current_design]
 
     # SRAM inputs get 0.1 ns of hold in hand, for the spread of their hold times over the corners
     set_clock_uncertainty -hold 0.15 [get_pins */A_CLK]
@@ -65,6 +65,35 @@ proc read_constraints {} {
     }
     set_clock_uncertainty -hold 0.15 [lsort -unique $capture_clock_pins]
     source $::platform/setRC.tcl
+    kit_via_resistance
+}
+
+# The platform's wire model gives every via 2 ohm; the kit's technology LEF gives 20 ohm to
+# Via1 to Via4 (22 to the contact, 4 to TopVia1, 2.2 to TopVia2), which sign-off extracts with.
+# Estimates and extraction take the LEF's values, so that the layout's clock and data timing
+# follow the sign-off's.
+proc kit_via_resistance {} {
+    set lef [open $::platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    set found 0
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^LAYER (\S+)\s*$} $line - layer]} {
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line - ohms]} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set cut 0
+            incr found
+        } elseif {[regexp {^END } $line]} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $lef
+    if {$found < 7} { error "setup: only $found cut layers with a resistance in the technology LEF" }
 }
 
 proc open_stage {name} {
@@ -189,4 +218,62 @@ proc window_netlist_area {} {
     close $report
     regexp {window_netlist_area_um2 (\S+)} $text - area
     return $area
+}
+
+# An SRAM's signal pins stand on one long edge, and no signal crosses an SRAM. A read-data pin
+# whose load stands level with the SRAM's body or beyond it is routed round the SRAM, a wire
+# that the placement estimate draws straight through it. A single load cell goes back to the
+# pin, in the first row outside the halo; a pin with several loads drives a buffer placed there.
+# The cells are returned FIRM, so that the legaliser moves their neighbours rather than them;
+# the caller releases them after detailed placement.
+proc buffer_sram_outputs {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site_width [expr {round(0.48 * $dbu)}]
+    set row_height [expr {round(3.78 * $dbu)}]
+    set core [$block getCoreArea]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set body [$inst getBBox]
+        set middle [expr {([$body yMin] + [$body yMax]) / 2}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [$iterm getBBox]
+            set pins_up [expr {[$pin yMin] > $middle}]
+            set behind 0
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+                set load_y [expr {([[$load getBBox] yMin] + [[$load getBBox] yMax]) / 2}]
+                if {$pins_up ? $load_y < $middle : $load_y > $middle} { set behind 1 }
+            }
+            if {!$behind} continue
+            set loads [lmap load [[$iterm getNet] getITerms] {
+                expr {[$load isInputSignal] && [$load getInst] ne $inst ? [$load getInst] : [continue]}
+            }]
+            if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isBlock]} {
+                set buffer [lindex $loads 0]
+            } else {
+                set buffer [insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+                    -buffer_name sram_read_buffer -net_name sram_read]
+                set buffer [$block findInst [get_full_name $buffer]]
+            }
+            # on the site grid, in the first whole row clear of the 4 um halo on the pin side
+            set x [expr {[$core xMin] + $site_width * round((([$pin xMin] + [$pin xMax]) / 2 - [$core xMin]) / double($site_width))}]
+            if {$pins_up} {
+                set y [expr {[$core yMin] + $row_height * int(ceil(([$body yMax] + 4 * $dbu - [$core yMin]) / double($row_height)))}]
+            } else {
+                set y [expr {[$core yMin] + $row_height * int(floor(([$body yMin] - 4 * $dbu - [$core yMin]) / double($row_height))) - $row_height}]
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus FIRM
+            lappend buffers $buffer
+        }
+    }
+    puts "layout: [llength $buffers] SRAM read-data pins with loads behind the SRAM get a cell at the pin: [lmap inst $buffers { $inst getName }]"
+    return $buffers
+}
+
+proc release_cells {cells} {
+    foreach inst $cells { $inst setPlacementStatus PLACED }
 }
