@@ -112,32 +112,73 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.sha256
 	$(PYTHON_EXE) flow/gds.py $(LAYOUT_DIR)/6_final.def $@ > $(LAYOUT_DIR)/6_final_gds.log 2>&1
 	@tail -1 $(LAYOUT_DIR)/6_final_gds.log
 
-# Hand-off views for the chip: GDS, abstract, netlist, parasitics, a timing model at each corner
-# and the constraints of each mode. The timing models come from the functional constraints
-# without the board's driving cells, which the chip's own timing adds, each corner in a session
-# of its own.
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef _slow.lib _fast.lib _func.sdc _shift.sdc)
+# Hand-off views for the chip, from the final layout: GDS, abstract, netlist without and with
+# supply pins, parasitics and a timing model at the slow and the fast corner, and the
+# constraints of each mode. Each timing model is written on its corner's parasitics in a session
+# with that corner alone, from the functional constraints without the board's driving cells:
+# the model would count the clock port's driver into every arc. The abstract and the timing
+# models are committed in views/ as well (make views), and their first line says so.
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _slow.spef _fast.spef \
+	_slow.lib _fast.lib _func.sdc _shift.sdc _scan_chains.txt)
+COMMITTED_VIEWS := $(addprefix views/$(DESIGN),.lef _slow.lib _fast.lib)
+VIEW_NOTE := generated from the final layout by make handoff and committed by make views; do not edit
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-handoff: $(HANDOFF_VIEWS)
+.PHONY: views
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check_views.log
 
 $(HANDOFF_DIR)/views.sha256: FORCE | $(LAYOUT_DIR)/6_final.gds
-	$(call stamp,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(FLOW_SCRIPTS) flow/views.tcl \
-		constraints/func.sdc constraints/shift.sdc,)
+	$(call stamp,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(FLOW_SCRIPTS) \
+		flow/views.tcl constraints/func.sdc constraints/shift.sdc,)
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(LAYOUT_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	VIEW=netlist VIEW_DIR=$(HANDOFF_DIR) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/netlist.log)
 	VIEW=abstract VIEW_DIR=$(HANDOFF_DIR) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/abstract.log)
-	grep -v set_driving_cell constraints/func.sdc > $(LAYOUT_DIR)/timing_model.sdc
+	sed -i -e '1i # $(VIEW_NOTE)' -e '/^# generated-by: /d' $(HANDOFF_DIR)/$(DESIGN).lef
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/timing_model.sdc
 	for corner in slow fast; do \
-		FLOW_CORNERS=$$corner VIEW=timing VIEW_SDC=$(LAYOUT_DIR)/timing_model.sdc VIEW_DIR=$(HANDOFF_DIR) \
+		VIEW=parasitics VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) \
+			$(OPENROAD) flow/views.tcl > $(HANDOFF_DIR)/parasitics_$$corner.log 2>&1 || exit 1; \
+		FLOW_CORNERS=$$corner VIEW=timing VIEW_SDC=$(HANDOFF_DIR)/timing_model.sdc VIEW_DIR=$(HANDOFF_DIR) \
 			$(call layout,flow/views.tcl,$(HANDOFF_DIR)/timing_$$corner.log) || exit 1; \
+		sed -i -e '1i /* $(VIEW_NOTE) */' -e '/^\/\* generated-by: .*\*\/$$/d' $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib; \
 	done
 	for mode in func shift; do \
 		VIEW=constraints VIEW_SDC=constraints/$$mode.sdc VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) \
 			$(call layout,flow/views.tcl,$(HANDOFF_DIR)/constraints_$$mode.log) || exit 1; \
 	done
+
+# Each view once as the chip reads it (scripts/check_views.tcl): the abstract against the frozen
+# outline and the pin table of the integration notes, the constraints of each mode on the final
+# netlist, the block timed flat at each corner as sign-off times it, and each timing model in a
+# fresh session, alone and as one instance at the port budgets, against the block.
+VIEW_CHECKS := abstract:lef constraints:func constraints:shift flat:slow flat:fast model:slow model:fast
+VIEW_CHECK_DIR := $(HANDOFF_DIR)/check
+VIEW_NOTES ?= doc/integration.rst
+
+$(HANDOFF_DIR)/check_views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl $(VIEW_NOTES) $(FUNC_SDC)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $@ $@.new $(VIEW_CHECK_DIR)/*.tcl
+	@status=0; for check in $(VIEW_CHECKS); do \
+		step=$${check%%:*}; arg=$${check#*:}; log=$(VIEW_CHECK_DIR)/$${step}_$$arg.log; \
+		CHECK_STEP=$$step CHECK_ARG=$$arg VIEW_DIR=$(HANDOFF_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) \
+			CHECK_SDC=$(FUNC_SDC) CHECK_NOTES=$(VIEW_NOTES) \
+			$(OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(MISS|check_views|Error)' $$log >> $@.new; \
+		grep -q "^check_views $$step $$arg: pass" $$log || status=1; \
+		grep -q "^check_views $$step $$arg:" $$log || echo "check_views $$step $$arg: no verdict ($$log)" >> $@.new; \
+	done; \
+	cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+# the committed abstract and timing models, from checked hand-off views
+views: $(COMMITTED_VIEWS)
+
+$(COMMITTED_VIEWS): views/%: $(HANDOFF_DIR)/% $(HANDOFF_DIR)/check_views.log
+	@mkdir -p views
+	cp $< $@
 
 # Feed points of the drop analysis for the [power] table of the sign-off configuration, from the
 # power grid (the chip's TopMetal2 straps every SOURCE_PITCH um for each supply)

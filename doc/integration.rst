@@ -21,9 +21,10 @@ Outline and pins
    * - Item
      - Value
    * - macro outline (die)
-     - 2,247.36 x 1,413.72 um, 3.18 mm2
+     - 2,246.40 x 1,413.72 um, 3.18 mm2
    * - core
-     - 2,227.2 x 1,391.0 um, 1.6 to 1
+     - 2,226.24 x 1,391.04 um, 1.6 to 1, 10.08 um in from the west and
+       east edges and 11.34 um from the south and north edges
    * - signal layers
      - Metal1 to Metal5
    * - supply pins
@@ -44,25 +45,25 @@ span come from the layout, and the LEF is the reference for them.
      - Layer
    * - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
      - west
-     - y 887 to 1,215
+     - y 887.22 to 1,214.50
      - Metal3
    * - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tuser[7:0]``, ``m_axis_tready``
      - east
-     - y 358 to 527
+     - y 357.80 to 526.76
      - Metal3
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
        ``cfg_ack``, ``cfg_rdata[31:0]``
      - north
-     - x 999 to 1,114
+     - x 998.20 to 1,113.20
      - Metal4
    * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
      - north, at the middle
-     - x 1,114 to 1,134
+     - x 1,113.20 to 1,133.20
      - Metal4
    * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - north
-     - x 1,134 to 1,249
+     - x 1,133.20 to 1,248.20
      - Metal4
 
 The sample stream therefore comes from the decimator on the west side, the
