@@ -289,7 +289,9 @@ utilization: $(LAYOUT_DIR)/1_floorplan.odb $(FINAL_DATABASE)
 
 # no shape on TopMetal2 in the final GDS
 no_top_metal2: $(FINAL_GDS)
-	$(PYTHON_EXE) scripts/no_top_metal2.py $< $(DESIGN)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/no_top_metal2.py $< $(DESIGN) > $(CHECK_DIR)/no_top_metal2.log 2>&1; \
+		status=$$?; cat $(CHECK_DIR)/no_top_metal2.log; exit $$status
 
 # a pattern through all eight chains in scan shift, on the netlist of the layout, with cell
 # models from the slow Liberty and tests/scan_cells.v
@@ -347,7 +349,7 @@ EXCERPT_DIR ?= runs/excerpts
 excerpts:
 	python3 scripts/excerpts.py --run '$(RUN)' --commit '$(COMMIT)' --signoff $(EXCERPT_RUN_DIR) \
 		--checks $(EXCERPT_CHECK_DIR) --path-reports '$(PATH_REPORTS)' --clock-corners '$(CLOCK_CORNERS)' \
-		--out $(EXCERPT_DIR)
+		--handoff $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --out $(EXCERPT_DIR)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR)

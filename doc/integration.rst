@@ -9,8 +9,10 @@ interface description (Dongying-PCP interface, all sections), and the
 floorplan, clocking and budgets in the specification (Dongying-PCP
 specification, Floorplan, Clock tree, Power grid and Timing budgets).
 
-The figures below come from the routed layout of run ``signoff-4`` (see
-``runs/signoff.rst``) where they are marked as measured; all others are limits.
+Measured figures name the run that gave them: run ``signoff-9``, the whole
+sign-off of the layout of commit ``6fc9540`` (see ``runs/release.rst``), and the
+view check that ``make handoff`` runs on the same layout. All other figures are
+limits or the floorplan's own numbers.
 
 Outline and pins
 ----------------
@@ -33,8 +35,10 @@ Outline and pins
      - TopMetal2
 
 Pins stand on three edges. The spans below are fixed by the floorplan and are
-given from the lower-left corner of the outline. The pin positions inside each
-span come from the layout, and the LEF is the reference for them.
+given from the lower-left corner of the outline; every pin shape lies wholly
+within its span. The pin positions inside each span come from the layout, and
+the LEF is the reference for them. The view check reads this table and checks
+every pin of the LEF against it.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +80,9 @@ Power
 
 The supply pins are the block's TopMetal1 straps. They run north to south over
 the core's height (y 11 to 1,403 um), 4 um wide, in VDD and VSS pairs 6 um
-apart.
+apart. The LEF marks them as the only pins on TopMetal1; everything else on
+Metal1 to Metal5 and TopMetal1 is blocked over the whole outline, and nothing is
+drawn or blocked on TopVia2 or TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -102,12 +108,15 @@ A coarser chip grid would raise the block's drop. TopMetal2 lines wider than
 rule TM2.bR), in straps and rings alike; the block draws no TopMetal2.
 
 The requirement limits the static drop to 3% on each rail, and the chip's drop
-down to the crossings adds to the block's. On the workload (16.9 mW at the
-typical corner) the block's own drop is 0.024% on VDD and 0.027% on VSS, so
-nearly the whole 3% is left for the chip's grid above the crossings.
+down to the crossings adds to the block's. On the workload (17.2 mW at the
+typical corner, run ``signoff-9``) the block's own drop is 0.030% on VDD and
+0.039% on VSS, so 2.96% is left for the chip's grid above the crossings.
 
 Clocks
 ------
+
+Both clock pins enter at the middle of the north edge (x 1,113.20 to
+1,133.20 um, Metal4), beside the resets.
 
 .. list-table::
    :header-rows: 1
@@ -129,15 +138,42 @@ Clocks
      - not limited
 
 The limits hold at the slow corner. The port budgets count from the mean
-arrival of the clock at the block's registers. The clock trees of the decimator
-and the averager are balanced to the block's mean ``clk`` insertion delay, which
-is at most 2.7 ns. Measured on the routed layout, the insertion delay of ``clk``
-is 1.67 to 2.04 ns at slow (mean 1.78 ns), 1.06 to 1.33 ns at typical and 0.72
-to 0.92 ns at fast; the timing views carry it. ``clk`` and
-``cfg_clk`` need no balancing against each other, because every crossing
-between them is synchronized inside the block.
+arrival of the clock at the block's registers, and the clock trees of the
+decimator and the averager are balanced to that mean. The timing views carry
+the insertion delay in their arcs; the table gives it for the chip's balancing.
 
-In scan shift both clock pins take the tester clock at 40 ns (25 MHz), in phase.
+.. list-table:: Insertion delay, measured (run ``signoff-9``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at the port registers
+     - ``clk``, least to most over flops and SRAMs
+     - ``clk`` skew
+     - ``cfg_clk``, mean at the port registers
+   * - slow (1.08 V, 125 C)
+     - 1.742 ns
+     - 1.612 to 1.963 ns
+     - 0.351 ns
+     - 0.693 ns
+   * - typical (1.2 V, 25 C)
+     - 1.122 ns
+     - 1.029 to 1.265 ns
+     - 0.237 ns
+     - 0.448 ns
+   * - fast (1.32 V, -40 C)
+     - 0.771 ns
+     - 0.706 to 0.885 ns
+     - 0.178 ns
+     - 0.305 ns
+
+At slow the SRAM clock pins arrive between 0.13 ns before and 0.03 ns after the
+``clk`` mean.
+``clk`` and ``cfg_clk`` need no balancing against each other in functional
+use: every crossing between them is synchronized inside the block (two-flop
+synchronizers on the request and acknowledge levels, with the payload held
+while they cross). In scan shift both clock pins take the tester clock at 40 ns
+(25 MHz), in phase, and the block is timed with the two clocks as one
+synchronous pair (see Scan).
 
 Resets
 ------
@@ -163,7 +199,10 @@ synchronizer of its own domain, so the chip may drive it without regard to
 either clock. The minimum length, three ``cfg_clk`` periods and more than six
 ``clk`` periods, lets both synchronizers and the register-port handshake settle
 in both domains (Dongying-PCP specification, Clocks and resets). The resets may
-be asserted alone or together.
+be asserted alone or together. The block bounds each reset's path to its
+synchronizer with ``set_max_delay`` (one period of its clock), which a Liberty
+arc cannot carry: the timing views do not hold that bound, and the chip keeps
+the reset inputs to the input budget of their clock.
 
 A core reset withdraws a spectrum in progress without ``m_axis_tlast``, so the
 averager's input must be reset together with this block. The first transfer
@@ -203,9 +242,22 @@ Port budgets
 Every input is driven by a ``sg13g2_buf_4`` and every output drives 20 fF. The
 uncertainty is 0.3 ns on ``clk`` and 0.6 ns on ``cfg_clk`` for setup, and 50 ps
 for hold. The resets and the test inputs are timed with the stream input budget
-of their clock, and ``scan_out`` with the output budget. This bounds the paths
-inside the block and asks for no timing relation at the chip. In scan shift
-every port has 10 ns outside the block each way, at 40 ns.
+of their clock, and ``scan_out`` with the output budget. In scan shift every
+port has 10 ns outside the block each way, at 40 ns.
+
+The block meets these budgets with room (run ``signoff-9``, view check of the
+same layout): the worst input setup slack is 2.324 ns at slow and the worst
+input hold slack 0.140 ns at fast; the worst output setup slack 2.529 ns at slow
+and the worst output hold slack 0.170 ns at fast. The registers that take an
+input port were given 0.1 ns more hold in layout than the rest, for the balance
+error of the chip's tree against this block's.
+
+The timing views are Liberty models at two corners: slow (1.08 V, 125 C, max RC
+parasitics) and fast (1.32 V, -40 C, min RC parasitics), each written in a
+session with its corner alone, from the functional constraints without the
+board's driving cells. One instance timed from the LEF and the models at the
+budgets above, with its clocks at the mean insertion delay, gives every port's
+slack within 6 ps (slow) and 4 ps (fast) of the block's own timing.
 
 Scan
 ----
@@ -224,7 +276,7 @@ Scan
    * - shift
      - 1
      - 1
-     - both 40 ns from the tester, in phase
+     - both 40 ns (25 MHz) from the tester, on both clock pins in phase
 
 In functional use the chip ties ``scan_en`` and ``scan_mode`` low. ``scan_en``
 selects the scan input of every flop and opens every clock gate. ``scan_mode``
@@ -232,36 +284,67 @@ takes both resets straight from their pins. Only these two modes are
 constrained.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with 513 or 514
-flops each and 4,110 in all. Every scan port is on ``clk``. The 70 ``cfg_clk``
-flops sit inside chain 0 between two lockup latches. A simulation of the final
-netlist shifts a pattern through every chain (``make scan_flush``).
+flops each and 4,110 in all; the flops of a chain follow bands across the core,
+west to east and back. Every scan port is on ``clk``. The 70 ``cfg_clk`` flops
+sit in the middle of chain 0 between two lockup latches (``scan_lockup_0_1``
+from ``clk`` to ``cfg_clk`` and ``scan_lockup_0_2`` back). Each latch is open
+while the clock of the flop before it is low, so the first flop on the other
+clock gets half a period of hold. In shift mode the two clocks are timed as one
+synchronous pair, and these paths have their setup and hold checked (run
+``signoff-9``): at least 16.98 ns of setup and 20.08 ns of hold at slow, and
+18.36 ns and 19.86 ns at fast, out of the latches; the paths into the latches,
+within one clock, have 0.130 ns of hold at fast. The chain order, flop by flop,
+is in ``dongying_pcp_scan_chains.txt`` of the hand-off. A simulation of the
+final netlist shifts a pattern through every chain (``make scan_flush``).
+
+Metal fill and density
+----------------------
+
+The block has no metal fill and no fill of Activ or GatPoly beyond the filler
+cells in its rows, and the kit's density rules were not run on it. The chip
+fills the macro's area with the rest of the die and runs the density rules on
+the whole chip. The block's own DRC (the kit's main and extra rules) is clean
+without fill (run ``signoff-9``).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the committed files into
-``build/handoff``. The timing models are written from the functional
-constraints without the board's driving cells, one corner a session.
+``build/handoff`` and checks them (``scripts/check_views.tcl``). The LEF and the
+two Liberty models are also committed in ``views/`` (``make views``), and every
+whole sign-off run proves them equal to freshly built ones.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Make target
    * - GDS
      - ``dongying_pcp.gds``
+     - ``handoff`` (``gds``)
    * - LEF abstract
-     - ``dongying_pcp.lef``
-   * - final netlist
-     - ``dongying_pcp.v``
-   * - parasitics
-     - ``dongying_pcp.spef``
+     - ``dongying_pcp.lef``, committed as ``views/dongying_pcp.lef``
+     - ``handoff``, ``views``
+   * - final netlist, without and with supply pins
+     - ``dongying_pcp.v``, ``dongying_pcp_pg.v``
+     - ``handoff``
+   * - parasitics at slow (max RC) and fast (min RC)
+     - ``dongying_pcp_slow.spef``, ``dongying_pcp_fast.spef``
+     - ``handoff``
    * - Liberty, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-     - ``dongying_pcp_slow.lib``, ``dongying_pcp_fast.lib``
+     - ``dongying_pcp_slow.lib``, ``dongying_pcp_fast.lib``, committed in
+       ``views/``
+     - ``handoff``, ``views``
    * - SDC, functional and scan shift
      - ``dongying_pcp_func.sdc``, ``dongying_pcp_shift.sdc``
+     - ``handoff``
+   * - scan chain order
+     - ``dongying_pcp_scan_chains.txt``
+     - ``handoff``
 
 The committed SDC files set the port budgets with an SDC procedure of the
 sign-off installation, which takes the mean clock arrival at the registers as
 the reference. The SDC views in ``build/handoff`` are written out by the timer
-with those budgets resolved, so a chip flow can read them without it.
+with those budgets resolved, so a chip flow can read them without it; the view
+check finds no ``source`` line and no machine path in them.

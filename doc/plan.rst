@@ -274,49 +274,57 @@ banks.
 Size and LANES
 --------------
 
-``LANES`` is 4. The first synthesis at this value gives 27,410 cells, of which
-six are the SRAMs, 4,110 are flops and 113 are clock gates. The standard cells
-take 426,236 um2. ``pcp_window`` keeps its own level and holds 4,845 of the
-cells (960 flops and 40 clock gates).
+``LANES`` is 4. The first synthesis at this value (run ``trial-lanes``, see
+``runs/runs.rst``) gave 27,410 cells, of which six are the SRAMs, 4,110 are
+flops and 113 are clock gates. The synthesis of the frozen RTL with the kit's
+own SRAM Liberty (run ``signoff-9``) gives 27,218 standard cells and the six
+SRAMs, 484,427 um2 of standard cells once each flop is counted as its scan
+twin. ``pcp_window`` keeps its own level and holds 4,845 of the cells (960 flops
+and 40 clock gates).
 
 Layout adds cells at every stage. The table counts standard cells, without the
-SRAMs, as measured at commit ``eb89a3c``.
+SRAMs and fill, in the layout that run ``signoff-9`` signed off (commit
+``6fc9540``).
 
-.. list-table:: Standard cells by stage at ``LANES = 4``
+.. list-table:: Standard cells by stage at ``LANES = 4`` (run ``signoff-9``)
    :header-rows: 1
 
    * - Stage
      - Cells
      - Added
    * - synthesis
-     - 27,405
+     - 27,218
      -
    * - placement: timing repair, scan stitching, port buffers, electrical
        repair, tie cells
-     - 31,100
-     - 3,695
+     - 31,853
+     - 4,635
    * - clock tree, with setup and hold repair after it
-     - 32,432
-     - 1,332
-   * - routing, repair at global route, antenna diodes, final layout
-     - 32,746
-     - 314
+     - 33,163
+     - 1,310
+   * - routing, repair at global route, antenna diodes
+     - 33,663
+     - 500
+   * - final layout, after the scripted ECO
+     - 33,690
+     - 27
 
-Timing repair in global placement adds about 1,200 buffers and 1,300
-inverters and resizes some gates. Scan stitching adds two lockup latches, a tie
-cell and eight output buffers. Legal placement adds 953 tie cells, one for each
-tied SRAM input, most of them on the unused BIST pins. The clock tree and the
-repair after it add the clock buffers and the hold cells; the final layout holds
-1,043 clock buffers and 991 hold cells, most of them at the SRAM inputs (see
-Timing budgets). The final count of 32,746 placed cells is 0.8% below the planned
-33,000.
+Timing repair in global placement adds buffers and inverters and resizes some
+gates. Scan stitching adds two lockup latches, a tie cell and eight output
+buffers. Legal placement adds 957 tie cells, 952 of them one for each tied
+SRAM input, most of them on the unused BIST pins. The clock tree and the repair
+after it add the clock buffers and the hold cells; the final layout holds 1,119
+clock buffers, 1,208 hold cells (746 of them delay cells, most at the SRAM
+inputs, see Timing budgets) and 77 antenna diodes. The final count of 33,690
+placed cells, or 32,733 without the tie cells, is 2.1% above the planned
+33,000 (0.8% below it without the tie cells).
 
 The choice of ``LANES`` is checked by trial synthesis at each accepted value,
 with the synthesis script run unchanged but for the parameter. The placed count
 is estimated from the synthesized standard cells with the ratio measured at
-``LANES = 4`` (32,746 / 27,405 = 1.19).
+``LANES = 4`` in run ``trial-lanes`` (32,746 / 27,405 = 1.19).
 
-.. list-table:: Trial synthesis by lane count
+.. list-table:: Trial synthesis by lane count (run ``trial-lanes``)
    :header-rows: 1
 
    * - ``LANES``
@@ -336,7 +344,7 @@ is estimated from the synthesized standard cells with the ratio measured at
      - 4,845
      - 4,110
      - 10
-     - 32,746 (measured)
+     - 32,746 (measured, run ``signoff-4``)
    * - 5
      - 31,257
      - 5,677
@@ -408,8 +416,8 @@ within the skew limit.
 
 The SRAMs require 0.3 to 1.4 ns of hold at the slow corner and up to 0.64 ns at
 the fast corner on address, data, mask and enables. Their input registers stand
-beside the pins and give about 0.3 ns. A hold report on the placed design, with
-ideal clocks, shows 452 of the 748 timed SRAM inputs short at the slow corner,
+beside the pins and give about 0.3 ns. A hold report on the placed design of
+run ``place-1``, with ideal clocks, shows 452 of the 748 timed SRAM inputs short at the slow corner,
 by up to 0.68 ns, and 449 short at the fast corner, by up to 0.28 ns. No other
 endpoint misses hold. These inputs are repaired with delay cells at both
 corners, with 0.1 ns of margin for the spread of the SRAM hold times. A
@@ -420,7 +428,7 @@ each input.
 Two paths are fixed at one cycle and may not be pipelined (see Pulse
 compression).
 
-.. list-table:: Fixed one-cycle paths at placement (slow corner, ideal clocks)
+.. list-table:: Fixed one-cycle paths at placement (run ``place-1``, slow corner, ideal clocks)
    :header-rows: 1
 
    * - Path
@@ -447,41 +455,46 @@ multiplexers and the write-data fan-out into the 40 entries.
 
 The accumulate adds the product to the 28-bit accumulator. IHP has no full-adder
 cell, so the carry runs through about 50 cells. Synthesis estimated the path
-1.57 ns short with its own wire model, and placement meets it with 0.86 ns. The
+1.57 ns short with its own wire model, and placement meets it with 0.86 ns
+(run ``place-1``). The
 skew between a lane's registers comes out of this slack, so each lane's
 registers should share leaf clusters of the clock tree.
 
 The flow leaves ``scan_en`` free so that it gets a buffer tree, and its paths
-into the window entries have the worst setup slack of the placed design,
-0.62 ns. The worst functional path is in the butterfly, with 0.77 ns.
+into the window entries have the worst setup slack of the placed design of run
+``place-1``, 0.62 ns. The worst functional path there is in the butterfly, with
+0.77 ns. In the signed-off layout (run ``signoff-9``) the worst path is a
+coefficient SRAM's read data into ``coef_read_data``, with 0.624 ns at slow.
 
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6 to 1, sized for 53% starting utilization. The
-utilization counts standard cells and SRAMs over the core area, from the netlist
-after each flop has been swapped for its scan twin.
+The outline is a rectangle of 1.6 to 1, sized for 53% starting utilization and
+fixed at the RTL freeze (see RTL freeze): the floorplan takes the frozen core
+and no longer sizes it from the netlist. The utilization counts standard cells
+and SRAMs over the core area, from the netlist after each flop has been swapped
+for its scan twin. The table gives the frozen outline and the starting
+utilization of the frozen netlist in run ``signoff-9``.
 
-.. list-table:: Core size
+.. list-table:: Core size (run ``signoff-9``)
    :header-rows: 1
 
    * - Item
      - Value
+   * - core, 4,638 sites of 0.48 um by 368 rows of 3.78 um
+     - 2,226.24 x 1,391.04 um, 3,096,789 um2, aspect 1.600
+   * - die, with 10.08 um beside and 11.34 um above and below the core
+     - 2,246.40 x 1,413.72 um, 3,175,781 um2
    * - standard cells after the scan flop swap
-     - 486,071 um2 (4,110 flops, each about 14.6 um2 larger)
+     - 484,427 um2 (4,110 flops, each about 14.6 um2 larger)
    * - SRAMs, 4 x 784.48 x 336.46 um and 2 x 784.48 x 64.36 um
      - 1,156,763 um2
-   * - core area at 53%
-     - 3,099,687 um2
-   * - core width, sqrt(area x 1.6), on the 0.48 um site
-     - 2,227.2 um
-   * - core height, width / 1.6, in whole rows of 3.78 um
-     - 1,391.0 um (368 rows)
-   * - die, with 10.08 um beside and 11.34 um above and below the core
-     - 2,247.36 x 1,413.72 um
+   * - starting utilization
+     - 53.00%
 
-The floorplan check measures an aspect of 1.601 and a starting utilization of
-53.0%. After placement the utilization is 53.8%.
+The floorplan check measures an aspect of 1.600 and a starting utilization of
+53.0%. After placement the utilization is 54.0%, and 55.6% in the final layout
+(run ``signoff-9``).
 
 The SRAMs block Metal1 to Metal4 and have all signal pins on Metal2 along one
 long edge. Metal5 runs horizontally, so no signal crosses an SRAM from north to
@@ -568,28 +581,31 @@ against the limit of 1.25.
      - Layer
    * - ``s_axis_*``
      - west, beside the window
-     - y 887 to 1,215
+     - y 887.22 to 1,214.50
      - Metal3
    * - ``m_axis_*``
      - east, at the corner-turn channel
-     - y 358 to 527
+     - y 357.80 to 526.76
      - Metal3
    * - ``cfg_*`` (register port)
      - north
-     - x 999 to 1,114
+     - x 998.20 to 1,113.20
      - Metal4
    * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
      - north, at the middle
-     - x 1,114 to 1,134
+     - x 1,113.20 to 1,133.20
      - Metal4
    * - ``scan_*``
      - north
-     - x 1,134 to 1,249
+     - x 1,133.20 to 1,248.20
      - Metal4
 
-The layout check of the floorplan and of the placed design passes every item
-(45 and 497 checks): outline, utilization, SRAM places and orientations,
-keep-outs, the window's region, pin sides and layers.
+Pin centres keep 0.5 um inside these spans, so that the pins, 0.2 um wide, lie
+wholly within them; the view check reads the spans from the integration notes
+and checks every pin of the LEF against them. The layout check of the floorplan
+and of the placed design passes every item (47 and 499 checks, run
+``signoff-9``): outline, utilization, SRAM places and orientations, keep-outs,
+the window's region, pin sides and layers.
 
 Clock tree
 ----------
@@ -622,8 +638,8 @@ the north middle.
      - 9 (2 clock gates, 7 flops)
      - 64 behind 2 gates
 
-The final layout of commit ``eb89a3c`` holds 1,043 clock buffers: 12 on the
-trunk, the branch heads and ahead of the SRAM clock pins, and 1,031 from the
+The final layout of run ``signoff-9`` holds 1,119 clock buffers: 11 on the
+trunk, the branch heads and ahead of the SRAM clock pins, and 1,108 from the
 tree builder.
 
 .. list-table:: Clock tree limits (slow corner)
@@ -639,11 +655,15 @@ tree builder.
 The insertion limit comes from the decimator and the averager, whose clock
 trees are balanced to this block's. The project's own clock report
 (``make clock_report``) measures both figures over the flops and the SRAM clock
-pins at each corner on the extracted layout. On the final layout of commit
-``eb89a3c`` it reads an insertion delay of 1.67 to 2.04 ns and a skew of
-0.367 ns at slow, 0.274 ns at typical and 0.200 ns at fast. The SRAM clock
-pins are held about 0.25 ns ahead of the register mean, which gives the SRAM
-inputs room for hold and the read data more time.
+pins at each corner on the extracted layout. On the final layout of run
+``signoff-9`` it reads an insertion delay of 1.612 to 1.963 ns and a skew of
+0.351 ns at slow, 0.237 ns at typical and 0.178 ns at fast. The layout's
+estimates and extraction take the kit's via resistances (20 ohm for Via1 to
+Via4) rather than the flow platform's 2 ohm, so that the tree is balanced on
+what sign-off extracts; with the platform's values the same flow had left
+0.536 ns of skew at sign-off (run ``signoff-8``). The SRAM clock pins arrive between 0.13 ns before
+and 0.03 ns after the register mean at slow, which gives the SRAM inputs room
+for hold.
 
 Power grid
 ----------
@@ -691,10 +711,11 @@ Static drop is limited to 3% on each of VDD and VSS. The drop analysis feeds
 the grid where the chip's TopMetal2 straps cross the TopMetal1 straps, at the
 pitch given in the integration notes (Dongying-PCP integration notes, Power).
 The grid stage finds every shape on VDD and VSS connected, and the layout check
-finds no supply shape on TopMetal2. On the workload (16.9 mW at the typical
-corner) the sign-off drop analysis reads 0.024% on VDD and 0.027% on VSS. The
-TopMetal1 pairs stand every 50 um, not 100, since an estimate at 100 um read
-3.2% at rail pieces beside an SRAM that meet a strap at one end only.
+finds no supply shape on TopMetal2. On the workload (17.2 mW at the typical
+corner) the sign-off drop analysis of run ``signoff-9`` reads 0.030% on VDD and
+0.039% on VSS. The
+TopMetal1 pairs stand every 50 um, not 100, since an estimate at 100 um (run
+``grid-50``) read 3.2% at rail pieces beside an SRAM that meet a strap at one end only.
 
 Scan
 ----

@@ -46,10 +46,42 @@ scratch copies, not kept.
      - ``53 of 495 checks missed``, exit 1
    * - ``make check``
      - a copy of the check with the frozen die width set to 2,246.00 um
-     - ``MISS: die 2246.40 x 1413.72 um is the frozen 2246.40 x 1413.72 um``,
+     - ``MISS: die measured 2246.40 x 1413.72 um, frozen 2246.00 x 1413.72 um``,
        exit 1
+   * - ``make handoff`` (view check)
+     - a LEF with ``cfg_ack`` moved to x 1,307.74 um
+     - ``MISS: cfg_ack lies outside its span x 998.2 to 1113.2 (x 1307.74 to
+       1307.94 um on Metal4)``, exit 1
+   * - ``make handoff`` (view check)
+     - a fast model with the slow model's clock-to-output tables
+     - 208 misses, such as ``m_axis_tlast`` setup -1,441 ps against the block;
+       clock to output at 1.01 of the slow model's, exit 1
+   * - ``make handoff`` (view check)
+     - a slow model without ``pin("cfg_req")``
+     - ``cfg_req`` is no pin of the model, has no arc and is not timed, exit 1
+   * - ``make handoff`` (view check)
+     - the first integration notes' spans (x 999 to 1,114 and so on), from an
+       earlier outline
+     - ``cfg_wdata[16]`` and ``scan_en`` outside their spans, exit 1
+   * - ``make path_reports``
+     - the lockup report asked for in functional mode, where the crossing
+       exceptions remove the latches' hold check
+     - ``path_report: no min path out scan_lockup_0_1``, exit 1
+   * - ``make path_reports``
+     - a parasitics file that does not exist
+     - ``path_report: cannot read /nonexistent.spef``, exit 1
+   * - ``make excerpts``
+     - a copy of a run folder with the functional setup report cut short and
+       the VSS drop log removed
+     - ``excerpts: 2 problems, nothing written``, naming the cut path and the
+       missing log, exit 1
 
-On the layout of run ``signoff-4`` every own check passed (see
-``runs/signoff.rst``). The SDC sets no ``set_max_transition -clock_path``, so
-no clock-pin slew check of the project's own is needed; the sign-off command
-holds clock-pin slew to 150 ps at typical (71 ps measured).
+On the layout of run ``signoff-9`` every own check passed: insertion delay
+1.612 to 1.963 ns and skew 0.351 ns at slow (0.237 ns typical, 0.178 ns fast),
+starting utilization 53.00% and final 55.60%, window area ratio 1.113 and
+read-path slack +4.116 ns, no TopMetal2 shape, all eight chains flushed, no
+unknown control output after both resets, and the view check of ``make
+handoff`` (see ``runs/release.rst``). The SDC sets no ``set_max_transition
+-clock_path``, so no clock-pin slew check of the project's own is needed; the
+sign-off command holds clock-pin slew to 150 ps at typical (50 ps measured in
+run ``signoff-9``).

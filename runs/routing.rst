@@ -5,11 +5,13 @@ Run ``route-1`` reached 0 router violations: global route in 23 s, repair at
 global routes, antenna repair, plain fill (no decap, which breaks M1.b), and
 detailed route in 21 s (15,514 markers after the first pass, 2 after the second,
 0 at the end). It also showed that every SRAM read-data pin drove a
-``sg13g2_buf_1`` (376 of them): the SRAM Liberty gives those pins a
-``max_capacitance`` of 6.4e-14 in its unit of pF, which reads as zero, and repair
-buffered each pin. The build now reads copies of the SRAM Liberty with 0.064 pF,
-the SDC sets that limit on the pins, and the sign-off configuration lists them as
-macro pins with that reason. Run ``route-2`` removed the 376 buffers (32,799
+``sg13g2_buf_1`` (376 of them): the flow platform's copy of the SRAM Liberty
+(``platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_*_c2_bm_bist_*.lib``) gives those pins
+a ``max_capacitance`` of "6.4e-14" in its unit of pF, which reads as zero, and
+repair buffered each pin. The kit's own SRAM Liberty (``sg13g2_sram``,
+``libs.ref``) gives 0.064 pF. The build then read copies of the platform's files
+edited to 0.064 pF; since the closure milestone every step reads the kit's own
+files instead (``runs/closure.rst``). Run ``route-2`` removed the 376 buffers (32,799
 cells, 557,155 um2) and met setup by 1.13 ns.
 
 Run ``grid-50`` doubled the TopMetal1 straps after an estimate of the drop with

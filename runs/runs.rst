@@ -19,6 +19,15 @@ without fill; the six SRAMs add 1,156,763 um2.
      - Overflow
      - DRC
      - Area (um2)
+   * - ``trial-lanes``
+     - trial syntheses of the RTL at ``LANES`` 3 to 6 before the freeze, with
+       the flow platform's SRAM Liberty (specification, Size and LANES)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``place-1``
      - placement, ideal clocks
      - +0.62
@@ -123,5 +132,61 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 555,586
+
+   * - ``signoff-8``
+     - whole sign-off in the project folder on the layout of commit ``d2fdc62``
+       (kit SRAM Liberty, shift mode timed as one pair, port hold margin, frozen
+       core, 2 ns slew): 29 checks passed, record failed (figures not yet
+       recorded); the exceptions check noted a false path inside ``cfg_clk``
+     - +1.234
+     - 0
+     - / +0.073
+     - 
+     - 0, LVS clean
+     - 558,100
+   * - ``vias-1``
+     - separate build with the kit's via resistance (20 ohm) in estimates and
+       extraction: flow skew 0.315 ns against 0.466 ns
+     - +0.566 (flow)
+     - 0
+     - +0.147 / +0.040 (flow)
+     - 
+     - 
+     - 
+   * - ``timing-vias``
+     - sign-off timing on the layout of ``vias-1``: the worst path an a22oi_1
+       into 103 fF at 1.35 ns slew; skew 0.313 ns (slow)
+     - +0.279
+     - 0
+     - / +0.095
+     - 
+     - 
+     - 
+   * - ``timing-slew``
+     - slew repaired to 1 ns
+     - +1.102
+     - 0
+     - / +0.090
+     - 
+     - 
+     - 
+   * - ``timing-pins``
+     - pin centres 0.5 um inside the spans: one coefficient SRAM read-data pin
+       at 99.95 fF (limit 64) through a load legalised behind the SRAM
+     - +0.414
+     - 0
+     - / +0.071
+     - 
+     - electrical failed
+     - 
+   * - ``timing-sram``
+     - that load back at the pin in the ECO, ECO fails on any Liberty limit
+       (commit ``3fa0ca0``)
+     - +0.624
+     - 0
+     - / +0.071
+     - 
+     - 
+     - 565,173
 
 The records of these runs are in this folder, one file a stage.

@@ -3,17 +3,17 @@ dongying_pcp,bench_cycles,65786
 dongying_pcp,bench_lanes,4
 dongying_pcp,bench_range_period_cycles,10
 dongying_pcp,bench_spectrum_period_cycles,304
-dongying_pcp,cell_area_um2,555586
+dongying_pcp,cell_area_um2,565173
 dongying_pcp,core_area_um2,3.09679e+06
 dongying_pcp,die_area_um2,3.17578e+06
-dongying_pcp,excepted_endpoints,2034
+dongying_pcp,excepted_endpoints,2030
 dongying_pcp,exceptions,20
-dongying_pcp,hold_slack_ns,0.03262
+dongying_pcp,hold_slack_ns,0.071365
 dongying_pcp,max_delays_ns,29.71
 dongying_pcp,period_ns,9.71
-dongying_pcp,power_mw,16.9316
+dongying_pcp,power_mw,17.1657
 dongying_pcp,range_period_by_lanes,40
-dongying_pcp,setup_slack_ns,1.20636
-dongying_pcp,synth_cells,27405
+dongying_pcp,setup_slack_ns,0.623898
+dongying_pcp,synth_cells,27218
 dongying_pcp,timed_endpoints,19164
-dongying_pcp,wire_length_um,2.12248e+06
+dongying_pcp,wire_length_um,2.14348e+06

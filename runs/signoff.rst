@@ -122,3 +122,22 @@ the files of commit ``41ce02a`` passed in 25 minutes::
     SIGNOFF PASS dongying_pcp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The density rules were not run; the block has no metal fill.
+
+signoff-8
+---------
+
+The whole run in the project folder on the layout of commit ``d2fdc62``, after
+the closure milestone's first changes (the kit's SRAM Liberty, shift mode timed
+as one pair, port hold margin, frozen core). Every check passed its items but
+``record``, whose figures had not yet been written again; its exceptions check
+noted a false path inside one clock in the shift constraints, which commit
+``c6ae262`` removed. The own checks after it read a clock skew of 0.536 ns at
+slow, which led to the kit's via resistances in the layout (``runs/closure.rst``).
+
+signoff-9
+---------
+
+The whole run in the project folder with the lock and ``--record`` on the files
+of commit ``6fc9540``: ``SIGNOFF PASS`` with 30 checks passed, among them
+``rebuilt`` for the committed views. Its lines and figures are in
+``runs/closure.rst``, and short excerpts of its reports in ``runs/excerpts/``.

@@ -542,6 +542,35 @@ def scan_excerpt(report, check_dir):
     return [report.path, chains, simulation], lines
 
 
+def views_excerpt(report, handoff_dir, layout_dir, check_dir):
+    # the view check of make handoff, the outline check of make check and the TopMetal2 check
+    views = handoff_dir / 'check_views.log'
+    text = read_text(views)
+    lines = [report.verdict()]
+    found = re.findall(r'^check_views .*$', text, re.M)
+    summaries = [line for line in found if re.match(r'^check_views \S+ \S+: (pass|\d+ misses);', line)]
+    if len(summaries) < 7:
+        raise Missing(f'{shown(views)}: {len(summaries)} step verdicts, expected 7')
+    missed = [line for line in summaries if not re.match(r'^check_views \S+ \S+: pass;', line)]
+    if missed:
+        raise Missing(f'{shown(views)}: a step missed: {missed[0]}')
+    lines += [line for line in found if 'no arc, as the block times no path' not in line]
+    floorplan = layout_dir / 'check_floorplan.log'
+    text = read_text(floorplan)
+    for what in (r'die measured .*', r'core measured .*', r'core aspect .*'):
+        lines.append(needed_line(text, r'^pass: ' + what + r'$', floorplan, what.split(' ')[0]))
+    lines.append(needed_line(text, r'^check_layout: \d+ checks, 0 missed$', floorplan, 'check_layout summary'))
+    placed = layout_dir / 'check_func.log'
+    text = read_text(placed)
+    lines += [f'{placed.name}: {line}' for line in re.findall(r'^pass: (?:VDD|VSS) pins on TopMetal1$', text, re.M)]
+    lines.append(f'{placed.name}: ' + needed_line(text, r'^check_layout: \d+ checks, 0 missed$', placed, 'check_layout summary'))
+    metal = check_dir / 'no_top_metal2.log'
+    text = read_text(metal)
+    made_after(metal, report)
+    lines.append(needed_line(text, r'^no_top_metal2: 0 shapes on TopMetal2 .*$', metal, 'no_top_metal2'))
+    return [views, floorplan, placed, metal], lines
+
+
 def sdc_excerpt(report, timing):
     lines = [report.verdict()] + report.items('sdc')
     sources = [report.path]
@@ -618,6 +647,8 @@ def main():
     parser.add_argument('--checks', required=True, type=Path, help='the folder of the own checks\' logs')
     parser.add_argument('--path-reports', required=True, help='REPORT:MODE:CORNER entries of make path_reports')
     parser.add_argument('--clock-corners', required=True, help='corners of make clock_report')
+    parser.add_argument('--handoff', required=True, type=Path, help='the hand-off folder with check_views.log')
+    parser.add_argument('--layout', required=True, type=Path, help='the layout folder with the check_*.log files')
     parser.add_argument('--out', required=True, type=Path, help='folder of the excerpts')
     options = parser.parse_args()
 
@@ -693,6 +724,7 @@ def main():
               [name for name in report.data['figures'] if re.fullmatch(r'wire_length_\w+_um', name)])
         build('sdc.txt', sdc_excerpt, report, timing)
         build('constrained.txt', items_excerpt, report, ['constrained', 'exceptions'])
+        build('views_outline.txt', views_excerpt, report, options.handoff, options.layout, check_dir)
 
     if problems:
         print(f'excerpts: {len(problems)} problem{"" if len(problems) == 1 else "s"}, nothing written',
