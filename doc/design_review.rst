@@ -99,7 +99,7 @@ covers it. Run names are the bench's plusargs (``+test=NAME``).
      - moderate
      - Hold repair with margin at both corners, the delay cells counted in the
        area.
-     - sign-off hold at every corner (+0.033 ns at fast)
+     - sign-off hold at every corner (+0.071 ns at fast, run ``signoff-9``)
    * - DR-12
      - Budgets left out uncertainty and setup.
      - low

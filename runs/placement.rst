@@ -31,12 +31,13 @@ which 4,110 flops) on the designed floorplan: core 2,227.2 x 1,391.0 um at 1.6 t
 .. image:: placement.png
    :alt: placed layout of dongying_pcp
 
-The picture is the placed layout of commit ``eb89a3c`` (``make
-runs/placement.png``): the stage that the clock tree starts from, with the same
-netlist, floorplan and placement settings as ``place-1``.
+The picture is the placed layout of commit ``6fc9540``, which run
+``signoff-9`` signed off after routing (``make runs/placement.png``): the stage
+that the clock tree starts from, on the frozen outline. The figures above are
+those of ``place-1``, on the first floorplan.
 
 The five worst setup paths after placement (slow corner, ideal clocks, from
-``build/layout/3_place_setup.rpt`` of that commit) all end in a lane's product
+``build/layout/3_place_setup.rpt`` of commit ``eb89a3c``) all end in a lane's product
 register, behind the coefficient operand::
 
     gen_lane[1].u_lane.coefficient_q[3] -> gen_lane[1].u_lane.product_i[22]   0.575 slack (MET)
@@ -48,7 +49,7 @@ register, behind the coefficient operand::
 The path is the 12 x 10 complex product with its subtraction, 36 cells deep
 (arrival 8.40 ns against 8.97 ns required). It may take a pipeline stage, since
 only the window read and the accumulate are fixed at one cycle, but it met, so
-the stage was not added. At this commit the placement gives 31,100 cells and
+the stage was not added. At that commit the placement gave 31,100 cells and
 +0.575 ns; the earlier ``place-1`` figures in the table above came from the
 first RTL, before the reset synchronizer's mux cell and the flow's stage reports
 were added.

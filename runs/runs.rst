@@ -188,5 +188,32 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 
      - 565,173
+   * - ``signoff-9``
+     - whole sign-off in the project folder, lock and ``--record``, commit
+       ``6fc9540``: SIGNOFF PASS, 30 checks
+     - +0.624
+     - 0
+     - +0.220 / +0.071
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 565,173
+   * - ``release-1``
+     - ``--release`` in the project folder, commit ``14cbcb5``: SIGNOFF PASS,
+       31 checks, nothing open
+     - +0.624
+     - 0
+     - +0.220 / +0.071
+     - 
+     - 0 (main rules), LVS clean
+     - 565,173
+   * - ``signoff-10``
+     - ``make signoff`` on a clean clone of commit ``14cbcb5``: SIGNOFF PASS,
+       figures equal to ``signoff-9``
+     - +0.624
+     - 0
+     - +0.220 / +0.071
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 565,173
 
 The records of these runs are in this folder, one file a stage.

@@ -1,0 +1,80 @@
+Release 1.0 runs
+================
+
+The release commit is ``14cbcb5``: the layout of commit ``6fc9540``, which run
+``signoff-9`` signed off and recorded, with the documents, the run records and
+the excerpts of release 1.0. Later commits add these records and correct
+documents only; they change no input of any stage.
+
+release-1
+---------
+
+``signoff run signoff/dongying_pcp.toml --release`` in the project folder on
+the files of commit ``14cbcb5`` (10 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  placement    3 of 3 items passed, 24 s
+    PASS  crossings    10 of 10 items passed, 85 s
+    PASS  electrical   19 of 19 items passed, 90 s
+    PASS  slack        39 of 39 items passed, 92 s
+    PASS  clocks       16 of 16 items passed, 133 s
+    PASS  exceptions   3 of 3 items passed, 135 s
+    PASS  power        4 of 4 items passed, 297 s
+    PASS  routing      6 of 6 items passed, 411 s
+    PASS  ir           2 of 2 items passed, 448 s
+    PASS  lvs          11 of 11 items passed, 594 s
+    PASS  drc          3 of 3 items passed, 618 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=27218 die_area_um2=3.1758e+06 cell_area_um2=5.6517e+05
+    power_mw=17.166 period_ns=9.71 setup_slack_ns=0.6239 hold_slack_ns=0.071365
+    SIGNOFF PASS dongying_pcp: 31 passed; not applicable: frozen, levels, faults
+
+Nothing is open: ``signoff/pending`` does not exist. The record check compared
+the figures with those that ``signoff-9`` wrote to ``runs/signoff.csv`` and
+found them equal. The ``rebuilt`` check found the committed LEF and both
+Liberty models equal to the ones that ``make handoff`` built from the layout.
+
+signoff-10
+----------
+
+``make signoff`` on a clean clone of commit ``14cbcb5`` (no ``build`` folder),
+29 minutes: synthesis, the layout, the GDS, the hand-off views with their check,
+the whole sign-off run with the kit's extra DRC rules, the project's own checks
+and the path reports. The rebuilt DEF and the timing models were byte for byte
+those of the project folder. The whole run::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  placement    3 of 3 items passed, 28 s
+    PASS  electrical   19 of 19 items passed, 91 s
+    PASS  slack        39 of 39 items passed, 92 s
+    PASS  clocks       16 of 16 items passed, 144 s
+    PASS  ir           2 of 2 items passed, 434 s
+    PASS  lvs          11 of 11 items passed, 603 s
+    PASS  drc          3 of 3 items passed, 1446 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... synth_cells=27218 die_area_um2=3.1758e+06 cell_area_um2=5.6517e+05
+    power_mw=17.166 period_ns=9.71 setup_slack_ns=0.6239 hold_slack_ns=0.071365
+    SIGNOFF PASS dongying_pcp: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check is not applicable in a clone with no locked limits beside it; in
+the project folder (``signoff-9``, ``release-1``) it passes. The record check
+found every figure equal to those in ``runs/signoff.csv``, which are the
+figures of the README's table. The own checks and path reports gave the same
+figures as after ``signoff-9``: insertion delay 1.612 to 1.963 ns and skew
+0.351 ns at slow, utilization 53.00% and 55.60%, window ratio 1.113 and read
+slack +4.116 ns, no TopMetal2 shape, eight chains flushed, every control output
+known after both resets, and the view check passed in all seven steps.
+
+Not run in either
+-----------------
+
+- The kit's density rules: the block has no metal fill, which the chip adds
+  (integration notes, Metal fill and density).
+- The release run leaves out the kit's extra DRC rules, as the sign-off command
+  does for a release of over 10,000 cells; ``signoff-9`` and ``signoff-10`` ran
+  them and found nothing.
