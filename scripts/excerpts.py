@@ -403,7 +403,7 @@ def electrical_excerpt(report, timing):
     return [report.path, timing.folder / '*' / '*' / 'max_*.rpt'], lines
 
 
-def utilization_excerpt(report, run_dir, check_dir):
+def utilization_excerpt(report, run_dir, check_dir, layout_dir):
     lines = [report.verdict()] + report.items('placement') + report.items('size') + report.notes('size')
     lines.append(report.figures(['die_width_um', 'die_height_um', 'core_width_um', 'core_height_um',
                                  'placed_cells', 'synth_cells', 'cell_area_um2', 'utilisation_pct']))
@@ -445,7 +445,19 @@ def utilization_excerpt(report, run_dir, check_dir):
             or abs(float(figures.group(4)) - report.figure('core_area_um2')) > 1:
         raise Missing(f'{shown(final)}: utilization, cell or core area differs from report.json; '
                       f'the checks did not measure the layout of this run')
-    return [report.path, start, final, notes], lines
+    # the window at each stage, as the layout's stage reports give it
+    stages = []
+    for stage in ('3_place', '4_cts', '5_route', '6_final'):
+        path = layout_dir / f'{stage}.rpt'
+        text = read_text(path)
+        values = {}
+        for name in ('cells', 'window_placed_area_um2', 'window_area_ratio', 'window_read_slack_ns'):
+            values[name] = needed_line(text, rf'^{name} (\S+)$', path, name)
+        lines.append(f'{stage}.rpt: cells {values["cells"]}, window placed area {values["window_placed_area_um2"]} um2, '
+                     f'ratio {values["window_area_ratio"]}, read slack {values["window_read_slack_ns"]} ns '
+                     f'(the layout\'s own timing at that stage)')
+        stages.append(path)
+    return [report.path, start, final, notes] + stages, lines
 
 
 def bench_excerpt(report, run_dir):
@@ -698,7 +710,7 @@ def main():
         build('drop.txt', drop_excerpt, report, run_dir)
         build('drc_lvs.txt', drc_lvs_excerpt, report, run_dir)
         build('electrical.txt', electrical_excerpt, report, timing)
-        build('utilization_window.txt', utilization_excerpt, report, run_dir, check_dir)
+        build('utilization_window.txt', utilization_excerpt, report, run_dir, check_dir, options.layout)
         build('bench_figures.txt', bench_excerpt, report, run_dir)
         entries = options.path_reports.split()
         if not entries:
