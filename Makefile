@@ -4,8 +4,41 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 SIGNOFF_DIR := $(BUILD)/signoff
+ECO_DIR := $(BUILD)/eco
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+
+# The release that the hand-off, sign-off and own checks judge: 1.1 (the change order on the
+# final 1.0 database) unless RELEASE=1.0 is given. Release 1.0 is built by the layout stages
+# below and signed off with its own configuration.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+CONFIG := signoff/$(DESIGN)_1_0.toml
+FINAL_DIR := $(LAYOUT_DIR)
+FINAL_STAGE := 6_final
 HANDOFF_DIR := $(BUILD)/handoff
+SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_0
+CHECK_DIR := $(BUILD)/checks_1_0
+COMMITTED_VIEW_DIR := views/release_1_0
+else ifeq ($(RELEASE),1.1)
 CONFIG := signoff/$(DESIGN).toml
+FINAL_DIR := $(ECO_LAYOUT_DIR)
+FINAL_STAGE := 9_final
+HANDOFF_DIR := $(ECO_DIR)/handoff
+SIGNOFF_RUN := $(SIGNOFF_DIR)/full
+CHECK_DIR := $(BUILD)/checks
+COMMITTED_VIEW_DIR := views
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
+ifeq ($(RELEASE),1.0)
+RELEASE_DESIGN := design.json
+RELEASE_TESTS := tests
+else
+RELEASE_DESIGN := eco/design.json
+RELEASE_TESTS := $(ECO_DIR)/src/tests
+endif
+RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
 
 # floorplan and placement settings
 WINDOW_DENSITY ?= 0.6
@@ -103,14 +136,14 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha256
 	@cat $(LAYOUT_DIR)/6_final.rpt
 
 # GDS of the final database with the kit's cell and SRAM layouts
-gds: $(LAYOUT_DIR)/6_final.gds
+gds: $(FINAL).gds
 
-$(LAYOUT_DIR)/6_final_gds.sha256: FORCE | $(LAYOUT_DIR)/6_final.odb
-	$(call stamp,$(LAYOUT_DIR)/6_final.def flow/gds.py,)
+$(FINAL)_gds.sha256: FORCE | $(FINAL).odb
+	$(call stamp,$(FINAL).def flow/gds.py,)
 
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.sha256
-	$(PYTHON_EXE) flow/gds.py $(LAYOUT_DIR)/6_final.def $@ > $(LAYOUT_DIR)/6_final_gds.log 2>&1
-	@tail -1 $(LAYOUT_DIR)/6_final_gds.log
+$(FINAL).gds: $(FINAL)_gds.sha256
+	$(PYTHON_EXE) flow/gds.py $(FINAL).def $@ > $(FINAL)_gds.log 2>&1
+	@tail -1 $(FINAL)_gds.log
 
 # Hand-off views for the chip, from the final layout: GDS, abstract, netlist without and with
 # supply pins, parasitics and a timing model at the slow and the fast corner, and the
@@ -120,34 +153,35 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final_gds.sha256
 # models are committed in views/ as well (make views), and their first line says so.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _slow.spef _fast.spef \
 	_slow.lib _fast.lib _func.sdc _shift.sdc _scan_chains.txt)
-COMMITTED_VIEWS := $(addprefix views/$(DESIGN),.lef _slow.lib _fast.lib)
+COMMITTED_VIEWS := $(addprefix $(COMMITTED_VIEW_DIR)/$(DESIGN),_slow.lib _fast.lib)
 VIEW_NOTE := generated from the final layout by make handoff and committed by make views; do not edit
+VIEW_SETTINGS := VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=$(FINAL_STAGE) LAYOUT_DIR=$(FINAL_DIR)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: views
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check_views.log
 
-$(HANDOFF_DIR)/views.sha256: FORCE | $(LAYOUT_DIR)/6_final.gds
-	$(call stamp,$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(FLOW_SCRIPTS) \
+$(HANDOFF_DIR)/views.sha256: FORCE | $(FINAL).gds
+	$(call stamp,$(FINAL).odb $(FINAL).def $(FINAL).gds $(FLOW_SCRIPTS) \
 		flow/views.tcl constraints/func.sdc constraints/shift.sdc,)
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
-	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(LAYOUT_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
-	VIEW=netlist VIEW_DIR=$(HANDOFF_DIR) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/netlist.log)
-	VIEW=abstract VIEW_DIR=$(HANDOFF_DIR) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/abstract.log)
+	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FINAL_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	VIEW=netlist $(VIEW_SETTINGS) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/netlist.log)
+	VIEW=abstract $(VIEW_SETTINGS) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/abstract.log)
 	sed -i -e '1i # $(VIEW_NOTE)' -e '/^# generated-by: /d' $(HANDOFF_DIR)/$(DESIGN).lef
 	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/timing_model.sdc
 	for corner in slow fast; do \
-		VIEW=parasitics VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) \
+		VIEW=parasitics VIEW_CORNER=$$corner $(VIEW_SETTINGS) \
 			$(OPENROAD) flow/views.tcl > $(HANDOFF_DIR)/parasitics_$$corner.log 2>&1 || exit 1; \
-		FLOW_CORNERS=$$corner VIEW=timing VIEW_SDC=$(HANDOFF_DIR)/timing_model.sdc VIEW_DIR=$(HANDOFF_DIR) \
+		FLOW_CORNERS=$$corner VIEW=timing VIEW_SDC=$(HANDOFF_DIR)/timing_model.sdc $(VIEW_SETTINGS) \
 			$(call layout,flow/views.tcl,$(HANDOFF_DIR)/timing_$$corner.log) || exit 1; \
 		sed -i -e '1i /* $(VIEW_NOTE) */' -e '/^\/\* generated-by: .*\*\/$$/d' $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib; \
 	done
 	for mode in func shift; do \
-		VIEW=constraints VIEW_SDC=constraints/$$mode.sdc VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) \
+		VIEW=constraints VIEW_SDC=constraints/$$mode.sdc VIEW_MODE=$$mode $(VIEW_SETTINGS) \
 			$(call layout,flow/views.tcl,$(HANDOFF_DIR)/constraints_$$mode.log) || exit 1; \
 	done
 
@@ -173,11 +207,12 @@ $(HANDOFF_DIR)/check_views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl $(VIEW_
 	done; \
 	cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
-# the committed abstract and timing models, from checked hand-off views
+# the committed timing models of the release, from checked hand-off views; the abstract of
+# release 1.0 stands for both releases, and sign-off checks that 1.1 rebuilds it unchanged
 views: $(COMMITTED_VIEWS)
 
-$(COMMITTED_VIEWS): views/%: $(HANDOFF_DIR)/% $(HANDOFF_DIR)/check_views.log
-	@mkdir -p views
+$(COMMITTED_VIEWS): $(COMMITTED_VIEW_DIR)/%: $(HANDOFF_DIR)/% $(HANDOFF_DIR)/check_views.log
+	@mkdir -p $(COMMITTED_VIEW_DIR)
 	cp $< $@
 
 # Feed points of the drop analysis for the [power] table of the sign-off configuration, from the
@@ -192,11 +227,11 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # The whole sign-off on the final layout, and the timing checks alone between layouts
 # the whole sign-off, then the project's own checks of the targets that it does not measure
 signoff: handoff
-	signoff run $(CONFIG) --out $(SIGNOFF_DIR)/full
+	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
 
-signoff-timing: $(LAYOUT_DIR)/6_final.odb
-	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_DIR)/timing
+signoff-timing: $(FINAL).odb
+	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_RUN)_timing
 
 # sign-off of the constraints on the placed design, in every mode
 early: $(LAYOUT_DIR)/3_place.odb
@@ -219,21 +254,23 @@ check: $(LAYOUT_DIR)/3_place.odb
 equiv: $(LAYOUT_DIR)/3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_FILES),$(LAYOUT_DIR)/3_global_place.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
 
-# continuous integration: the lock, design and bench, the flow through placement with its
-# checks, equivalence and the early sign-off
-ci:
+# continuous integration: the lock, design, bench, coverage and mutants of release 1.1 and its
+# reset check; the 1.0 flow through placement with its checks, equivalence and the early
+# sign-off; and of the change order what needs no routed database: the 1.1 synthesis, its
+# equivalence with the 1.1 RTL and the cones that the change order copies
+ci: eco-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	$(MAKE) reset_x
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) equiv
-	$(MAKE) early
+	$(MAKE) RELEASE=1.0 early
+	$(MAKE) eco-equiv
 
 # the project's own checks of the targets that sign-off does not measure
-CHECK_DIR := $(BUILD)/checks
-FINAL_DATABASE ?= $(LAYOUT_DIR)/6_final.odb
+FINAL_DATABASE ?= $(FINAL).odb
 CLOCK_DATABASE ?= $(FINAL_DATABASE)
-FINAL_GDS ?= $(LAYOUT_DIR)/6_final.gds
+FINAL_GDS ?= $(FINAL).gds
 SCAN_DATABASE ?= $(FINAL_DATABASE)
 FINAL_CLOCKS ?= propagated
 CLOCK_CORNERS := slow typ fast
@@ -250,7 +287,7 @@ clock_report: $(CLOCK_DATABASE)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		log=$(CHECK_DIR)/clock_$$corner.log; \
-		spef=$$(ls $(SIGNOFF_DIR)/full/parasitics/$${corner}_*.spef 2> /dev/null); \
+		spef=$$(ls $(SIGNOFF_RUN)/parasitics/$${corner}_*.spef 2> /dev/null); \
 		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; status=1; continue; }; \
 		CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 			$(call layout,scripts/clock_report.tcl,$$log) || status=1; \
@@ -266,7 +303,7 @@ path_reports: $(FINAL_DATABASE)
 	@mkdir -p $(CHECK_DIR)/paths
 	@for item in $(PATH_REPORTS); do \
 		report=$${item%%:*}; rest=$${item#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
-		spef=$$(ls $(SIGNOFF_DIR)/full/parasitics/$${corner}_*.spef 2> /dev/null); \
+		spef=$$(ls $(SIGNOFF_RUN)/parasitics/$${corner}_*.spef 2> /dev/null); \
 		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; exit 1; }; \
 		out=$(CHECK_DIR)/paths/$${report}_$${mode}_$${corner}; \
 		PATH_REPORT=$$report PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DATABASE=$< PATH_SPEF=$$spef \
@@ -282,7 +319,7 @@ utilization: $(LAYOUT_DIR)/1_floorplan.odb $(FINAL_DATABASE)
 		$(call layout,scripts/utilization.tcl,$(CHECK_DIR)/utilization_start.log) || status=1; \
 	grep -E '^(MISS|utilization|window|Error)' $(CHECK_DIR)/utilization_start.log; \
 	UTIL_STAGE=final UTIL_DATABASE=$(FINAL_DATABASE) UTIL_NOTES=$(CHECK_DIR)/window_netlist.txt UTIL_CLOCKS=$(FINAL_CLOCKS) \
-		UTIL_SPEF=$(SIGNOFF_DIR)/full/parasitics/slow_1p08V_125C.spef \
+		UTIL_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
 		$(call layout,scripts/utilization.tcl,$(CHECK_DIR)/utilization_final.log) || status=1; \
 	grep -E '^(MISS|utilization|window|Error)' $(CHECK_DIR)/utilization_final.log; \
 	exit $$status
@@ -314,9 +351,9 @@ scan_flush: $(SCAN_DATABASE)
 		status=$$?; grep '^\(scan_flush\|\[\)' $(CHECK_DIR)/scan/sim.log; exit $$status
 
 # no control output unknown after both resets, in four states on the RTL
-reset_x:
+reset_x: $(if $(filter 1.1,$(RELEASE)),eco-src)
 	@mkdir -p $(CHECK_DIR)
-	@$(call simulate,$(RTL_FILES) tests/reset_x_tb.sv,reset_x_tb,$(CHECK_DIR)/reset_x.log); \
+	@$(call simulate,$(RELEASE_RTL_FILES) $(RELEASE_TESTS)/reset_x_tb.sv,reset_x_tb,$(CHECK_DIR)/reset_x.log); \
 		status=$$?; grep -E 'reset_x|ERROR|FATAL' $(CHECK_DIR)/reset_x.log; exit $$status
 
 # every bench run in the four-state simulator
@@ -326,9 +363,9 @@ bench-four-state:
 pictures: $(LAYOUT_DIR)/1_floorplan.png $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
 
 # the small pictures of the final and the placed layout that the run records show
-runs/layout.png: $(LAYOUT_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=720 \
-		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
+runs/layout.png: $(FINAL).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=720 \
+		openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/layout_picture.log 2>&1
 
 runs/placement.png: $(LAYOUT_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=720 \
@@ -340,7 +377,7 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb
 
 # Short excerpts of a whole sign-off run and of the own checks and path reports made after it,
 # for the run records: make excerpts RUN=signoff-8 COMMIT=abc1234
-EXCERPT_RUN_DIR ?= $(SIGNOFF_DIR)/full
+EXCERPT_RUN_DIR ?= $(SIGNOFF_RUN)
 EXCERPT_CHECK_DIR ?= $(CHECK_DIR)
 EXCERPT_DIR ?= runs/excerpts
 
@@ -349,7 +386,138 @@ EXCERPT_DIR ?= runs/excerpts
 excerpts:
 	python3 scripts/excerpts.py --run '$(RUN)' --commit '$(COMMIT)' --signoff $(EXCERPT_RUN_DIR) \
 		--checks $(EXCERPT_CHECK_DIR) --path-reports '$(PATH_REPORTS)' --clock-corners '$(CLOCK_CORNERS)' \
-		--handoff $(HANDOFF_DIR) --layout $(LAYOUT_DIR) --out $(EXCERPT_DIR)
+		--handoff $(HANDOFF_DIR) --layout $(FINAL_DIR) --out $(EXCERPT_DIR)
+
+# Release 1.1, an engineering change order on the final 1.0 database. The RTL and test changes
+# are patches in eco/, applied to a copy of rtl/, tb/ and tests/ in build/eco/src; eco/design.json
+# names the patched files.
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_DIR)/src.sha256: FORCE
+	$(call stamp,$(sort $(wildcard rtl/* tb/* tests/*)) $(ECO_PATCHES) eco/design.json,)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# The 1.1 RTL synthesised with the 1.0 settings: the reference of equivalence for the change.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco-synth eco-equiv eco-netlist eco-clock-report eco-rounds eco-final
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO_SRC)/applied
+	$(call stamp,eco/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),)
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(DESIGN),$(ECO_RTL_FILES),$(FUNC_SDC),$(ECO_SYNTH_DIR),$(ECO_SYNTH_DIR)/synth.log)
+	@grep -m1 -E 'cells' $(ECO_SYNTH_DIR)/cell_counts.txt
+
+# The cones to copy: the endpoints of eco/cones.txt in the 1.1 netlist, back to registers, SRAMs
+# and ports, which keep their names between the 1.0 and the 1.1 netlist.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+ECO_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	$(PLATFORM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+$(ECO_LAYOUT_DIR)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.txt flow/eco_cones.py
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	python3 flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(ECO_LEFS) --expect eco/cones.txt \
+		--tcl $@ --report $(ECO_LAYOUT_DIR)/cones.txt
+
+# the 1.1 netlist against the 1.1 RTL
+eco-equiv: $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/cones.tcl
+	$(call equivalence,$(DESIGN),$(ECO_RTL_FILES),$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv)
+
+# Stage 7: the netlist change, the new cells' places and the spare cells, on the final 1.0
+# database; stage 8: rounds of routing and repair, each on the sign-off parasitics of the round
+# before; stage 9: the final database of release 1.1.
+ECO_SCRIPTS := flow/setup.tcl flow/scan.tcl flow/eco_lib.tcl $(SRAM_VIEWS)
+ECO_SETTINGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_DIR=$(ECO_LAYOUT_DIR) ECO_START_DIR=$(LAYOUT_DIR)
+ECO_LAST_ROUND := 2
+
+eco-netlist: $(ECO_LAYOUT_DIR)/7_netlist.odb
+
+$(ECO_LAYOUT_DIR)/7_netlist.sha256: FORCE | $(ECO_LAYOUT_DIR)/cones.tcl $(LAYOUT_DIR)/6_final.odb
+	$(call stamp,$(ECO_LAYOUT_DIR)/cones.tcl $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/scan_chains.txt \
+		$(ECO_SCRIPTS) flow/eco_netlist.tcl flow/eco_spares.tcl $(FUNC_SDC),)
+
+$(ECO_LAYOUT_DIR)/7_netlist.odb: $(ECO_LAYOUT_DIR)/7_netlist.sha256
+	$(ECO_SETTINGS) $(call layout,flow/eco_netlist.tcl,$(ECO_LAYOUT_DIR)/7_netlist.log)
+	@grep '^eco: \|^spares: ' $(ECO_LAYOUT_DIR)/7_netlist.log
+
+# the clock report at every corner before routing (review finding ECO-1), on placement estimates
+eco-clock-report: $(ECO_LAYOUT_DIR)/clock_report.log
+
+$(ECO_LAYOUT_DIR)/clock_report.log: $(ECO_LAYOUT_DIR)/7_netlist.odb scripts/clock_report.tcl
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		log=$(ECO_LAYOUT_DIR)/clock_$$corner.log; \
+		CLOCK_DATABASE=$< CLOCK_CORNER=$$corner $(call layout,scripts/clock_report.tcl,$$log) || status=1; \
+		grep -E '^(MISS|insertion|skew|SRAM|clock_report|Error)' $$log; \
+	done > $@.new; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
+
+eco-rounds: $(SIGNOFF_DIR)/eco_round_$(ECO_LAST_ROUND)/report.json
+
+$(ECO_LAYOUT_DIR)/8_round_0.sha256: FORCE | $(ECO_LAYOUT_DIR)/7_netlist.odb $(ECO_LAYOUT_DIR)/clock_report.log
+	$(call stamp,$(ECO_LAYOUT_DIR)/7_netlist.odb $(ECO_SCRIPTS) flow/eco_route.tcl $(FUNC_SDC),)
+
+$(ECO_LAYOUT_DIR)/8_round_0.odb: $(ECO_LAYOUT_DIR)/8_round_0.sha256
+	ECO_ROUND=0 ECO_PREVIOUS=7_netlist $(ECO_SETTINGS) $(call layout,flow/eco_route.tcl,$(ECO_LAYOUT_DIR)/8_round_0.log)
+	@grep '^eco: ' $(ECO_LAYOUT_DIR)/8_round_0.log
+
+# A round's sign-off timing checks, in a folder of their own. They may fail: the next round
+# reads their parasitics and repairs. A run that leaves no parasitics stops the build.
+$(SIGNOFF_DIR)/eco_round_%/report.json: $(ECO_LAYOUT_DIR)/8_round_%.odb
+	-signoff run $(CONFIG) -D stage=8_round_$* --only slack,electrical,clocks --out $(SIGNOFF_DIR)/eco_round_$*
+	@ls $(SIGNOFF_DIR)/eco_round_$*/parasitics/slow_*.spef $(SIGNOFF_DIR)/eco_round_$*/parasitics/fast_*.spef
+
+define eco_round
+$(ECO_LAYOUT_DIR)/8_round_$(1).sha256: FORCE | $(SIGNOFF_DIR)/eco_round_$(2)/report.json
+	$$(call stamp,$(ECO_LAYOUT_DIR)/8_round_$(2).odb $$(wildcard $(SIGNOFF_DIR)/eco_round_$(2)/parasitics/*.spef) \
+		$(ECO_SCRIPTS) flow/eco_route.tcl $(FUNC_SDC),)
+
+$(ECO_LAYOUT_DIR)/8_round_$(1).odb: $(ECO_LAYOUT_DIR)/8_round_$(1).sha256
+	ECO_ROUND=$(1) ECO_PREVIOUS=8_round_$(2) ECO_PARASITICS=$(SIGNOFF_DIR)/eco_round_$(2)/parasitics \
+		$(ECO_SETTINGS) $$(call layout,flow/eco_route.tcl,$(ECO_LAYOUT_DIR)/8_round_$(1).log)
+	@grep '^eco: ' $(ECO_LAYOUT_DIR)/8_round_$(1).log
+endef
+$(foreach round,$(shell seq 1 $(ECO_LAST_ROUND)),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
+
+eco-final: $(ECO_LAYOUT_DIR)/9_final.odb $(ECO_LAYOUT_DIR)/frozen_check.log
+
+# The [frozen] table of the 1.1 sign-off comes from the change order's records: make eco-frozen
+# writes it, and the final stage checks that the committed one equals them.
+ECO_FROZEN := signoff/$(DESIGN)_frozen.toml
+ECO_RECORDS := $(addprefix $(ECO_LAYOUT_DIR)/,removed_cells.txt new_cells.txt spares.txt)
+
+.PHONY: eco-frozen
+
+eco-frozen: $(ECO_LAYOUT_DIR)/9_final.odb
+	python3 scripts/eco_frozen.py $(ECO_RECORDS) $(ECO_FROZEN)
+
+$(ECO_LAYOUT_DIR)/frozen_check.log: $(ECO_LAYOUT_DIR)/9_final.odb scripts/eco_frozen.py $(ECO_FROZEN)
+	python3 scripts/eco_frozen.py $(ECO_RECORDS) $(ECO_LAYOUT_DIR)/frozen.toml > $@.new
+	@cmp -s $(ECO_LAYOUT_DIR)/frozen.toml $(ECO_FROZEN) || \
+		{ echo "MISS: $(ECO_FROZEN) differs from the change order's records (make eco-frozen)"; exit 1; }
+	@mv $@.new $@
+
+$(ECO_LAYOUT_DIR)/9_final.sha256: FORCE | $(SIGNOFF_DIR)/eco_round_$(ECO_LAST_ROUND)/report.json
+	$(call stamp,$(ECO_LAYOUT_DIR)/8_round_$(ECO_LAST_ROUND).odb $(ECO_SCRIPTS) flow/eco_final.tcl $(FUNC_SDC),)
+
+$(ECO_LAYOUT_DIR)/9_final.odb: $(ECO_LAYOUT_DIR)/9_final.sha256
+	ECO_PREVIOUS=8_round_$(ECO_LAST_ROUND) $(ECO_SETTINGS) $(call layout,flow/eco_final.tcl,$(ECO_LAYOUT_DIR)/9_final.log)
+	@cat $(ECO_LAYOUT_DIR)/9_final.rpt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR)

@@ -8,7 +8,7 @@ if {$::env(VIEW) eq "parasitics"} {
     foreach lef {sg13g2_tech sg13g2_stdcell RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
         read_lef $platform/lef/$lef.lef
     }
-    read_def $::env(LAYOUT_DIR)/6_final.def
+    read_def $::env(LAYOUT_DIR)/$::env(VIEW_STAGE).def
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     set corner $::env(VIEW_CORNER)
     set scale [dict get {slow 1.12 fast 0.88} $corner]
@@ -17,7 +17,7 @@ if {$::env(VIEW) eq "parasitics"} {
 } else {
     source flow/setup.tcl
     set ::clock_tree_built 1
-    read_db $layout_dir/6_final.odb
+    read_db $layout_dir/$::env(VIEW_STAGE).odb
     set view_dir $::env(VIEW_DIR)
 
     # The abstract blocks each layer in use over the whole die. A session loads one corner for

@@ -46,11 +46,15 @@ if {$spef ne ""} {
     set parasitics "estimated from placement"
 }
 
-# sinks: flop clock pins and SRAM clock pins; clock gates and lockup latches are not sinks
+# Sinks: flop clock pins and SRAM clock pins; clock gates and lockup latches are not sinks.
+# Spare flops (spare_*) are not counted: they take no clock and sit on no chain until a later
+# metal fix wires them into the function.
 set block [ord::get_db_block]
 set flop_count 0
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} { incr flop_count }
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        incr flop_count
+    }
 }
 set flops {}
 set srams {}
