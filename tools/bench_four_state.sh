@@ -1,11 +1,14 @@
 #!/bin/sh
-# usage: tools/bench_four_state.sh [OUT_DIR]
-# Every bench run of design.json in the four-state simulator poppy, with the kit's cell and SRAM
+# usage: tools/bench_four_state.sh [OUT_DIR] [DESIGN_JSON]
+# Every bench run of the design file (design.json for release 1.0, eco/design.json for the
+# patched copy of release 1.1) in the four-state simulator poppy, with the kit's cell and SRAM
 # models; the runs that ask Verilator for a random start (+verilator+rand+reset) also start the
 # design from a random two-state state here. Exits 1 if any run fails.
 set -e
 cd "$(dirname "$0")/.."
 out=${1:-build/bench_four_state}
+design=${2:-design.json}
+[ -r "$design" ] || { echo "FAIL: cannot read $design"; exit 1; }
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 list="$out/files.f"
@@ -16,11 +19,11 @@ list="$out/files.f"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
     echo "$kit/sg13g2_sram/verilog/$model.v"
   done
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["files"] + d["bench"]["files"]))'
 } > "$list"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["clocks"][0]["period_ns"])')
 status=0
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$out/runs.txt"
+python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))' > "$out/runs.txt"
 while read -r plusargs; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
   start=""
