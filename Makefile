@@ -357,8 +357,8 @@ reset_x: $(if $(filter 1.1,$(RELEASE)),eco-src)
 		status=$$?; grep -E 'reset_x|ERROR|FATAL' $(CHECK_DIR)/reset_x.log; exit $$status
 
 # every bench run in the four-state simulator
-bench-four-state:
-	tools/bench_four_state.sh $(BUILD)/bench_four_state
+bench-four-state: $(if $(filter 1.1,$(RELEASE)),eco-src)
+	tools/bench_four_state.sh $(BUILD)/bench_four_state_$(RELEASE) $(RELEASE_DESIGN)
 
 pictures: $(LAYOUT_DIR)/1_floorplan.png $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
 
@@ -449,7 +449,14 @@ ECO_LAST_ROUND := 2
 
 eco-netlist: $(ECO_LAYOUT_DIR)/7_netlist.odb
 
-$(ECO_LAYOUT_DIR)/7_netlist.sha256: FORCE | $(ECO_LAYOUT_DIR)/cones.tcl $(LAYOUT_DIR)/6_final.odb
+# The start must be the final 1.0 database of the release runs: its DEF has the hash in
+# eco/start.sha256, that of the DEF which run signoff-10 rebuilt on a clean clone.
+$(ECO_LAYOUT_DIR)/start_check.log: $(LAYOUT_DIR)/6_final.odb eco/start.sha256
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	sha256sum -c eco/start.sha256 > $@.new || { echo "MISS: the final 1.0 DEF differs from release 1.0's"; exit 1; }
+	@mv $@.new $@
+
+$(ECO_LAYOUT_DIR)/7_netlist.sha256: FORCE | $(ECO_LAYOUT_DIR)/cones.tcl $(ECO_LAYOUT_DIR)/start_check.log
 	$(call stamp,$(ECO_LAYOUT_DIR)/cones.tcl $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/scan_chains.txt \
 		$(ECO_SCRIPTS) flow/eco_netlist.tcl flow/eco_spares.tcl $(FUNC_SDC),)
 
