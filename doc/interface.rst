@@ -167,7 +167,7 @@ address not listed reads 0 and ignores writes; the access is acknowledged.
    * - 0x00
      - ID
      - read
-     - LANES (7:0), 40 (15:8), 64 (23:16), revision 1 (31:24)
+     - LANES (7:0), 40 (15:8), 64 (23:16), revision 2 (31:24)
      - 
    * - 0x01
      - CTRL
@@ -220,6 +220,11 @@ address not listed reads 0 and ignores writes; the access is acknowledged.
      - read, write clears
      - samples dropped by the chirp and frame checks
      - 0
+   * - 0x0E
+     - SATURATED
+     - read, write clears
+     - range samples in which the shift saturated I, Q or both
+     - 0
 
 RUN: while 0, a frame's first sample (SOF and SOC) is not taken
 (``s_axis_tready`` low once it reaches the input buffer); a frame that is open
@@ -233,6 +238,17 @@ COEF_DATA: a write stores HI and HQ as tap TAP of type TYPE; a read returns
 them, with the other bits 0. Either access then advances COEF_ADDR: TAP
 increments, and after 39 it returns to 0 and TYPE increments (3 wraps to 0), so
 that all 160 coefficients can be written or read in one burst.
+
+The counters CHIRPS to SATURATED are 32 bits wide and wrap from 0xFFFFFFFF to 0.
+A write of any value clears a counter.
+
+SATURATED counts the range samples that the shift saturated (specification,
+Pulse compression), one count for each range sample whether I, Q or both were
+limited. A range sample is counted in the ``clk`` cycle in which it is handed to
+the corner-turn writer. Every range sample is written, those of an aborted
+frame included although no spectrum shows them, except those in flight at a
+core reset (see Resets). A sample dropped by the chirp and frame checks gives
+no range sample.
 
 Requests that meet
 ------------------
@@ -250,8 +266,9 @@ Requests that meet
   whose first sample is taken in a later ``clk`` cycle than the register update.
 - STATUS set against clear: a bit set by the hardware in the cycle of a write
   that clears it stays set.
-- Counters: a count event in the cycle of a write that clears the counter is
-  counted, so the counter reads 1.
+- Counters (CHIRPS to SATURATED): a count event in the cycle of a write that
+  clears the counter is counted, so the counter reads 1. A read in the cycle of
+  a count event returns the count without that event.
 - RUN cleared while a frame's first sample waits for a half: the sample stays
   in the input buffer until RUN is set again.
 
@@ -276,7 +293,10 @@ Resets
 - Core reset during stream traffic. ``s_axis_tready`` and ``m_axis_tvalid`` fall
   at once. Samples in flight and spectra in progress are lost, the halves are
   free again, and the first sample after the reset must start a frame (SOF and
-  SOC).
+  SOC). A sample is in flight from its port handshake until its range sample
+  has been written to the corner-turn memory. The reset clears SATURATED with
+  the other counters, so that the count after it holds only range samples of
+  samples taken after the reset.
 - Both resets together act as each alone.
 - An access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises, and a
   sample in the first ``clk`` cycle after ``rst_n`` rises, are taken normally

@@ -40,7 +40,8 @@ port on its own clock.
    * - ``pcp_coef_mem``
      - two 64x64 coefficient SRAMs and their register access
    * - ``pcp_combine``
-     - lane sum, shift with rounding and saturation
+     - lane sum, shift with rounding and saturation, the saturation flag of
+       each range sample
    * - ``pcp_ct_wr``
      - corner-turn writer: (gate, chirp) to bank, word and slot
    * - ``pcp_ct_mem``
@@ -159,6 +160,23 @@ for I and Q alike, where ``>>`` is an arithmetic shift, ``round`` is
 ``2^(SHIFT-1)`` for SHIFT above 0 and 0 for SHIFT = 0 (round half up), and
 ``sat16`` limits the result to -32768 .. 32767.
 
+A range sample is saturated when ``sat16`` limits its I, its Q or both, that is
+when a shifted part lies outside -32768 .. 32767. The decision is taken from
+the same comparison that limits the parts and travels with the range sample,
+and register SATURATED counts the saturated range samples as they are handed to
+the corner-turn writer (interface description, Registers). A complex product is
+at most 2^21 in magnitude (``x = -2048 - 2048j`` times ``h = -512 - 512j``), so
+each part of the sum stays within 40 * 2^21 = 83,886,080. A shifted part of
+32,768 needs a sum of 2^(15 + SHIFT) less ``round``, so range samples can
+saturate at SHIFT 0 to 11 (2^26 - 2^10 at SHIFT 11) and never at SHIFT 12 to
+15 (2^27 - 2^11 at SHIFT 12). At SHIFT 11 only one part at a time can reach the
+limits, since both at 32,767 or beyond would need a magnitude of
+sqrt(2) * 67,105,792, about 94.9 million.
+
+Release 1.0 has no SATURATED register (address 0x0E reads 0 there, as an
+address that is not listed) and reads revision 1 in ID. Release 1.1 adds
+SATURATED and reads revision 2.
+
 The sequencer takes ``S = ceil(T / LANES)`` steps for each sample. In step
 ``s`` lane ``l`` reads tap ``k = s * LANES + l``. Taps with ``k >= T`` or
 ``k > n`` add a zero product. The window holds the last 40 processed samples
@@ -248,11 +266,12 @@ domain; ``scan_mode`` bypasses both synchronizers.
 
 - Core reset (``rst_n``) alone clears the datapath, both halves' state, the
   FFT engine, the output FIFO and the core registers (settings return to their
-  reset values). SRAM contents are kept but are not valid data. While the core
-  is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low; a spectrum in
-  progress is withdrawn without ``m_axis_tlast``, so the receiving block must be
-  reset with this one. A register request waits, unacknowledged, until the core
-  is out of reset.
+  reset values and counters to 0). SRAM contents are kept but are not valid
+  data. Range samples in flight are not written and are not counted. While
+  the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low; a
+  spectrum in progress is withdrawn without ``m_axis_tlast``, so the receiving
+  block must be reset with this one. A register request waits, unacknowledged,
+  until the core is out of reset.
 - Register-port reset (``cfg_rst_n``) alone clears the ``cfg_clk`` side
   (``cfg_ack`` low). The core registers keep their values.
 - The outcome of a register access in flight at either reset is given in the
