@@ -226,7 +226,7 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 
 # The whole sign-off on the final layout, and the timing checks alone between layouts
 # the whole sign-off, then the project's own checks of the targets that it does not measure
-signoff: handoff
+signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final)
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
 
@@ -246,6 +246,16 @@ check: $(LAYOUT_DIR)/3_place.odb
 		mode=$${check%%:*}; rest=$${check#*:}; stage=$${rest%%:*}; sdc=$${rest#*:}; \
 		log=$(LAYOUT_DIR)/check_$$mode.log; \
 		CHECK_MODE=$$mode CHECK_DATABASE=$(LAYOUT_DIR)/$$stage.odb CHECK_SDC=constraints/$$sdc.sdc \
+			$(call layout,scripts/check_layout.tcl,$$log) || { grep -E '^MISS|rror' $$log; exit 1; }; \
+		tail -1 $$log; \
+	done
+
+# the same checks of the placed design on the final database of the release, in each mode
+check_final: $(FINAL_DATABASE)
+	@mkdir -p $(CHECK_DIR)
+	@for mode in func shift; do \
+		log=$(CHECK_DIR)/check_final_$$mode.log; \
+		CHECK_MODE=$$mode CHECK_DATABASE=$< CHECK_SDC=constraints/$$mode.sdc \
 			$(call layout,scripts/check_layout.tcl,$$log) || { grep -E '^MISS|rror' $$log; exit 1; }; \
 		tail -1 $$log; \
 	done
@@ -277,9 +287,9 @@ CLOCK_CORNERS := slow typ fast
 LIBERTY_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PYTHON_EXE ?= python3
 
-.PHONY: own_checks clock_report utilization no_top_metal2 scan_flush reset_x bench-four-state path_reports
+.PHONY: own_checks clock_report utilization no_top_metal2 scan_flush reset_x bench-four-state path_reports check_final
 
-own_checks: clock_report utilization no_top_metal2 scan_flush reset_x
+own_checks: clock_report utilization no_top_metal2 scan_flush reset_x check_final
 
 # insertion delay and skew of clk, one corner a session, on the parasitics that the whole
 # sign-off run extracted (make signoff runs it first)
@@ -386,7 +396,8 @@ EXCERPT_DIR ?= runs/excerpts
 excerpts:
 	python3 scripts/excerpts.py --run '$(RUN)' --commit '$(COMMIT)' --signoff $(EXCERPT_RUN_DIR) \
 		--checks $(EXCERPT_CHECK_DIR) --path-reports '$(PATH_REPORTS)' --clock-corners '$(CLOCK_CORNERS)' \
-		--handoff $(HANDOFF_DIR) --layout $(FINAL_DIR) --out $(EXCERPT_DIR)
+		--handoff $(HANDOFF_DIR) --layout $(FINAL_DIR) --start-layout $(LAYOUT_DIR) --final-stage $(FINAL_STAGE) \
+		--out $(EXCERPT_DIR)
 
 # Release 1.1, an engineering change order on the final 1.0 database. The RTL and test changes
 # are patches in eco/, applied to a copy of rtl/, tb/ and tests/ in build/eco/src; eco/design.json
@@ -501,7 +512,14 @@ $(ECO_LAYOUT_DIR)/8_round_$(1).odb: $(ECO_LAYOUT_DIR)/8_round_$(1).sha256
 endef
 $(foreach round,$(shell seq 1 $(ECO_LAST_ROUND)),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
 
-eco-final: $(ECO_LAYOUT_DIR)/9_final.odb $(ECO_LAYOUT_DIR)/frozen_check.log
+eco-final: $(ECO_LAYOUT_DIR)/9_final.odb $(ECO_LAYOUT_DIR)/frozen_check.log $(ECO_LAYOUT_DIR)/nets_rerouted.txt
+
+# the nets that the change order rewired, by cause; a port net among them is a miss
+$(ECO_LAYOUT_DIR)/nets_rerouted.txt: $(ECO_LAYOUT_DIR)/9_final.odb scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(LAYOUT_DIR)/6_final.def $(ECO_LAYOUT_DIR)/9_final.def $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+		$(ECO_LAYOUT_DIR)/touched_nets.txt $(ECO_LAYOUT_DIR)/8_round_*_nets.txt > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # The [frozen] table of the 1.1 sign-off comes from the change order's records: make eco-frozen
 # writes it, and the final stage checks that the committed one equals them.

@@ -254,3 +254,59 @@ proc eco_inst_nets {inst} {
     }
     return $nets
 }
+
+# The wires of the block's port nets are part of the abstract that chip integration holds (their
+# antenna figures), so no round may move them. Around routing, each port net's wire is set
+# aside and its shapes stand as the net's special wiring, which the routers keep clear of and
+# do not rip up; afterwards the special wiring goes and the wire goes back unchanged.
+proc eco_via_origin {shape via} {
+    set box [$shape getBox]
+    set boxes [$via getBoxes]
+    set left [tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]]
+    set bottom [tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]]
+    list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}]
+}
+
+proc eco_hold_port_nets {} {
+    set block [ord::get_db_block]
+    set ::eco_held_ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set wire [$net getWire]
+        set special [odb::dbSWire_create $net ROUTED]
+        set itr [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [eco_via_origin $shape $via] x y
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                set box [$shape getBox]
+                odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        $net setDoNotTouch 1
+        lappend ::eco_held_ports [list [$net getName] $wire $special]
+    }
+    puts "eco: [llength $::eco_held_ports] port nets held with their wires"
+}
+
+proc eco_release_port_nets {} {
+    set block [ord::get_db_block]
+    foreach held $::eco_held_ports {
+        lassign $held name wire special
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { error "eco: port net $name was wired while held" }
+        odb::dbSWire_destroy $special
+        $net clearSpecial
+        $net setDoNotTouch 0
+        $wire attach $net
+    }
+    set ::eco_held_ports {}
+}

@@ -24,6 +24,7 @@ proc misses {} {
             + [sta::max_fanout_violation_count]}]
 }
 
+eco_hold_port_nets
 if {$round == 0} {
     set stream [open $layout_dir/touched_nets.txt]
     foreach name [split [string trimright [read $stream]] \n] { dict set ::eco_touched $name 1 }
@@ -93,8 +94,11 @@ if {$round == 0} {
     }
 }
 
-# new wires for the changed nets alone
+# new wires for the changed nets alone; a port net among them would change the abstract
 set touched [eco_touched_nets]
+foreach held $::eco_held_ports {
+    if {[dict exists $::eco_touched [lindex $held 0]]} { error "eco: the pins of port net [lindex $held 0] changed" }
+}
 foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -104,6 +108,7 @@ global_connect
 eco_check_start_places
 set drc_report $layout_dir/8_round_${round}_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+eco_release_port_nets
 if {[file exists $drc_report] && [file size $drc_report]} {
     error "eco: the router left violations, see $drc_report"
 }

@@ -40,8 +40,35 @@ foreach {whole kind pattern} [regexp -all -inline $query $sdc_text] {
         expect {[llength [get_$kind -quiet $name]] > 0} "constraint object get_$kind $name exists"
     }
 }
-expect {[check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks]} \
-    "no unconstrained endpoint, unclocked register, loop or bad generated clock ($::env(CHECK_SDC))"
+
+# Spare cells (spare_*) are left out here and from the scan chains below: their flops sit on no
+# chain and take no clock, since they join the function only when a later metal fix wires them.
+# The set-up check writes each finding on a line, with the pins that it names indented below;
+# a finding that names only spare pins is left out.
+set setup_clean [sta::with_output_to_variable setup_text {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+}]
+set setup_findings {}
+set spare_pins 0
+foreach line [split $setup_text \n] {
+    set item [string trim $line]
+    if {$item eq ""} continue
+    if {![string is space [string index $line 0]] || [llength $setup_findings] == 0} {
+        lappend setup_findings [list $item {} 0]
+    } elseif {[string match spare_* $item]} {
+        lset setup_findings end 2 [expr {[lindex $setup_findings end 2] + 1}]
+        incr spare_pins
+    } else {
+        lset setup_findings end 1 [concat [lindex $setup_findings end 1] [list $item]]
+    }
+}
+set setup_findings [lmap finding $setup_findings {
+    lassign $finding text pins spares
+    expr {[llength $pins] || $spares == 0 ? "$text [lrange $pins 0 4]" : [continue]}
+}]
+expect {$setup_clean || ([llength $setup_findings] == 0 && $spare_pins > 0)} \
+    [string trim "no unconstrained endpoint, unclocked register, loop or bad generated clock ($::env(CHECK_SDC);\
+    $spare_pins spare pins left out) [join $setup_findings {; }]"]
 
 proc finish {} {
     puts "check_layout: $::checked checks, $::misses missed"
@@ -64,8 +91,13 @@ expect {abs($die_width - 2246.40) < 0.005 && abs($die_height - 1413.72) < 0.005}
     [format "die measured %.2f x %.2f um, frozen 2246.40 x 1413.72 um" $die_width $die_height]
 expect {abs($core_width - 2226.24) < 0.005 && abs($core_height - 1391.04) < 0.005} \
     [format "core measured %.2f x %.2f um, frozen 2226.24 x 1391.04 um" $core_width $core_height]
+
+# utilization as the project defines it: cells and SRAMs over the core, fill and decap cells
+# (which the final layout adds in every free site) not counted
 set cell_area 0.0
 set macro_area 0.0
+set fill_area 0.0
+set fill_count 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -73,18 +105,23 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+        set fill_area [expr {$fill_area + $area}]
+        incr fill_count
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um" \
-    $utilization $cell_area $macro_area $core_width $core_height]
+set fill_note [format "%d fill and decap cells of %.0f um2 not counted" $fill_count $fill_area]
+puts [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, %s" \
+    $utilization $cell_area $macro_area $core_width $core_height $fill_note]
 if {$::env(CHECK_MODE) eq "floorplan"} {
     expect {abs($utilization - 53.0) <= 0.5} [format "starting utilization %.1f%% is 53%%" $utilization]
     finish
 }
-expect {$utilization >= 50.0 && $utilization <= 65.0} [format "placed utilization %.1f%% within 50 to 65%%" $utilization]
+expect {$utilization >= 50.0 && $utilization <= 65.0} \
+    [format "utilization %.1f%% within 50 to 65%% (%s)" $utilization $fill_note]
 
 # macros: six SRAMs inside the core, fixed, apart, in the planned rows and orientations
 proc sorted_macros {master} {
@@ -224,8 +261,9 @@ foreach inst [$block getInsts] {
 }
 expect {$floating == 0} "every supply pin is on VDD or VSS ($floating are not)"
 
-# scan: every flop a scan flop, eight chains from scan_in to scan_out, balanced within 10%,
-# a lockup latch at each change of clock, no chain ending on a synchronizer's first stage
+# scan: every flop a scan flop, eight chains from scan_in to scan_out through each scan flop
+# once, balanced within 10%, a lockup latch at each change of clock, no chain ending on a
+# synchronizer's first stage
 proc clock_root {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -241,24 +279,51 @@ proc clock_root {iterm} {
     }
     return ""
 }
-# The next scan flop or lockup latch on a chain, or the chain's output port, behind buffers and
-# inverters that repair may have put on the net.
-proc chain_successor {net output} {
-    foreach bterm [$net getBTerms] { if {[$bterm getName] eq $output} { return port } }
+
+# Repair puts buffers, inverter pairs and hold delay cells on chain nets; a chain passes them
+# unchanged, or inverted behind an odd number of inverters, which the shift simulation takes
+# from the chain's polarity.
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+proc repeater_pin {inst output} {
+    foreach iterm [$inst getITerms] {
+        if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Every scan flop, lockup latch or chain output port that a net reaches, directly or behind
+# repeaters, each with the inverters passed. A chain net reaches exactly one.
+proc chain_successors {net output inverters} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $output} { lappend found [list port $inverters] }
+    }
     foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         set inst [$iterm getInst]
         if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* [[$inst getMaster] getName]])} {
-            return $inst
+            lappend found [list $inst $inverters]
+        } elseif {[is_repeater $inst]} {
+            set out [repeater_pin $inst 1]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+            set passed [expr {$inverters + [string match sg13g2_inv* [[$inst getMaster] getName]]}]
+            lappend found {*}[chain_successors [$out getNet] $output $passed]
         }
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} continue
-        set out [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
-        if {[$out getNet] eq "NULL"} continue
-        set found [chain_successor [$out getNet] $output]
-        if {$found ne ""} { return $found }
+    return $found
+}
+
+# the cell that drives a net, behind repeaters
+proc source_cell {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![is_repeater $driver]} { return $driver }
+        set input [repeater_pin $driver 0]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
     return ""
 }
@@ -267,11 +332,12 @@ set flops {}
 set plain 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} { lappend flops $inst }
+    if {[string match sg13g2_sdf* $master] && ![string match spare_* [$inst getName]]} { lappend flops $inst }
     if {[string match sg13g2_df* $master]} { incr plain }
 }
 expect {$plain == 0} "every flop is a scan flop ($plain are not)"
 set found [dict create]
+set strays {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
@@ -281,54 +347,83 @@ for {set chain 0} {$chain < 8} {incr chain} {
         continue
     }
     set net [$input getNet]
+    set previous [$input getName]
     set length 0
+    set inverters 0
     set domain ""
     set last_flop ""
     set latch_seen 0
     set ended 0
     while {$net ne "NULL"} {
-        set next [chain_successor $net [$output getName]]
+        set successors [chain_successors $net [$output getName] 0]
+        if {[llength $successors] > 1} {
+            set names [lmap item $successors { expr {[lindex $item 0] eq "port" ? "port" : [[lindex $item 0] getName]} }]
+            expect 0 "chain $chain goes on from $previous to one element, not [llength $names]: [join [lrange $names 0 3] {, }]"
+        }
+        if {[llength $successors] != 1} break
+        lassign [lindex $successors 0] next passed
+        incr inverters $passed
         if {$next eq "port"} { set ended 1; break }
-        if {$next eq ""} break
+        set name [$next getName]
+        if {[dict exists $found $name]} {
+            expect 0 "chain $chain passes $name once (again after $previous, first on chain [dict get $found $name])"
+            break
+        }
+        dict set found $name $chain
         set master [[$next getMaster] getName]
         if {[string match sg13g2_sdf* $master]} {
+            if {[string match spare_* $name]} { lappend strays $name }
             set next_domain [clock_root [$next findITerm CLK]]
             if {$domain ne "" && $next_domain ne $domain} {
-                expect {$latch_seen} "chain $chain passes from $domain to $next_domain through a lockup latch"
+                expect {$latch_seen} "chain $chain passes from $domain to\
+                    [expr {$next_domain eq "" ? "no clock" : $next_domain}] through a lockup latch"
             }
             set domain $next_domain
             set latch_seen 0
-            dict set found [$next getName] $chain
             incr length
             set last_flop $next
         } else {
             set latch_seen 1
         }
+        set previous $name
         set net [[$next findITerm Q] getNet]
     }
-    expect {$ended} "chain $chain reaches scan_out\[$chain\] ($length flops)"
+    expect {$ended} [string cat "chain $chain reaches scan_out\[$chain\] ($length flops, $inverters inverters" \
+        [expr {$ended ? "" : ", stops after $previous"}] ")"]
     if {$ended && $last_flop ne ""} {
-        set d_net [[$last_flop findITerm D] getNet]
+        set source [source_cell [[$last_flop findITerm D] getNet]]
         set first_stage 0
-        if {$d_net ne "NULL"} {
-            foreach iterm [$d_net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set source [$iterm getInst]
-                if {[string match sg13g2_tie* [[$source getMaster] getName]]} { set first_stage 1 }
-                if {[$source findITerm CLK] ne "NULL" && [clock_root [$source findITerm CLK]] ne $domain} { set first_stage 1 }
-            }
+        if {$source ne ""} {
+            if {[string match sg13g2_tie* [[$source getMaster] getName]]} { set first_stage 1 }
+            if {[$source findITerm CLK] ne "NULL" && [clock_root [$source findITerm CLK]] ne $domain} { set first_stage 1 }
         }
         expect {!$first_stage} "chain $chain does not end on a synchronizer's first stage ([$last_flop getName])"
     }
     lappend lengths $length
 }
-expect {[dict size $found] == [llength $flops]} "every scan flop is in a chain ([dict size $found] of [llength $flops])"
+set missing [lmap inst $flops { expr {[dict exists $found [$inst getName]] ? [continue] : [$inst getName]} }]
+set chained [expr {[llength $flops] - [llength $missing]}]
+expect {[llength $missing] == 0 && [llength $strays] == 0} [string trim [string cat \
+    "every scan flop is in a chain ($chained of [llength $flops])" \
+    [expr {[llength $missing] ? " missing: [join [lrange $missing 0 3] {, }]" : ""}] \
+    [expr {[llength $strays] ? " spare flops on a chain: [join [lrange $strays 0 3] {, }]" : ""}]]]
 if {[llength $lengths] == 8} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
     expect {$shortest > 0 && ($longest - $shortest) <= 0.1 * $longest} "chain lengths $lengths within 10%"
 }
-set enable_loads [llength [lmap iterm [[[$block findBTerm scan_en] getNet] getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-expect {$enable_loads <= 8} "scan_en is buffered ($enable_loads loads on the port's net)"
+
+# an antenna diode that routing puts at the pin is no load
+set enable_loads 0
+set enable_diodes 0
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr enable_diodes
+    } else {
+        incr enable_loads
+    }
+}
+expect {$enable_loads <= 8} "scan_en is buffered ($enable_loads loads on the port's net, $enable_diodes antenna diodes not counted)"
 
 finish

@@ -403,7 +403,7 @@ def electrical_excerpt(report, timing):
     return [report.path, timing.folder / '*' / '*' / 'max_*.rpt'], lines
 
 
-def utilization_excerpt(report, run_dir, check_dir, layout_dir):
+def utilization_excerpt(report, run_dir, check_dir, layout_dir, start_layout_dir, final_stage):
     lines = [report.verdict()] + report.items('placement') + report.items('size') + report.notes('size')
     lines.append(report.figures(['die_width_um', 'die_height_um', 'core_width_um', 'core_height_um',
                                  'placed_cells', 'synth_cells', 'cell_area_um2', 'utilisation_pct']))
@@ -445,10 +445,14 @@ def utilization_excerpt(report, run_dir, check_dir, layout_dir):
             or abs(float(figures.group(4)) - report.figure('core_area_um2')) > 1:
         raise Missing(f'{shown(final)}: utilization, cell or core area differs from report.json; '
                       f'the checks did not measure the layout of this run')
-    # the window at each stage, as the layout's stage reports give it
+    # the window at each stage, as the layout's stage reports give it: the 1.0 stages, then the
+    # final stage of the change order where there is one
     stages = []
-    for stage in ('3_place', '4_cts', '5_route', '6_final'):
-        path = layout_dir / f'{stage}.rpt'
+    reports = [start_layout_dir / f'{stage}.rpt' for stage in ('3_place', '4_cts', '5_route', '6_final')]
+    if final_stage != '6_final':
+        reports.append(layout_dir / f'{final_stage}.rpt')
+    for path in reports:
+        stage = path.stem
         text = read_text(path)
         values = {}
         for name in ('cells', 'window_placed_area_um2', 'window_area_ratio', 'window_read_slack_ns'):
@@ -457,6 +461,21 @@ def utilization_excerpt(report, run_dir, check_dir, layout_dir):
                      f'ratio {values["window_area_ratio"]}, read slack {values["window_read_slack_ns"]} ns '
                      f'(the layout\'s own timing at that stage)')
         stages.append(path)
+    # The two counts of the window's placed area differ by rule: the stage reports count every
+    # buffer, inverter or delay cell whose loads all lie in the window, the check only those that
+    # layout added to the scan-inserted netlist.
+    checked = re.search(r'^window: (\d+) um2 placed .* over (\d+) um2 in the netlist', text, re.M)
+    last = read_text(stages[-1])
+    staged = re.search(r'^window_placed_area_um2 (\S+)$', last, re.M)
+    if not checked or not staged:
+        raise Missing(f'{shown(final)} or {shown(stages[-1])}: the window\'s placed area cannot be read')
+    placed, netlist, reported = float(checked.group(1)), float(checked.group(2)), float(staged.group(1))
+    lines.append(f'note: {stages[-1].name} counts {reported - placed:.1f} um2 more of the window than this check '
+                 f'({reported:.1f} against {placed:.0f} um2): it also counts cells of the scan-inserted netlist '
+                 f'outside the window whose loads lie in it after layout (on the 1.0 layout two inverters, '
+                 f'_37236_ and _37262_, on read-address bits of the sequencer), where this check counts only '
+                 f'cells that layout added; the ratio is {placed / netlist:.3f} by this check and '
+                 f'{reported / netlist:.3f} by the stage report')
     return [report.path, start, final, notes] + stages, lines
 
 
@@ -554,7 +573,7 @@ def scan_excerpt(report, check_dir):
     return [report.path, chains, simulation], lines
 
 
-def views_excerpt(report, handoff_dir, layout_dir, check_dir):
+def views_excerpt(report, handoff_dir, layout_dir, check_dir, final_stage):
     # the view check of make handoff, the outline check of make check and the TopMetal2 check
     views = handoff_dir / 'check_views.log'
     text = read_text(views)
@@ -576,11 +595,21 @@ def views_excerpt(report, handoff_dir, layout_dir, check_dir):
     text = read_text(placed)
     lines += [f'{placed.name}: {line}' for line in re.findall(r'^pass: (?:VDD|VSS) pins on TopMetal1$', text, re.M)]
     lines.append(f'{placed.name}: ' + needed_line(text, r'^check_layout: \d+ checks, 0 missed$', placed, 'check_layout summary'))
+    checked = [floorplan, placed]
+    # the layout check on the final database of the change order, in each mode
+    if final_stage != '6_final':
+        for mode in ('func', 'shift'):
+            path = check_dir / f'check_final_{mode}.log'
+            text = read_text(path)
+            made_after(path, report)
+            lines.append(f'{path.name}: ' + needed_line(text, r'^check_layout: \d+ checks, 0 missed$', path,
+                                                         'check_layout summary'))
+            checked.append(path)
     metal = check_dir / 'no_top_metal2.log'
     text = read_text(metal)
     made_after(metal, report)
     lines.append(needed_line(text, r'^no_top_metal2: 0 shapes on TopMetal2 .*$', metal, 'no_top_metal2'))
-    return [views, floorplan, placed, metal], lines
+    return [views] + checked + [metal], lines
 
 
 def sdc_excerpt(report, timing):
@@ -637,6 +666,29 @@ def items_excerpt(report, checks, figures=()):
     return [report.path], lines
 
 
+def eco_excerpt(report, layout_dir):
+    # the change order: the frozen check with its figures, the equivalence, and the records of
+    # its stages
+    lines = [report.verdict()] + report.items('frozen') + report.notes('frozen')
+    lines.append(report.figures(['cells_added', 'cells_removed', 'cells_resized', 'cells_moved', 'nets_rerouted']))
+    lines += report.items('equiv') + report.notes('equiv') + report.items('rtl') + report.notes('rtl')
+    sources = [report.path]
+    rounds = sorted(path.name for path in layout_dir.glob('8_round_*.log'))
+    if not rounds:
+        raise Missing(f'{shown(layout_dir)}: no log of a round')
+    for name, pattern in [('7_netlist.log', r'^(?:eco|spares): .*$'),
+                          ('clock_report.log', r'^(?:insertion|skew|clock_report).*$')] + \
+            [(name, r'^eco: .*$') for name in rounds]:
+        path = layout_dir / name
+        text = read_text(path)
+        found = re.findall(pattern, text, re.M)
+        if not found:
+            raise Missing(f'{shown(path)}: no line of the change order')
+        lines += [f'{name}: {line}' for line in found]
+        sources.append(path)
+    return sources, lines
+
+
 def commit_of(commit):
     if not re.fullmatch(r'[0-9a-f]{7,40}', commit):
         raise Missing(f'COMMIT {commit!r} is not a commit hash')
@@ -660,7 +712,10 @@ def main():
     parser.add_argument('--path-reports', required=True, help='REPORT:MODE:CORNER entries of make path_reports')
     parser.add_argument('--clock-corners', required=True, help='corners of make clock_report')
     parser.add_argument('--handoff', required=True, type=Path, help='the hand-off folder with check_views.log')
-    parser.add_argument('--layout', required=True, type=Path, help='the layout folder with the check_*.log files')
+    parser.add_argument('--layout', required=True, type=Path, help='the folder of the final layout')
+    parser.add_argument('--start-layout', required=True, type=Path,
+                        help='the folder of the 1.0 layout, with its stage reports and check_*.log files')
+    parser.add_argument('--final-stage', required=True, help='the final stage, 6_final or 9_final')
     parser.add_argument('--out', required=True, type=Path, help='folder of the excerpts')
     options = parser.parse_args()
 
@@ -710,7 +765,8 @@ def main():
         build('drop.txt', drop_excerpt, report, run_dir)
         build('drc_lvs.txt', drc_lvs_excerpt, report, run_dir)
         build('electrical.txt', electrical_excerpt, report, timing)
-        build('utilization_window.txt', utilization_excerpt, report, run_dir, check_dir, options.layout)
+        build('utilization_window.txt', utilization_excerpt, report, run_dir, check_dir, options.layout,
+              options.start_layout, options.final_stage)
         build('bench_figures.txt', bench_excerpt, report, run_dir)
         entries = options.path_reports.split()
         if not entries:
@@ -736,7 +792,10 @@ def main():
               [name for name in report.data['figures'] if re.fullmatch(r'wire_length_\w+_um', name)])
         build('sdc.txt', sdc_excerpt, report, timing)
         build('constrained.txt', items_excerpt, report, ['constrained', 'exceptions'])
-        build('views_outline.txt', views_excerpt, report, options.handoff, options.layout, check_dir)
+        build('views_outline.txt', views_excerpt, report, options.handoff, options.start_layout, check_dir,
+              options.final_stage)
+        if options.final_stage != '6_final':
+            build('eco.txt', eco_excerpt, report, options.layout)
 
     if problems:
         print(f'excerpts: {len(problems)} problem{"" if len(problems) == 1 else "s"}, nothing written',
