@@ -2,6 +2,9 @@ Release 1.1, bench: the model counts saturated range samples and reads SATURATED
 the bench checks SATURATED with the other counters in every run, reads it first after a core
 reset and in traffic after a register-port reset, and adds the run test=saturation: range samples
 at the limits of the saturation at SHIFT 0 to 11, and a clearing write in the cycle of an event.
+test=port_resets adds a register-port reset that withdraws a coefficient access the core is
+performing, then a core reset before that access ends; the next access must be performed once
+(COEF_ADDR advances from 0 to 1).
 The copy of run_bench.sh runs the release 1.1 bench of eco/design.json.
 
 diff -ruN a/tb/dongying_pcp_tb.sv b/tb/dongying_pcp_tb.sv
@@ -138,7 +141,74 @@ diff -ruN a/tb/dongying_pcp_tb.sv b/tb/dongying_pcp_tb.sv
      task automatic test_resets();
        watchdog_cycles = 150000;
        stream_reset_event(RESET_CORE, 0, RESET_MINIMUM_NS, FIRST_DROPPED, 8);
-@@ -1958,6 +2001,291 @@
+@@ -1930,6 +1973,66 @@
+       check_register(ADDRESS_COEF_DATA);
+     endtask
+ 
++    // a register-port reset that withdraws a coefficient access the core is
++    // performing, then a core reset before that access ends: both resets act as
++    // each alone, so the next access is performed once and COEF_ADDR advances
++    // from its reset value by one
++    task automatic withdrawn_then_core_reset_case(input bit write_access, input bit first_write, input real offset_ns,
++                                                  input real core_delay_ns);
++      logic [31:0] address_word;
++      logic [31:0] access_value;
++      logic [31:0] first_word;
++      int access_status;
++      real request_time;
++      real port_reset_time;
++      real core_reset_time;
++      string what;
++
++      address_word = {22'd0, 2'(random_range(0, TYPES - 1)), 2'd0, 6'(random_range(0, MAX_TAPS - 1))};
++      write_register(ADDRESS_COEF_ADDR, address_word);
++      what = $sformatf("port reset %0.2f ns into a coefficient %s and core reset %0.2f ns later, then a %s",
++                       offset_ns, write_access ? "write" : "read", core_delay_ns, first_write ? "write" : "read");
++      access_status = ACCESS_NONE;
++
++      @(posedge cfg_clk);
++      request_time = $realtime + 4.0 * CFG_PERIOD_NS + DRIVE_DELAY_NS;
++      port_reset_time = clear_of_edges(request_time + offset_ns);
++      core_reset_time = clear_of_edges(port_reset_time + core_delay_ns);
++      fork
++        begin
++          repeat (3) @(posedge cfg_clk);
++          register_access(write_access, ADDRESS_COEF_DATA, random_coefficient_word(COEF_RANDOM), access_value,
++                          access_status);
++        end
++        begin
++          #(port_reset_time - $realtime);
++          cfg_rst_n = 1'b0;
++          #(core_reset_time - $realtime);
++          rst_n = 1'b0;
++          #(clear_of_edges(core_reset_time + RESET_MINIMUM_NS) - $realtime);
++          rst_n = 1'b1;
++          cfg_rst_n = 1'b1;
++        end
++      join
++
++      // the first access after both resets, at the reset address: tap 0 of type 0
++      if (first_write) begin
++        first_word = random_coefficient_word(COEF_RANDOM);
++        write_register(ADDRESS_COEF_DATA, first_word);
++      end else begin
++        check_register(ADDRESS_COEF_DATA);
++      end
++      read_register(ADDRESS_COEF_ADDR, access_value);
++      if (access_value !== 32'h0000_0001) begin
++        fail($sformatf("%s: COEF_ADDR reads %h after the first access, expected 00000001", what, access_value));
++      end
++      if (first_write) begin
++        write_register(ADDRESS_COEF_ADDR, 32'h0);
++        check_register(ADDRESS_COEF_DATA);
++        check_register(ADDRESS_COEF_ADDR);
++      end
++    endtask
++
+     // The core clock runs at eight times its period here, so that the core's
+     // acknowledge of one access is still high when the port sees the next
+     // request. The port must wait for it to fall before it takes the request.
+@@ -1958,6 +2061,291 @@
        check_register(ADDRESS_ID);
      endtask
  
@@ -430,7 +500,21 @@ diff -ruN a/tb/dongying_pcp_tb.sv b/tb/dongying_pcp_tb.sv
      task automatic test_port_resets();
        real step;
        watchdog_cycles = 150000;
-@@ -2043,6 +2371,7 @@
+@@ -1972,6 +2360,13 @@
+         port_reset_coefficient_case(1'b1, offset + real'(random_range(0, 99)) / 100.0);
+         port_reset_coefficient_case(1'b0, offset + real'(random_range(0, 99)) / 100.0);
+       end
++      for (int i = 0; real'(i) * step < 140.0; i++) begin
++        for (int delay = 2; delay < 5; delay++) begin
++          withdrawn_then_core_reset_case(1'(delay), 1'(i) ^ 1'(delay >> 1),
++                                         real'(i) * step + real'(random_range(0, 99)) / 100.0,
++                                         real'(delay) * clk_period_ns + real'(random_range(0, 99)) / 100.0);
++        end
++      end
+       slow_core_clock();
+     endtask
+ 
+@@ -2043,6 +2438,7 @@
        "stalls": procedures.test_stalls();
        "fullscale": procedures.test_fullscale();
        "random": procedures.test_random();
