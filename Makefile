@@ -526,7 +526,11 @@ $(ECO_LAYOUT_DIR)/nets_rerouted.txt: $(ECO_LAYOUT_DIR)/9_final.odb scripts/eco_n
 ECO_FROZEN := signoff/$(DESIGN)_frozen.toml
 ECO_RECORDS := $(addprefix $(ECO_LAYOUT_DIR)/,removed_cells.txt new_cells.txt spares.txt)
 
-.PHONY: eco-frozen
+.PHONY: eco-frozen spares-table
+
+# the spare groups' table of the integration notes, from the change order's listing
+spares-table: $(ECO_LAYOUT_DIR)/9_final.odb
+	python3 scripts/spares_table.py $(ECO_LAYOUT_DIR)/spares.txt doc/spares.rst
 
 eco-frozen: $(ECO_LAYOUT_DIR)/9_final.odb
 	python3 scripts/eco_frozen.py $(ECO_RECORDS) $(ECO_FROZEN)

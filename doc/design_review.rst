@@ -62,8 +62,10 @@ covers it. Run names are the bench's plusargs (``+test=NAME``).
      - Payload and read-data registers have no reset and are read only under
        the synchronized levels; each reset's outcome is stated.
      - bench ``port_resets`` (each reset and both together, 60 ns long,
-       swept over a register and a coefficient transfer in half-cycle steps)
-       and ``resets`` (mid-traffic, random start state)
+       swept over a register and a coefficient transfer in half-cycle steps;
+       from release 1.1 also a register-port reset that withdraws a
+       coefficient access, then a core reset before it ends) and ``resets``
+       (mid-traffic, random start state)
    * - DR-7
      - The twiddle ``W64^0 = +1`` does not fit 14-bit two's complement at 2^13
        scale; clamping to 8191 is not exact.
@@ -139,3 +141,74 @@ covers it. Run names are the bench's plusargs (``+test=NAME``).
      - low
      - Clamped on write, read back clamped.
      - bench ``malformed``
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan of release 1.1 (specification, Release 1.1 engineering change order)
+was read against the design in the same way. Each finding has a fix in the
+change order's scripts and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - A new clock gate on a leaf of the north band: its 32 registers would
+       arrive about 0.8 ns after the earliest sink, against the skew limit of
+       0.6 ns, and the leaf, built for eight sinks, would get a ninth.
+     - serious
+     - The new gate takes its clock at the level that feeds the four 1.0
+       counter gates, from a driver with a free pin, and drives a copy of the
+       subtree behind one of them; the event register joins a leaf of
+       ``u_range_gate`` with a free pin. The clock report runs at every corner
+       before routing.
+     - ``make eco-clock-report`` (slow, typical, fast, before routing); sign-off
+       clocks and electrical in ``RUN_SIGNOFF``; the clock report on the final
+       layout (``make clock_report``)
+   * - ECO-2
+     - Spare groups on one tie cell put about 21 inputs on it against the
+       fanout limit of 8; a spare scan flop on no chain and with its clock tied
+       fails the layout check's "every scan flop is in a chain" and shows in the
+       clock report as on no clock.
+     - serious
+     - At most eight inputs on a tie cell (five ``sg13g2_tielo`` a group); one
+       name prefix, ``spare_``, which the layout check and the clock report leave
+       out, with the reason in the specification.
+     - sign-off electrical and frozen in ``RUN_SIGNOFF``; ``make check_final``
+       and ``make clock_report`` on the final layout
+   * - ECO-3
+     - Hold repair on the new counter inserts delay cells in the crowded north
+       middle, and an unlocked detailed placement with padding would shift 1.0
+       cells, which the frozen placement check reports as moved.
+     - serious
+     - Every 1.0 cell is locked around each detailed placement and gets its
+       state back after it; a 1.0 cell that repair shifts goes back to its
+       place; no padding step; repair holds the 1.0 cells (no resize).
+     - sign-off frozen (placement, ``cells_moved`` and ``cells_resized`` 0) in
+       ``RUN_SIGNOFF``; each stage's own check that no 1.0 cell moved
+   * - ECO-4
+     - New clock sinks listed under ``except`` while ``clock_tree`` is not kept
+       match no change, and a name that matches no change fails the frozen
+       check.
+     - serious
+     - ``clock_tree`` is kept; ``except`` lists only the removed 1.0 cells and
+       the cells added on the clock tree, generated from the change order's
+       records (``scripts/eco_frozen.py``), with a check that the committed
+       table equals them.
+     - sign-off frozen in ``RUN_SIGNOFF``; ``make eco-final``
+   * - ECO-5
+     - From a clean checkout the first repair round has no sign-off parasitics
+       of the 1.1 database, so hold, slew and setup on the new nets pass in the
+       round and can fail at sign-off.
+     - serious
+     - Each round routes, writes its DEF, runs the sign-off timing checks on it
+       in its own folder, and the next round reads each corner's parasitics from
+       there; make orders these runs.
+     - ``make signoff`` on a clean clone of the release commit
+       (``RUN_CLEAN``); sign-off slack and electrical

@@ -787,3 +787,71 @@ layout passes every check's items. The outline is fixed with it: a die of
 2,246.40 x 1,413.72 um and a core of 2,226.24 x 1,391.04 um, which the layout
 check in continuous integration holds. A later change to the RTL needs a reason
 from a report, a review or a failing test, written in its commit message.
+
+Release 1.1 engineering change order
+------------------------------------
+
+Release 1.1 adds register SATURATED (see Pulse compression) and spare cells to
+the signed-off release 1.0. It is an engineering change order on the final 1.0
+database, so that the outline, the pins, the abstract and the place of every
+1.0 cell stay as chip integration holds them. The 1.0 RTL and layout scripts
+stay as they are and make still builds release 1.0 (``make RELEASE=1.0 ...``,
+with its own sign-off configuration); the RTL and test changes are patches in
+``eco/``, which ``make eco-src`` applies to a copy. The change order runs as
+make stages in ``build/eco/layout``:
+
+- Start. The final 1.0 database, which make rebuilds from this repository. Its
+  DEF must hash as the one that the release 1.0 runs rebuilt
+  (``eco/start.sha256``).
+- Netlist. The 1.1 RTL is synthesised with the 1.0 settings; that netlist is
+  the reference of the equivalence check. ``flow/eco_cones.py`` takes from it
+  the fan-in cones of the endpoints in ``eco/cones.txt``: the read multiplexer
+  of ``pcp_regs`` with the ID bits (the data inputs of
+  ``u_cfg_port.read_data_hold``), the new counter and its clock gate's enable,
+  and the registered saturation event of ``pcp_combine``, back to registers,
+  SRAMs and ports, which keep their names. Synthesis of the 1.1 RTL also
+  restructures logic far from the change: the cones of 1,966 register, SRAM
+  and port inputs that both netlists have differ in structure (lanes,
+  butterflies, memory registers among them; ``build/eco/layout/cones.txt``),
+  so only the named cones are copied and the rest of the 1.0 netlist stays;
+  sign-off's equivalence check proves the whole. Stage 7 (``flow/eco_netlist.tcl``)
+  copies the cones' gates under the prefix ``eco``, adds the new registers as
+  scan flops, reconnects the read-data registers and removes the 1.0 gates
+  that then drive nothing.
+- Places. A new cell starts at the mean place of the cells it shares a net
+  with (the new ones settling around the 1.0 ones), and the legaliser puts it
+  into a free site with every 1.0 cell locked; a 1.0 cell that repair shifts
+  goes back to its place. No padding step runs.
+- Clock. The new counter's gate takes its clock from
+  ``clkbuf_leaf_21_clock_north``, the driver of the four 1.0 counter gates,
+  which has four free pins, and drives a copy of the subtree behind
+  ``u_regs.gen_counter[3].u_counter_gate`` (an inverter, a buffer and four leaf
+  inverters of eight sinks each), each leaf at the middle of its registers. The
+  event register joins the leaf of ``u_range_gate`` nearest its logic that has
+  a free pin. ``make eco-clock-report`` runs the clock report at every corner
+  before routing.
+- Scan. The 32 counter registers join the chain of the 1.0 counters, between
+  two of them, and the event register the chain of its neighbours; both sides
+  are ``clk`` flops, so no change of clock arises. The chains hold 513 to 546
+  flops, within 10% of each other.
+- Spare cells (``flow/eco_spares.tcl``). Groups on a 200 um grid over the
+  standard-cell area, each moved to the nearest place with rows and room, so
+  that every standard cell lies within about 150 um of a group. Each group
+  holds the gates this block's logic is made of (AOI22, OAI21, NAND2, NOR2,
+  XOR2, XNOR2, AND2, OR2), two inverters, a 2:1 mux, a scan flop and a clock
+  gate with test enable, every input tied low on five tie cells of at most
+  eight inputs each, outputs open. Their names begin with ``spare_``. A spare
+  flop sits on no scan chain and a spare flop or clock gate takes no clock
+  until a metal fix connects it, so the layout check and the clock report
+  leave the prefix out: counted, they would report flops off the chains and on
+  no clock that are so by design.
+- Rounds (``flow/eco_route.tcl``). Round 0 wires the nets whose pins changed.
+  Each round's DEF goes through the sign-off timing checks in a folder of its
+  own (``build/signoff/eco_round_N``), and the next round reads that run's
+  parasitics at slow and fast and repairs with the 1.0 cells held (no resize,
+  no removal): setup to 0.3 ns of slack, which every 1.0 path has, so that
+  only new paths take part; hold only where it misses; slew, capacitance and
+  fanout to Liberty's limits, since the flow's own 1 ns slew limit allows for
+  the gap between its extraction and sign-off's. The port nets' wires are
+  held around routing, because their antenna figures are part of the
+  abstract. Stage 9 is the final database after the last round.

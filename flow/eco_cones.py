@@ -223,6 +223,9 @@ def main():
                         and key not in changed)
     same = sum(1 for key in changed if key in old_endpoints
                and new.signature(new_endpoints[key]) == old.signature(old_endpoints[key]))
+    # for the record: how many endpoints of both netlists synthesis built differently
+    restructured = sum(1 for key in new_endpoints if key in old_endpoints
+                       and new.signature(new_endpoints[key]) != old.signature(old_endpoints[key]))
 
     new_cells = sorted(name for name in new.cells if name not in old.cells and new.kind(name) in ("sequential", "macro"))
     gates = set()
@@ -232,6 +235,7 @@ def main():
     with open(args.report, "w") as report:
         report.write("endpoints: %d in the new netlist, %d to copy, %d of them with the same structure in the old\n"
                      % (len(new_endpoints), len(changed), same))
+        report.write("endpoints of both netlists whose cones differ in structure: %d\n" % restructured)
         for key in changed:
             report.write("changed %s/%s%s\n" % (key[0], key[1], "" if key[0] in old.cells else " (new)"))
         for name in new_cells:

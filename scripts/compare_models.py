@@ -1,0 +1,115 @@
+"""What changed at the ports between two timing models of the block: for each pin, the same
+timing arcs (related pin, timing type, table) in both files and the largest change of a table
+value, and the pins or arcs that only one file has.
+
+usage: compare_models.py OLD.lib NEW.lib
+"""
+
+import re
+import sys
+
+
+def groups(text, start, end):
+    """Top-level groups 'name (argument) { ... }' between start and end."""
+    found = []
+    position = start
+    pattern = re.compile(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
+    while True:
+        match = pattern.search(text, position, end)
+        if not match:
+            return found
+        depth = 1
+        index = match.end()
+        while depth and index < end:
+            if text[index] == '{':
+                depth += 1
+            elif text[index] == '}':
+                depth -= 1
+            index += 1
+        found.append((match.group(1), match.group(2), match.end(), index - 1))
+        position = index
+
+
+def read_model(path):
+    with open(path) as stream:
+        text = re.sub(r'/\*.*?\*/', '', stream.read(), flags=re.S)
+    text = text.replace('\\\n', ' ')
+    library = groups(text, 0, len(text))
+    cells = [group for group in library if group[0] == 'library']
+    if not cells:
+        sys.exit(f'compare_models: {path} holds no library')
+    arcs = {}
+    for kind, name, start, end in groups(text, cells[0][2], cells[0][3]):
+        if kind != 'cell':
+            continue
+        pins = []
+        for pin_kind, pin, pin_start, pin_end in groups(text, start, end):
+            if pin_kind == 'pin':
+                pins.append((pin, pin_start, pin_end))
+            elif pin_kind == 'bus':
+                pins += [(member, member_start, member_end)
+                         for member_kind, member, member_start, member_end in groups(text, pin_start, pin_end)
+                         if member_kind == 'pin']
+        for pin, pin_start, pin_end in pins:
+            arcs.setdefault(pin, {})
+            for timing_kind, _, timing_start, timing_end in groups(text, pin_start, pin_end):
+                if timing_kind != 'timing':
+                    continue
+                body = text[timing_start:timing_end]
+                related = re.search(r'related_pin\s*:\s*"?([^";]+)"?\s*;', body)
+                kind_match = re.search(r'timing_type\s*:\s*"?([^";]+)"?\s*;', body)
+                key_base = (related.group(1).strip() if related else '',
+                            kind_match.group(1).strip() if kind_match else 'combinational')
+                for table, _, table_start, table_end in groups(text, timing_start, timing_end):
+                    values = re.search(r'values\s*\((.*?)\)\s*;', text[table_start:table_end], re.S)
+                    if not values:
+                        continue
+                    numbers = [float(v) for v in re.findall(r'-?\d+\.?\d*(?:[eE]-?\d+)?', values.group(1))]
+                    arcs[pin][key_base + (table,)] = numbers
+    if not arcs:
+        sys.exit(f'compare_models: {path} holds no pin')
+    return arcs
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    old, new = read_model(sys.argv[1]), read_model(sys.argv[2])
+    only_old = sorted(set(old) - set(new))
+    only_new = sorted(set(new) - set(old))
+    rows = []
+    for pin in sorted(set(old) & set(new)):
+        for key in sorted(set(old[pin]) | set(new[pin])):
+            if key not in old[pin] or key not in new[pin]:
+                rows.append((pin, key, None))
+                continue
+            a, b = old[pin][key], new[pin][key]
+            if len(a) != len(b):
+                rows.append((pin, key, None))
+                continue
+            change = max((y - x for x, y in zip(a, b)), key=abs, default=0.0)
+            rows.append((pin, key, change))
+    print(f'pins: {len(old)} in the old model, {len(new)} in the new; only in the old: {only_old or "none"}; '
+          f'only in the new: {only_new or "none"}')
+    unmatched = [row for row in rows if row[2] is None]
+    print(f'arcs compared: {len(rows) - len(unmatched)}; in one model only: {len(unmatched)}')
+    for pin, key, _ in unmatched:
+        print(f'  one model only: {pin} {key}')
+    by_kind = {}
+    for pin, key, change in rows:
+        if change is None:
+            continue
+        kind = f'{key[1]} {key[2]}'
+        best = by_kind.get(kind)
+        if best is None or abs(change) > abs(best[2]):
+            by_kind[kind] = (pin, key[0], change)
+    for kind in sorted(by_kind):
+        pin, related, change = by_kind[kind]
+        print(f'largest change of {kind}: {change * 1000:+.1f} ps at {pin} (related {related or "-"})')
+    changed = sum(1 for row in rows if row[2] is not None and abs(row[2]) > 0.0005)
+    print(f'compare_models: {changed} arcs changed by more than 0.5 ps')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
