@@ -251,7 +251,7 @@ check: $(LAYOUT_DIR)/3_place.odb
 	done
 
 # the same checks of the placed design on the final database of the release, in each mode
-check_final: $(FINAL_DATABASE)
+check_final: $(FINAL).odb
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func shift; do \
 		log=$(CHECK_DIR)/check_final_$$mode.log; \

@@ -169,7 +169,7 @@ change order's scripts and the run or test that covers it.
        ``u_range_gate`` with a free pin. The clock report runs at every corner
        before routing.
      - ``make eco-clock-report`` (slow, typical, fast, before routing); sign-off
-       clocks and electrical in ``RUN_SIGNOFF``; the clock report on the final
+       clocks and electrical in ``signoff-12``; the clock report on the final
        layout (``make clock_report``)
    * - ECO-2
      - Spare groups on one tie cell put about 21 inputs on it against the
@@ -180,7 +180,7 @@ change order's scripts and the run or test that covers it.
      - At most eight inputs on a tie cell (five ``sg13g2_tielo`` a group); one
        name prefix, ``spare_``, which the layout check and the clock report leave
        out, with the reason in the specification.
-     - sign-off electrical and frozen in ``RUN_SIGNOFF``; ``make check_final``
+     - sign-off electrical and frozen in ``signoff-12``; ``make check_final``
        and ``make clock_report`` on the final layout
    * - ECO-3
      - Hold repair on the new counter inserts delay cells in the crowded north
@@ -191,7 +191,7 @@ change order's scripts and the run or test that covers it.
        state back after it; a 1.0 cell that repair shifts goes back to its
        place; no padding step; repair holds the 1.0 cells (no resize).
      - sign-off frozen (placement, ``cells_moved`` and ``cells_resized`` 0) in
-       ``RUN_SIGNOFF``; each stage's own check that no 1.0 cell moved
+       ``signoff-12``; each stage's own check that no 1.0 cell moved
    * - ECO-4
      - New clock sinks listed under ``except`` while ``clock_tree`` is not kept
        match no change, and a name that matches no change fails the frozen
@@ -201,7 +201,7 @@ change order's scripts and the run or test that covers it.
        the cells added on the clock tree, generated from the change order's
        records (``scripts/eco_frozen.py``), with a check that the committed
        table equals them.
-     - sign-off frozen in ``RUN_SIGNOFF``; ``make eco-final``
+     - sign-off frozen in ``signoff-12``; ``make eco-final``
    * - ECO-5
      - From a clean checkout the first repair round has no sign-off parasitics
        of the 1.1 database, so hold, slew and setup on the new nets pass in the
@@ -211,4 +211,4 @@ change order's scripts and the run or test that covers it.
        in its own folder, and the next round reads each corner's parasitics from
        there; make orders these runs.
      - ``make signoff`` on a clean clone of the release commit
-       (``RUN_CLEAN``); sign-off slack and electrical
+       (``signoff-14``); sign-off slack and electrical

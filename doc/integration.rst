@@ -14,6 +14,59 @@ sign-off of the layout of commit ``6fc9540`` (see ``runs/release.rst``), and the
 view check that ``make handoff`` runs on the same layout. All other figures are
 limits or the floorplan's own numbers.
 
+Release 1.1
+-----------
+
+Release 1.1 is an engineering change order on release 1.0 (specification,
+Release 1.1 engineering change order). The outline, the pins and the abstract
+stay: the 1.1 layout rebuilds the committed LEF of release 1.0 byte for byte,
+and every 1.0 cell keeps its place. Unless a figure names a 1.1 run
+(``runs/eco.rst``), the figures of the sections below are those of release
+1.0, which the 1.1 runs read again within the limits.
+
+- Registers: ``0x0E`` SATURATED is new and ``ID`` reads revision 2 (interface
+  description, Registers). Nothing at the ports changes.
+- Timing at the ports: the 1.1 timing models in ``views/`` have the same 174
+  pins and 638 arcs as the 1.0 ones (``views/release_1_0``). The largest
+  changes, from ``scripts/compare_models.py``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Arc
+       - Slow
+       - Fast
+     * - clock to output, ``s_axis_tready``
+       - +69 ps
+       - +21 ps
+     * - hold, ``s_axis_tvalid``
+       - +64 ps
+       - +20 ps
+     * - setup, ``s_axis_tdata[24]``
+       - +25 ps
+       - +8 ps
+     * - minimum period of ``clk`` (the block's own worst path)
+       - +275 ps
+       - +96 ps
+
+  The new logic in the north band lies beside the north clock branch, whose
+  net ``clknet_8_2__f_clock_north`` now carries 60 fF instead of 45 fF at slow
+  with its wire unchanged, so the registers behind it are clocked up to 0.07 ns
+  later. The port budgets of this document still hold; the view check times the
+  models against the block within 6 ps.
+- Scan: the 32 registers of SATURATED join chain 7 between
+  ``u_regs.gen_counter[3].count[5]`` and ``count[4]``, and the saturation event
+  register joins chain 3; the chains hold 513, 514, 514, 515, 513, 514, 514 and
+  546 flops (4,143 in all). The order is in ``dongying_pcp_scan_chains.txt`` of
+  the hand-off.
+- Spare cells, for later metal-only fixes: 51 groups over the standard-cell
+  area, every standard cell within 148 um of one. Every input is tied low
+  (at most eight inputs on a tie cell) and every output is open, so the spare
+  flop sits in reset with no clock and the spare clock gate is off. Their names
+  begin with ``spare_``; the scan chains and the clock tree leave them out.
+
+.. include:: spares.rst
+
 Outline and pins
 ----------------
 
@@ -309,10 +362,12 @@ without fill (run ``signoff-9``).
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed files into
-``build/handoff`` and checks them (``scripts/check_views.tcl``). The LEF and the
-two Liberty models are also committed in ``views/`` (``make views``), and every
-whole sign-off run proves them equal to freshly built ones.
+``make handoff`` builds every view of release 1.1 from the committed files into
+``build/eco/handoff`` and checks them (``scripts/check_views.tcl``);
+``make RELEASE=1.0 handoff`` builds those of release 1.0 into ``build/handoff``.
+The LEF and the two Liberty models are also committed in ``views/`` (``make
+views``; release 1.0's models in ``views/release_1_0``), and every whole
+sign-off run finds them equal to freshly built ones.
 
 .. list-table::
    :header-rows: 1

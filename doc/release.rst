@@ -1,12 +1,59 @@
-Dongying-PCP release 1.0
-========================
+Dongying-PCP release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds register SATURATED and spare cells to release 1.0, by an
+engineering change order on the final 1.0 database. The outline, the pins, the
+abstract (LEF) and the place of every 1.0 cell are those of release 1.0; the
+figures come from the runs named in ``runs/eco.rst`` and ``runs/release.rst``.
+
+What changed for the chip:
+
+- Function: register ``0x0E`` SATURATED counts the range samples whose shift
+  saturated I, Q or both; ``ID`` reads revision 2 (interface description,
+  Registers). Nothing at the ports changes.
+- Timing models: rebuilt from the 1.1 layout and committed in ``views/``; the
+  same pins and arcs. At slow the largest changes are +69 ps of clock to output
+  at ``s_axis_tready``, +64 ps of hold at ``s_axis_tvalid`` and +25 ps of setup
+  at ``s_axis_tdata[24]`` (fast: +21, +20, +8 ps), from more coupling on the
+  north clock branch next to the new logic (integration notes, Release 1.1).
+- Abstract: the committed LEF of release 1.0, which the 1.1 layout rebuilds
+  byte for byte.
+- Scan: the 33 new registers are scan flops in chains 3 and 7, which now hold
+  515 and 546 flops; the chain order in the hand-off changes with them.
+- Spare cells: 51 groups of 20 cells (gates, inverters, a 2:1 mux, a scan flop,
+  a clock gate and five tie cells) named ``spare_*``, every standard cell within
+  148 um of a group, listed with their places in the integration notes.
+- Hand-off: ``make handoff`` builds the 1.1 views into ``build/eco/handoff``;
+  ``make RELEASE=1.0 handoff`` still builds those of release 1.0 into
+  ``build/handoff``.
+
+Known to be open in release 1.1:
+
+- The kit's density rules were not run, as in release 1.0 (no metal fill).
+- The timing models cannot carry the bound on the reset inputs, as in release
+  1.0.
+- Sign-off's ``equiv`` check is a full proof of the layout netlist against the
+  synthesised 1.1 netlist, with ``scan_en`` held at 0. Its ``rtl`` check, which
+  compares the layout netlist with the RTL, proves all but 194 of 14,205
+  compare points: the lanes' product bits rest on 20,000 random cycles. The
+  scan path is covered by the scan flush of the final netlist.
+- The mutant of the corner-turn memory that holds ``read_pending[1]`` at 1
+  (second mutant draw) has no test: its extra loads of the result register copy
+  values it already holds, and the engine reads that register only after
+  reloading it, so no port shows the difference.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the Dongying-PCP hard macro to chip integration. The chip
 places it twice, once for each receive polarization. The figures below come
 from the whole sign-off runs named in ``runs/release.rst``.
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +69,7 @@ Contents
      - ``doc/integration.rst``
    * - abstract (LEF) and timing models at slow and fast (Liberty), committed
        and checked against fresh builds by every whole sign-off run
-     - ``views/``
+     - ``views/dongying_pcp.lef``, ``views/release_1_0/``
    * - GDS, netlist with and without supply pins, SPEF at slow and fast, SDC of
        each mode, scan chain order
      - ``build/handoff`` after ``make handoff`` (build products, not committed)
@@ -31,10 +78,10 @@ Contents
    * - sign-off configuration and the locked limits
      - ``signoff/``
    * - run records and short excerpts of the sign-off reports
-     - ``runs/``, ``runs/excerpts/``
+     - ``runs/``, ``runs/release_1_0/excerpts/``
 
-Known to be open
-----------------
+Known to be open in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The kit's density rules were not run on the block, which has no metal fill:
   fill and the density rules are left to the chip (see the integration notes,
@@ -44,8 +91,12 @@ Known to be open
 - The timing models cannot carry the bound on the reset inputs (``rst_n``,
   ``cfg_rst_n``), which the block constrains with ``set_max_delay``; the chip
   meets the port budget of the integration notes for them.
-- The equivalence of the layout netlist with the RTL is proved with
-  ``scan_en`` held at 0; the scan path is covered by the scan flush simulation
-  of the final netlist instead.
-- Flat synthesis reports a MAP-008 warning on the reset synchronizers' bypass;
-  the sign-off crossings check passes on the final netlist (``tools/``).
+- Sign-off's ``equiv`` check is a full proof of the layout netlist against the
+  synthesised netlist, with ``scan_en`` held at 0. Its ``rtl`` check compares
+  the layout netlist with the RTL: 193 of 14,106 compare points, the lanes'
+  product bits, rest on 20,000 random cycles (``make signoff`` on ``ee3dc41``,
+  the same in every run). The scan path is covered by the scan flush
+  simulation of the final netlist.
+- Flat synthesis warns about the reset synchronizers' bypass mux (the message
+  is in ``tools/log_excerpts.rst``); the sign-off crossings check passes on the
+  final netlist.

@@ -166,7 +166,7 @@ its rising edge, which closes it):
      - 0.322
      - 0.858
 
-The full paths are in ``runs/excerpts/lockup_shift_slow.txt`` and
+The full paths are in ``runs/release_1_0/excerpts/lockup_shift_slow.txt`` and
 ``lockup_shift_fast.txt``. ``scripts/path_report.tcl`` was seen to fail on a bad
 input: asked for the lockup paths in functional mode, where the crossing
 exceptions remove their hold check, it stopped with ``path_report: no min path
@@ -216,7 +216,7 @@ balance error comes straight off that margin. The layout now gives the clock
 pins of the registers that take an input port 0.1 ns more hold uncertainty, as
 it already did for the SRAM inputs.
 
-After (run ``signoff-9``, ``runs/excerpts/hold_classes_func_fast.txt``):
+After (run ``signoff-9``, ``runs/release_1_0/excerpts/hold_classes_func_fast.txt``):
 
 .. list-table::
    :header-rows: 1

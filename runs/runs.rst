@@ -215,5 +215,45 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 565,173
+   * - ``eco-1``
+     - release 1.1 change order, stages 7 to 9 on the final 1.0 database
+       (``runs/eco.rst``): 589 gates copied, 224 removed, 1,020 spare cells;
+       sign-off timing of round 0, 1 and 2
+     - +0.351
+     - 0
+     - +0.220 / +0.072
+     - 
+     - 
+     - 584,182
+   * - ``signoff-11``
+     - whole sign-off of the ``eco-1`` layout in the project folder: every
+       check passed but ``rebuilt`` (the abstract's antenna figures of
+       ``scan_in[4]``, whose wire the router had moved) and ``record``
+     - +0.351
+     - 0
+     - +0.220 / +0.072
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 584,182
+   * - ``eco-2``
+     - the change order with the port nets' wires held around routing: round 0
+       -0.217, round 1 +0.212, round 2 +0.349 ns at sign-off; no port net
+       rewired, the abstract equal to the 1.0 LEF
+     - +0.349
+     - 0
+     - +0.220 / +0.072
+     - 
+     - 
+     - 584,191
+   * - ``signoff-12``
+     - whole sign-off of release 1.1 (the ``eco-2`` layout) in the project
+       folder, lock and ``--record``, commit ``ae26e92``: SIGNOFF PASS, 31
+       checks, frozen and rebuilt among them
+     - +0.349
+     - 0
+     - +0.220 / +0.072
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 584,191
 
 The records of these runs are in this folder, one file a stage.

@@ -1,19 +1,19 @@
 name,figure,value
-dongying_pcp,bench_cycles,65786
+dongying_pcp,bench_cycles,65809
 dongying_pcp,bench_lanes,4
 dongying_pcp,bench_range_period_cycles,10
 dongying_pcp,bench_spectrum_period_cycles,304
-dongying_pcp,cell_area_um2,565173
+dongying_pcp,cell_area_um2,584191
 dongying_pcp,core_area_um2,3.09679e+06
 dongying_pcp,die_area_um2,3.17578e+06
-dongying_pcp,excepted_endpoints,2030
+dongying_pcp,excepted_endpoints,2226
 dongying_pcp,exceptions,20
-dongying_pcp,hold_slack_ns,0.071365
+dongying_pcp,hold_slack_ns,0.071648
 dongying_pcp,max_delays_ns,29.71
 dongying_pcp,period_ns,9.71
-dongying_pcp,power_mw,17.1657
+dongying_pcp,power_mw,17.1812
 dongying_pcp,range_period_by_lanes,40
-dongying_pcp,setup_slack_ns,0.623898
-dongying_pcp,synth_cells,27218
-dongying_pcp,timed_endpoints,19164
-dongying_pcp,wire_length_um,2.14348e+06
+dongying_pcp,setup_slack_ns,0.348619
+dongying_pcp,synth_cells,27303
+dongying_pcp,timed_endpoints,19362
+dongying_pcp,wire_length_um,2.18696e+06

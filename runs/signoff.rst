@@ -140,4 +140,27 @@ signoff-9
 The whole run in the project folder with the lock and ``--record`` on the files
 of commit ``6fc9540``: ``SIGNOFF PASS`` with 30 checks passed, among them
 ``rebuilt`` for the committed views. Its lines and figures are in
-``runs/closure.rst``, and short excerpts of its reports in ``runs/excerpts/``.
+``runs/closure.rst``, and short excerpts of its reports in ``runs/release_1_0/excerpts/``.
+
+LVS extraction warnings
+-----------------------
+
+The LVS extraction log of the release 1.0 run (``signoff-9``) holds 88 warnings
+that two ports are electrically shorted, and a count of 400 further warnings;
+none is a short. The extraction places a uniquely named text on every pin shape
+of the top cell and treats each such shape as a separate port. The VDD and VSS
+pins each have 45 pin shapes, one on every 4 um TopMetal1 stripe (VDD at
+x = 16.2 um plus multiples of 50 um, VSS 10 um east of each), and the power grid
+joins the stripes of each supply, which gives 44 warnings per supply. The VDD and
+VSS groups stay apart, and LVS reports no short, open or port fault over the
+176 ports. The 400 counted warnings, 200 for each SRAM size, state that the
+labels ``VDD!``, ``VSS!`` and ``VDDARRAY!`` lie on more than one unconnected
+shape: LVS treats the SRAMs as black boxes that hold only their pin shapes, so
+the 68 ``VDD!``, 68 ``VSS!`` and 64 ``VDDARRAY!`` Metal4 straps of each SRAM
+are not joined inside that view. In the layout every strap of all six SRAMs has
+Via4 cuts to the block's grid. The warnings follow from supply pins with
+several shapes and from black-box macros, and the layout needs no change. This
+was read from the run's extraction log and its copy of the layout, with the
+positions checked in the GDS (for example the VDD text at 16.2, 706.86 um and
+the probe at 66.2, 706.86 um on the next VDD stripe) and the two SRAM views
+extracted alone, which gave exactly 200 and 200 such warnings.

@@ -35,7 +35,7 @@ def read_def(path):
         if re.search(r'\(\s*PIN\s', chunk.split('+', 1)[0]):
             ports.add(name)
     cells = {}
-    pattern = r'-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)'
+    pattern = r'-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)'
     for match in re.finditer(pattern, section(text, 'COMPONENTS')):
         cells[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
     if not nets or not cells:

@@ -464,7 +464,7 @@ def utilization_excerpt(report, run_dir, check_dir, layout_dir, start_layout_dir
     # The two counts of the window's placed area differ by rule: the stage reports count every
     # buffer, inverter or delay cell whose loads all lie in the window, the check only those that
     # layout added to the scan-inserted netlist.
-    checked = re.search(r'^window: (\d+) um2 placed .* over (\d+) um2 in the netlist', text, re.M)
+    checked = re.search(r'^window: (\d+) um2 placed .* over (\d+) um2 in the netlist', read_text(final), re.M)
     last = read_text(stages[-1])
     staged = re.search(r'^window_placed_area_um2 (\S+)$', last, re.M)
     if not checked or not staged:
