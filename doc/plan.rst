@@ -771,6 +771,10 @@ buffered, so that its pin drives a single load.
      - 514
      - none
 
+Release 1.1 puts its 32 counter registers into chain 7 (546 flops) and its
+saturation event register into chain 3 (515 flops), next to flops of the same
+clock (see Release 1.1 engineering change order).
+
 The layout check finds every flop a scan flop, every scan flop on a chain, each
 change of clock behind a lockup latch, no chain ending on a synchronizer's first
 stage, and the lengths within 10%. A simulation of the final netlist shifts a
