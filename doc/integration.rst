@@ -195,7 +195,7 @@ arrival of the clock at the block's registers, and the clock trees of the
 decimator and the averager are balanced to that mean. The timing views carry
 the insertion delay in their arcs; the table gives it for the chip's balancing.
 
-.. list-table:: Insertion delay, measured (run ``signoff-9``)
+.. list-table:: Insertion delay, measured on release 1.1 (run ``signoff-12``; release 1.0, run ``signoff-9``, in brackets)
    :header-rows: 1
 
    * - Corner
@@ -204,20 +204,20 @@ the insertion delay in their arcs; the table gives it for the chip's balancing.
      - ``clk`` skew
      - ``cfg_clk``, mean at the port registers
    * - slow (1.08 V, 125 C)
-     - 1.742 ns
-     - 1.612 to 1.963 ns
-     - 0.351 ns
-     - 0.693 ns
+     - 1.744 ns (1.742)
+     - 1.612 to 1.964 ns (1.612 to 1.963)
+     - 0.351 ns (0.351)
+     - 0.693 ns (0.693)
    * - typical (1.2 V, 25 C)
-     - 1.122 ns
-     - 1.029 to 1.265 ns
-     - 0.237 ns
-     - 0.448 ns
+     - 1.123 ns (1.122)
+     - 1.029 to 1.265 ns (1.029 to 1.265)
+     - 0.236 ns (0.237)
+     - 0.448 ns (0.448)
    * - fast (1.32 V, -40 C)
-     - 0.771 ns
-     - 0.706 to 0.885 ns
-     - 0.178 ns
-     - 0.305 ns
+     - 0.772 ns (0.771)
+     - 0.707 to 0.885 ns (0.706 to 0.885)
+     - 0.179 ns (0.178)
+     - 0.305 ns (0.305)
 
 At slow the SRAM clock pins arrive between 0.13 ns before and 0.03 ns after the
 ``clk`` mean.
@@ -336,9 +336,10 @@ selects the scan input of every flop and opens every clock gate. ``scan_mode``
 takes both resets straight from their pins. Only these two modes are
 constrained.
 
-There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with 513 or 514
-flops each and 4,110 in all; the flops of a chain follow bands across the core,
-west to east and back. Every scan port is on ``clk``. The 70 ``cfg_clk`` flops
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with 513 to 546
+flops each and 4,143 in all in release 1.1 (513 or 514 and 4,110 in release
+1.0); the flops of a chain follow bands across the core, west to east and
+back. Every scan port is on ``clk``. The 70 ``cfg_clk`` flops
 sit in the middle of chain 0 between two lockup latches (``scan_lockup_0_1``
 from ``clk`` to ``cfg_clk`` and ``scan_lockup_0_2`` back). Each latch is open
 while the clock of the flop before it is low, so the first flop on the other

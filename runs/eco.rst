@@ -46,7 +46,9 @@ copied. The stage log reads::
     eco: 1237 nets touched
 
 The 224 removed cells are the 1.0 read multiplexer and the buffers of its
-inputs. The 1.0 driver ``clkbuf_leaf_21_clock_north`` had four loads, the four
+inputs. The legaliser took 15 new cells more than 12 rows from their places,
+the farthest a register of the new counter (123 um), for lack of free sites in
+the north band where the registers and the register port stand. The 1.0 driver ``clkbuf_leaf_21_clock_north`` had four loads, the four
 1.0 counter gates, so the new gate takes its fifth pin. The longest chain holds
 6.4% more flops than the shortest.
 
