@@ -233,9 +233,9 @@ signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final)
 signoff-timing: $(FINAL).odb
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_RUN)_timing
 
-# sign-off of the constraints on the placed design, in every mode
+# sign-off of the constraints on the placed design of release 1.0, in every mode
 early: $(LAYOUT_DIR)/3_place.odb
-	signoff run $(CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+	signoff run signoff/$(DESIGN)_1_0.toml --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
 
 # the layout against the floorplan and scan targets: the floorplan, then the placed design in
 # each mode
@@ -274,7 +274,7 @@ ci: eco-src
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) equiv
-	$(MAKE) RELEASE=1.0 early
+	$(MAKE) early
 	$(MAKE) eco-equiv
 
 # the project's own checks of the targets that sign-off does not measure
@@ -549,6 +549,6 @@ $(ECO_LAYOUT_DIR)/9_final.odb: $(ECO_LAYOUT_DIR)/9_final.sha256
 	@cat $(ECO_LAYOUT_DIR)/9_final.rpt
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(HANDOFF_DIR)
 
 FORCE:
