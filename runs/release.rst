@@ -1,5 +1,64 @@
-Release 1.0 runs
-================
+Release runs
+============
+
+Release 1.1
+-----------
+
+The release commit of 1.1 is ``2b0f22f``: the layout of commit ``ae26e92``,
+which run ``signoff-12`` signed off and recorded (``runs/eco.rst``), with the
+documents, the run records and the excerpts of release 1.1. Later commits add
+these records, correct documents and touch make targets that build no stage
+(``early``, ``clean``); they change no input of any stage.
+
+release-1.1
+~~~~~~~~~~~
+
+``signoff run signoff/dongying_pcp.toml --release`` in the project folder on
+the files of commit ``2b0f22f`` (13 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 25 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  coverage     3 of 3 items passed, 35 s
+    PASS  placement    3 of 3 items passed, 44 s
+    PASS  crossings    10 of 10 items passed, 70 s
+    PASS  antenna      1 of 1 items passed, 96 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  parasitics   3 of 3 items passed, 119 s
+    PASS  electrical   19 of 19 items passed, 124 s
+    PASS  slack        39 of 39 items passed, 129 s
+    PASS  corners      12 of 12 items passed, 129 s
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  macros       11 of 11 items passed, 159 s
+    PASS  mutants      2 of 2 items passed, 167 s
+    PASS  constrained  19 of 19 items passed, 177 s
+    PASS  clocks       16 of 16 items passed, 177 s
+    PASS  exceptions   3 of 3 items passed, 179 s
+    PASS  sdc          21 of 21 items passed, 179 s
+    PASS  gatesim      22 of 22 items passed, 198 s
+    PASS  frozen       6 of 6 items passed, 239 s
+    PASS  power        4 of 4 items passed, 274 s
+    PASS  routing      6 of 6 items passed, 541 s
+    PASS  ir           2 of 2 items passed, 556 s
+    PASS  rtl          7 of 7 items passed, 558 s
+    PASS  lvs          11 of 11 items passed, 758 s
+    PASS  drc          3 of 3 items passed, 790 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dongying_pcp: 32 passed; not applicable: levels, faults
+
+Nothing was open: ``signoff/pending`` does not exist. The record check found
+every main figure equal to those that ``signoff-12`` wrote.
+
+Release 1.0
+-----------
 
 The release commit is ``14cbcb5``: the layout of commit ``6fc9540``, which run
 ``signoff-9`` signed off and recorded, with the documents, the run records and
@@ -7,7 +66,7 @@ the excerpts of release 1.0. Later commits add these records and correct
 documents only; they change no input of any stage.
 
 release-1
----------
+~~~~~~~~~
 
 ``signoff run signoff/dongying_pcp.toml --release`` in the project folder on
 the files of commit ``14cbcb5`` (10 minutes)::
@@ -39,7 +98,7 @@ found them equal. The ``rebuilt`` check found the committed LEF and both
 Liberty models equal to the ones that ``make handoff`` built from the layout.
 
 signoff-10
-----------
+~~~~~~~~~~
 
 ``make signoff`` on a clean clone of commit ``14cbcb5`` (no ``build`` folder),
 29 minutes: synthesis, the layout, the GDS, the hand-off views with their check,
@@ -70,8 +129,21 @@ figures as after ``signoff-9``: insertion delay 1.612 to 1.963 ns and skew
 slack +4.116 ns, no TopMetal2 shape, eight chains flushed, every control output
 known after both resets, and the view check passed in all seven steps.
 
-Not run in either
------------------
+signoff-13
+~~~~~~~~~~
+
+After release 1.1 took ``signoff/dongying_pcp.toml``, release 1.0 keeps its
+own configuration, ``signoff/dongying_pcp_1_0.toml``, with its timing models in
+``views/release_1_0``. The whole sign-off with it in the project folder, with
+the lock and ``--record``, on the files of commit ``2b0f22f`` (``make RELEASE=1.0
+handoff`` first, which rebuilt the 1.0 LEF and models byte for byte; 26
+minutes) gave ``SIGNOFF PASS dongying_pcp_1_0: 30 passed; not applicable:
+frozen, levels, faults, record``, with setup +0.6239 ns and hold +0.0714 ns as
+in ``signoff-9``; it wrote the figures of ``dongying_pcp_1_0`` to
+``runs/signoff.csv`` beside those of release 1.1.
+
+Not run in any of these runs
+----------------------------
 
 - The kit's density rules: the block has no metal fill, which the chip adds
   (integration notes, Metal fill and density).

@@ -255,5 +255,25 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 584,191
+   * - ``signoff-13``
+     - whole sign-off of release 1.0 with its own configuration
+       (``signoff/dongying_pcp_1_0.toml``) in the project folder, lock and
+       ``--record``, commit ``2b0f22f``: SIGNOFF PASS, 30 checks, figures equal
+       to ``signoff-9``
+     - +0.624
+     - 0
+     - +0.220 / +0.071
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 565,173
+   * - ``release-1.1``
+     - ``--release`` of release 1.1 in the project folder, commit ``2b0f22f``:
+       SIGNOFF PASS, 32 checks, nothing open
+     - +0.349
+     - 0
+     - +0.220 / +0.072
+     - 
+     - 0 (main rules), LVS clean
+     - 584,191
 
 The records of these runs are in this folder, one file a stage.

@@ -17,3 +17,21 @@ dongying_pcp,setup_slack_ns,0.348619
 dongying_pcp,synth_cells,27303
 dongying_pcp,timed_endpoints,19362
 dongying_pcp,wire_length_um,2.18696e+06
+dongying_pcp_1_0,bench_cycles,65786
+dongying_pcp_1_0,bench_lanes,4
+dongying_pcp_1_0,bench_range_period_cycles,10
+dongying_pcp_1_0,bench_spectrum_period_cycles,304
+dongying_pcp_1_0,cell_area_um2,565173
+dongying_pcp_1_0,core_area_um2,3.09679e+06
+dongying_pcp_1_0,die_area_um2,3.17578e+06
+dongying_pcp_1_0,excepted_endpoints,2030
+dongying_pcp_1_0,exceptions,20
+dongying_pcp_1_0,hold_slack_ns,0.071365
+dongying_pcp_1_0,max_delays_ns,29.71
+dongying_pcp_1_0,period_ns,9.71
+dongying_pcp_1_0,power_mw,17.1657
+dongying_pcp_1_0,range_period_by_lanes,40
+dongying_pcp_1_0,setup_slack_ns,0.623898
+dongying_pcp_1_0,synth_cells,27218
+dongying_pcp_1_0,timed_endpoints,19164
+dongying_pcp_1_0,wire_length_um,2.14348e+06
