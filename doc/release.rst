@@ -8,6 +8,9 @@ Release 1.1 adds register SATURATED and spare cells to release 1.0, by an
 engineering change order on the final 1.0 database. The outline, the pins, the
 abstract (LEF) and the place of every 1.0 cell are those of release 1.0; the
 figures come from the runs named in ``runs/eco.rst`` and ``runs/release.rst``.
+The release commit is ``2b0f22f``: the release run ``release-1.1``
+(``--release``) gave ``SIGNOFF PASS`` with nothing open, and ``make signoff`` on
+a clean clone of it (``signoff-14``) rebuilt every result and passed.
 
 What changed for the chip:
 

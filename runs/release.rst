@@ -57,6 +57,30 @@ the files of commit ``2b0f22f`` (13 minutes)::
 Nothing was open: ``signoff/pending`` does not exist. The record check found
 every main figure equal to those that ``signoff-12`` wrote.
 
+signoff-14
+~~~~~~~~~~
+
+``make signoff`` on a clean clone of commit ``2b0f22f`` (no ``build`` folder, no
+locked limits beside it, an empty ``HOME``), 38 minutes. It rebuilt release
+1.0 from synthesis to its final database, whose DEF matched the hash of
+``eco/start.sha256``; then the change order's stages, its three rounds with
+their sign-off timing checks (setup -0.217, +0.212 and +0.349 ns), the final
+stage with the frozen table's and the rewired nets' checks, the hand-off
+views with the view check, the whole sign-off, the own checks and the path
+reports. The sign-off gave ``SIGNOFF PASS dongying_pcp: 31 passed; not
+applicable: lock, levels, faults``; the lock is not applicable out of the
+project folder. The record check found every main figure equal to
+``runs/signoff.csv``, and the frozen check's figures were those of
+``signoff-12`` (1,689 cells added, 224 removed, 0 resized, 0 moved, 1,878 nets
+rerouted). The 1.0 final DEF, the 1.1 final DEF, the abstract, both timing
+models and the scan chain order were byte for byte those of the project
+folder, and the abstract equal to the committed ``views/dongying_pcp.lef``.
+The own checks gave the figures of the README: insertion delay 1.612 to 1.964
+ns and skew 0.351 ns at slow (0.236 typical, 0.179 fast), utilization 53.00%
+and 56.22%, window ratio 1.113 and read slack +4.113 ns, no TopMetal2 shape,
+eight chains flushed, every control output known after both resets, and the
+layout check on the final database with no miss in either mode.
+
 Release 1.0
 -----------
 
@@ -147,6 +171,6 @@ Not run in any of these runs
 
 - The kit's density rules: the block has no metal fill, which the chip adds
   (integration notes, Metal fill and density).
-- The release run leaves out the kit's extra DRC rules, as the sign-off command
-  does for a release of over 10,000 cells; ``signoff-9`` and ``signoff-10`` ran
-  them and found nothing.
+- The release runs leave out the kit's extra DRC rules, as the sign-off command
+  does for a release of over 10,000 cells; ``signoff-9``, ``signoff-10``,
+  ``signoff-12``, ``signoff-13`` and ``signoff-14`` ran them and found nothing.

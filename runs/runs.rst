@@ -275,5 +275,15 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main rules), LVS clean
      - 584,191
+   * - ``signoff-14``
+     - ``make signoff`` on a clean clone of commit ``2b0f22f``: SIGNOFF PASS,
+       31 checks; DEFs, abstract and models byte for byte those of the project
+       folder, figures equal to ``signoff-12``
+     - +0.349
+     - 0
+     - +0.220 / +0.072
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 584,191
 
 The records of these runs are in this folder, one file a stage.
