@@ -194,6 +194,9 @@ The own checks on the same layout (``make own_checks path_reports``) passed:
 clock insertion 1.612 to 1.964 ns and skew 0.351 ns at slow, 0.236 ns at
 typical and 0.179 ns at fast; utilization 56.22%; window ratio 1.113 and read
 slack +4.113 ns; no TopMetal2 shape; the scan flush through the eight chains
-of 513 to 546 flops; the four-state reset check of the 1.1 RTL; the layout
+of 513 to 546 flops (the chain tracer's total, "4143 of 4194 scan flops in 8
+chains", counts the 51 spare flops, which sit on no chain by design; the
+layout check leaves them out and finds every other scan flop on a chain); the
+four-state reset check of the 1.1 RTL; the layout
 check on the final database in both modes (499 and 48 checks). The excerpts of
 this run are in ``runs/excerpts/``.
