@@ -167,7 +167,7 @@ address not listed reads 0 and ignores writes; the access is acknowledged.
    * - 0x00
      - ID
      - read
-     - LANES (7:0), 40 (15:8), 64 (23:16), revision 2 (31:24)
+     - LANES (7:0), 40 (15:8), 64 (23:16), revision 3 (31:24)
      - 
    * - 0x01
      - CTRL
@@ -176,9 +176,9 @@ address not listed reads 0 and ignores writes; the access is acknowledged.
      - 0
    * - 0x02
      - STATUS
-     - read, write 1 to clear (3:0)
+     - read, write 1 to clear (4:0)
      - CHIRP_LENGTH (0), FRAME_LENGTH (1), TYPE_CHANGE (2), OUT_OF_FRAME (3),
-       FRAME_OPEN (8), FFT_BUSY (9), FREE_HALVES (11:10)
+       SATURATION (4), FRAME_OPEN (8), FFT_BUSY (9), FREE_HALVES (11:10)
      - 0x800
    * - 0x03
      - GATES
@@ -230,8 +230,12 @@ RUN: while 0, a frame's first sample (SOF and SOC) is not taken
 (``s_axis_tready`` low once it reaches the input buffer); a frame that is open
 runs to its end. A sample that would be dropped is taken whatever RUN is.
 
-STATUS bits 3:0 are set by the checks of the specification (Chirp and frame
-checks). FRAME_OPEN is 1 while a frame is open at the input, FFT_BUSY while the
+STATUS bits 4:0 are sticky. Bits 3:0 are set by the checks of the specification
+(Chirp and frame checks). SATURATION is set in the ``clk`` cycle in which
+SATURATED counts a saturated range sample, by the same event, so that the flag
+and the counter agree on which range samples count. A write clears each of bits
+4:0 whose write data bit is 1 and leaves the others, and the core reset clears
+all five. FRAME_OPEN is 1 while a frame is open at the input, FFT_BUSY while the
 engine holds a half, FREE_HALVES counts the halves free for the input.
 
 COEF_DATA: a write stores HI and HQ as tap TAP of type TYPE; a read returns
@@ -264,8 +268,12 @@ Requests that meet
   of a chirp's first sample, ``GATES`` at the handshake of a frame's first
   sample (specification, Settings). A write applies to every chirp or frame
   whose first sample is taken in a later ``clk`` cycle than the register update.
-- STATUS set against clear: a bit set by the hardware in the cycle of a write
-  that clears it stays set.
+- STATUS set against clear (bits 3:0 and SATURATION): a bit set by the
+  hardware in the cycle of a write that clears it stays set. A write that
+  clears SATURATION in the cycle in which SATURATED counts therefore leaves it
+  set, and after such a write the flag is set exactly when SATURATED has
+  counted a range sample from the cycle of the write on. A read in the cycle of
+  a setting event returns the bit as it was before the event.
 - Counters (CHIRPS to SATURATED): a count event in the cycle of a write that
   clears the counter is counted, so the counter reads 1. A read in the cycle of
   a count event returns the count without that event.
@@ -284,7 +292,8 @@ Resets
   ``cfg_ack`` never rises while the core is in reset for an access that the
   core has not performed.
 - Register-port reset during an access. ``cfg_ack`` falls at once and
-  ``cfg_rdata`` is cleared. A request
+  ``cfg_rdata`` is cleared. The core registers keep their values, STATUS and
+  the counters included. A request
   that the core sees within its synchronizer delay after the reset is performed
   once, with the address and data held before the reset; the ``cfg_clk`` side
   takes no new request until the core's acknowledge has fallen. The core
@@ -295,8 +304,8 @@ Resets
   free again, and the first sample after the reset must start a frame (SOF and
   SOC). A sample is in flight from its port handshake until its range sample
   has been written to the corner-turn memory. The reset clears SATURATED with
-  the other counters, so that the count after it holds only range samples of
-  samples taken after the reset.
+  the other counters and STATUS bits 4:0, so that the count and the SATURATION
+  flag after it hold only range samples of samples taken after the reset.
 - Both resets together act as each alone.
 - An access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises, and a
   sample in the first ``clk`` cycle after ``rst_n`` rises, are taken normally

@@ -173,9 +173,20 @@ saturate at SHIFT 0 to 11 (2^26 - 2^10 at SHIFT 11) and never at SHIFT 12 to
 limits, since both at 32,767 or beyond would need a magnitude of
 sqrt(2) * 67,105,792, about 94.9 million.
 
+STATUS bit SATURATION is set by the same event as the count, in the same
+``clk`` cycle, and stays set until software clears it (interface description,
+Registers). Software reads STATUS after each frame for the chirp and frame
+checks. A saturated range sample means that the type's SHIFT is too small for
+the return, and that gain decision is taken per frame. With the counter alone
+it costs a read and a clearing write of SATURATED, and a count that is read and
+cleared in two accesses loses the events between them. The flag gives the
+decision in the STATUS read that software already makes, and SATURATED still
+gives the number.
+
 Release 1.0 has no SATURATED register (address 0x0E reads 0 there, as an
 address that is not listed) and reads revision 1 in ID. Release 1.1 adds
-SATURATED and reads revision 2.
+SATURATED and reads revision 2. Release 1.2 adds the STATUS bit SATURATION
+(bit 4, which reads 0 in the earlier releases) and reads revision 3.
 
 The sequencer takes ``S = ceil(T / LANES)`` steps for each sample. In step
 ``s`` lane ``l`` reads tap ``k = s * LANES + l``. Taps with ``k >= T`` or
@@ -266,14 +277,16 @@ domain; ``scan_mode`` bypasses both synchronizers.
 
 - Core reset (``rst_n``) alone clears the datapath, both halves' state, the
   FFT engine, the output FIFO and the core registers (settings return to their
-  reset values and counters to 0). SRAM contents are kept but are not valid
-  data. Range samples in flight are not written and are not counted. While
-  the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low; a
-  spectrum in progress is withdrawn without ``m_axis_tlast``, so the receiving
-  block must be reset with this one. A register request waits, unacknowledged,
-  until the core is out of reset.
+  reset values, and counters and the sticky STATUS bits, SATURATION included,
+  to 0). SRAM contents are kept but are not valid data. Range samples in flight
+  are not written and are not counted. While the core is in reset,
+  ``s_axis_tready`` and ``m_axis_tvalid`` are low; a spectrum in progress is
+  withdrawn without ``m_axis_tlast``, so the receiving block must be reset with
+  this one. A register request waits, unacknowledged, until the core is out of
+  reset.
 - Register-port reset (``cfg_rst_n``) alone clears the ``cfg_clk`` side
-  (``cfg_ack`` low). The core registers keep their values.
+  (``cfg_ack`` low). The core registers keep their values, the STATUS bits
+  and the counters included.
 - The outcome of a register access in flight at either reset is given in the
   interface description (Resets).
 
