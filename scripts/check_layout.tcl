@@ -15,6 +15,8 @@ read_sdc $::env(CHECK_SDC)
 
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+source scripts/spare_cells.tcl
+spare_survey $block
 set misses 0
 set checked 0
 
@@ -41,10 +43,10 @@ foreach {whole kind pattern} [regexp -all -inline $query $sdc_text] {
     }
 }
 
-# Spare cells (spare_*) are left out here and from the scan chains below: their flops sit on no
-# chain and take no clock, since they join the function only when a later metal fix wires them.
-# The set-up check writes each finding on a line, with the pins that it names indented below;
-# a finding that names only spare pins is left out.
+# Unused spare cells are left out here and from the scan chains below: their flops sit on no
+# chain and take no clock. A used spare is checked as any other cell. The set-up check writes
+# each finding on a line, with the pins that it names indented below; a finding that names only
+# pins of unused spares is left out.
 set setup_clean [sta::with_output_to_variable setup_text {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }]
@@ -55,7 +57,7 @@ foreach line [split $setup_text \n] {
     if {$item eq ""} continue
     if {![string is space [string index $line 0]] || [llength $setup_findings] == 0} {
         lappend setup_findings [list $item {} 0]
-    } elseif {[string match spare_* $item]} {
+    } elseif {[regexp {^(.+)/[^/]+$} $item - owner] && [spare_unused $owner]} {
         lset setup_findings end 2 [expr {[lindex $setup_findings end 2] + 1}]
         incr spare_pins
     } else {
@@ -68,7 +70,7 @@ set setup_findings [lmap finding $setup_findings {
 }]
 expect {$setup_clean || ([llength $setup_findings] == 0 && $spare_pins > 0)} \
     [string trim "no unconstrained endpoint, unclocked register, loop or bad generated clock ($::env(CHECK_SDC);\
-    $spare_pins spare pins left out) [join $setup_findings {; }]"]
+    $spare_pins pins of unused spares left out) [join $setup_findings {; }]"]
 
 proc finish {} {
     puts "check_layout: $::checked checks, $::misses missed"
@@ -261,6 +263,14 @@ foreach inst [$block getInsts] {
 }
 expect {$floating == 0} "every supply pin is on VDD or VSS ($floating are not)"
 
+# spare cells: every input on a net, no unused spare driving a load
+set spare_count [expr {[dict size $spare_used] + [dict size $spare_unused]}]
+expect {[llength $spare_open] == 0 && [llength $spare_loaded] == 0} [string cat \
+    "every spare input is on a net and no unused spare drives a load ([dict size $spare_used] of $spare_count spares in use" \
+    [expr {[dict size $spare_used] ? ": [join [lrange [dict keys $spare_used] 0 7] {, }]" : ""}] ")" \
+    [expr {[llength $spare_open] ? " inputs on no net: [join [lrange $spare_open 0 3] {, }]" : ""}] \
+    [expr {[llength $spare_loaded] ? " unused spares with a load: [join [lrange $spare_loaded 0 3] {, }]" : ""}]]
+
 # scan: every flop a scan flop, eight chains from scan_in to scan_out through each scan flop
 # once, balanced within 10%, a lockup latch at each change of clock, no chain ending on a
 # synchronizer's first stage
@@ -332,12 +342,11 @@ set flops {}
 set plain 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master] && ![string match spare_* [$inst getName]]} { lappend flops $inst }
+    if {[string match sg13g2_sdf* $master] && ![spare_unused [$inst getName]]} { lappend flops $inst }
     if {[string match sg13g2_df* $master]} { incr plain }
 }
 expect {$plain == 0} "every flop is a scan flop ($plain are not)"
 set found [dict create]
-set strays {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
@@ -372,7 +381,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
         dict set found $name $chain
         set master [[$next getMaster] getName]
         if {[string match sg13g2_sdf* $master]} {
-            if {[string match spare_* $name]} { lappend strays $name }
             set next_domain [clock_root [$next findITerm CLK]]
             if {$domain ne "" && $next_domain ne $domain} {
                 expect {$latch_seen} "chain $chain passes from $domain to\
@@ -403,10 +411,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set missing [lmap inst $flops { expr {[dict exists $found [$inst getName]] ? [continue] : [$inst getName]} }]
 set chained [expr {[llength $flops] - [llength $missing]}]
-expect {[llength $missing] == 0 && [llength $strays] == 0} [string trim [string cat \
-    "every scan flop is in a chain ($chained of [llength $flops])" \
-    [expr {[llength $missing] ? " missing: [join [lrange $missing 0 3] {, }]" : ""}] \
-    [expr {[llength $strays] ? " spare flops on a chain: [join [lrange $strays 0 3] {, }]" : ""}]]]
+expect {[llength $missing] == 0} [string cat \
+    "every scan flop is in a chain ($chained of [llength $flops], unused spares left out)" \
+    [expr {[llength $missing] ? " missing: [join [lrange $missing 0 3] {, }]" : ""}]]
 if {[llength $lengths] == 8} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]

@@ -47,29 +47,38 @@ if {$spef ne ""} {
 }
 
 # Sinks: flop clock pins and SRAM clock pins; clock gates and lockup latches are not sinks.
-# Spare flops (spare_*) are not counted: they take no clock and sit on no chain until a later
-# metal fix wires them into the function.
+# Unused spare flops are not counted: they take no clock and sit on no chain. A used spare flop
+# counts as any other.
 set block [ord::get_db_block]
-set flop_count 0
+source scripts/spare_cells.tcl
+spare_survey $block
+set flop_names {}
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-        incr flop_count
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && ![spare_unused [$inst getName]]} {
+        lappend flop_names [$inst getName]
     }
 }
+set flop_count [llength $flop_names]
 set flops {}
 set srams {}
+set clocked [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     set master [get_property [get_property $pin instance] ref_name]
     if {[regexp {^sg13g2_s?df} $master]} {
         lappend flops $pin
+        dict set clocked [[sta::sta_to_db_inst [get_property $pin instance]] getName] clk
     } elseif {[string match RM_IHPSG13_* $master]} {
         lappend srams $pin
     }
 }
 set other_flops 0
 foreach pin [all_registers -clock cfg_clk -clock_pins] {
-    if {[regexp {^sg13g2_s?df} [get_property [get_property $pin instance] ref_name]]} { incr other_flops }
+    if {[regexp {^sg13g2_s?df} [get_property [get_property $pin instance] ref_name]]} {
+        incr other_flops
+        dict set clocked [[sta::sta_to_db_inst [get_property $pin instance]] getName] cfg_clk
+    }
 }
+set unclocked [lmap name $flop_names { expr {[dict exists $clocked $name] ? [continue] : $name} }]
 
 set misses 0
 proc miss {text} {
@@ -78,8 +87,10 @@ proc miss {text} {
 }
 
 if {[llength $flops] == 0} { miss "no flop is clocked by clk" }
-if {[llength $flops] + $other_flops != $flop_count} {
-    miss "[expr {$flop_count - [llength $flops] - $other_flops}] of $flop_count flops are on neither clk nor cfg_clk"
+if {[llength $unclocked] > 0} {
+    miss "[llength $unclocked] of $flop_count flops are on neither clk nor cfg_clk: [join [lrange $unclocked 0 3] {, }]"
+} elseif {[llength $flops] + $other_flops != $flop_count} {
+    miss "[expr {[llength $flops] + $other_flops}] flop clock pins on clk and cfg_clk, expected $flop_count"
 }
 if {[llength $srams] != $sram_count} { miss "[llength $srams] SRAM clock pins on clk, expected $sram_count" }
 

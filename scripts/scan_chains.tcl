@@ -9,6 +9,8 @@ set chain_count 8
 read_db $::env(SCAN_DATABASE)
 set block [ord::get_db_block]
 write_verilog $::env(SCAN_NETLIST)
+source scripts/spare_cells.tcl
+spare_survey $block
 
 # The next scan flop or lockup latch on a chain, or the chain's output port, behind buffers,
 # hold delay cells and inverters; returns the element and the number of inverters passed.
@@ -43,10 +45,19 @@ proc successor {net output inversions} {
     return ""
 }
 
-set flop_count 0
+# every scan flop but the unused spares, which sit on no chain
+set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flop_count }
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[spare_unused [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend flops [$inst getName]
+    }
 }
+set flop_count [llength $flops]
+set on_chain [dict create]
 
 set plusargs {}
 set chained 0
@@ -72,6 +83,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [[$element findITerm Q] getNet]
         } else {
             incr length
+            dict set on_chain [$element getName] $chain
             set q [$element findITerm Q]
             if {$q eq "NULL" || [$q getNet] eq "NULL"} {
                 set q [$element findITerm Q_N]
@@ -87,8 +99,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend plusargs "+length$chain=$length" "+invert$chain=[expr {$inversions % 2}]"
     puts "scan_chains: chain $chain has $length flops, $latches lockup latches, $inversions inverters"
 }
-puts "scan_chains: $chained of $flop_count scan flops in $chain_count chains"
+puts "scan_chains: $chained of $flop_count scan flops in $chain_count chains ($spare_flops unused spare flops not counted)"
 
 set file [open $::env(SCAN_LENGTHS) w]
 puts $file [join $plusargs " "]
 close $file
+
+set missing [lmap name $flops { expr {[dict exists $on_chain $name] ? [continue] : $name} }]
+if {[llength $missing] > 0} {
+    error "scan_chains: [llength $missing] of $flop_count scan flops on no chain: [join [lrange $missing 0 3] {, }]"
+}
