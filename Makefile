@@ -7,10 +7,11 @@ SIGNOFF_DIR := $(BUILD)/signoff
 ECO_DIR := $(BUILD)/eco
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
-# The release that the hand-off, sign-off and own checks judge: 1.1 (the change order on the
-# final 1.0 database) unless RELEASE=1.0 is given. Release 1.0 is built by the layout stages
-# below and signed off with its own configuration.
-RELEASE ?= 1.1
+# The release that the hand-off, sign-off and own checks judge: 1.2 (the metal-only change on the
+# final 1.1 database) unless RELEASE=1.1 or RELEASE=1.0 is given. Release 1.0 is built by the
+# layout stages below and release 1.1 by the change order on its final database; each is signed
+# off with its own configuration.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 CONFIG := signoff/$(DESIGN)_1_0.toml
 FINAL_DIR := $(LAYOUT_DIR)
@@ -19,6 +20,9 @@ HANDOFF_DIR := $(BUILD)/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_0
 CHECK_DIR := $(BUILD)/checks_1_0
 COMMITTED_VIEW_DIR := views/release_1_0
+RELEASE_DESIGN := design.json
+RELEASE_TESTS := tests
+RELEASE_SRC :=
 else ifeq ($(RELEASE),1.1)
 CONFIG := signoff/$(DESIGN).toml
 FINAL_DIR := $(ECO_LAYOUT_DIR)
@@ -26,18 +30,25 @@ FINAL_STAGE := 9_final
 HANDOFF_DIR := $(ECO_DIR)/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full
 CHECK_DIR := $(BUILD)/checks
-COMMITTED_VIEW_DIR := views
-else
-$(error RELEASE is 1.0 or 1.1)
-endif
-FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
-ifeq ($(RELEASE),1.0)
-RELEASE_DESIGN := design.json
-RELEASE_TESTS := tests
-else
+COMMITTED_VIEW_DIR := views/release_1_1
 RELEASE_DESIGN := eco/design.json
 RELEASE_TESTS := $(ECO_DIR)/src/tests
+RELEASE_SRC := eco-src
+else ifeq ($(RELEASE),1.2)
+CONFIG := signoff/$(DESIGN)_1_2.toml
+FINAL_DIR := $(BUILD)/eco12/layout
+FINAL_STAGE := 11_final
+HANDOFF_DIR := $(BUILD)/eco12/handoff
+SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_2
+CHECK_DIR := $(BUILD)/checks_1_2
+COMMITTED_VIEW_DIR := views
+RELEASE_DESIGN := eco/1_2/design.json
+RELEASE_TESTS := $(BUILD)/eco12/src/tests
+RELEASE_SRC := eco12-src
+else
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
+FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
 RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
 
 # floorplan and placement settings
@@ -226,7 +237,7 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 
 # The whole sign-off on the final layout, and the timing checks alone between layouts
 # the whole sign-off, then the project's own checks of the targets that it does not measure
-signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final)
+signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final)
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
 
@@ -264,11 +275,12 @@ check_final: $(FINAL).odb
 equiv: $(LAYOUT_DIR)/3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_FILES),$(LAYOUT_DIR)/3_global_place.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
 
-# continuous integration: the lock, design, bench, coverage and mutants of release 1.1 and its
+# continuous integration: the lock, design, bench, coverage and mutants of release 1.2 and its
 # reset check; the 1.0 flow through placement with its checks, equivalence and the early
-# sign-off; and of the change order what needs no routed database: the 1.1 synthesis, its
-# equivalence with the 1.1 RTL and the cones that the change order copies
-ci: eco-src
+# sign-off; of the 1.1 change order what needs no routed database (the 1.1 synthesis, its
+# equivalence with the 1.1 RTL and the cones that it copies); and the 1.2 synthesis and its
+# equivalence with the 1.2 RTL
+ci: eco12-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	$(MAKE) reset_x
 	$(MAKE) place
@@ -276,6 +288,7 @@ ci: eco-src
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) eco-equiv
+	$(MAKE) eco12-equiv
 
 # the project's own checks of the targets that sign-off does not measure
 FINAL_DATABASE ?= $(FINAL).odb
@@ -302,6 +315,39 @@ clock_report: $(CLOCK_DATABASE)
 		CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 			$(call layout,scripts/clock_report.tcl,$$log) || status=1; \
 		grep -E '^(MISS|insertion|skew|SRAM|clock_report|Error)' $$log; \
+	done; exit $$status
+
+# The own checks' spare rule seen to fail: each case of scripts/spare_probe.tcl wires one spare of
+# group spare_g00 on the final database as a used one, unfinished, into $(SPARE_PROBE_DIR). The
+# checks named with a case must fail with a line that names the group, the others must pass.
+SPARE_PROBE_DIR := $(CHECK_DIR)/spare_probe
+SPARE_PROBE_CASES := unclocked:layout,clock,chains open:layout,clock,chains clocked:layout,chains loaded:layout
+
+.PHONY: spare_probe
+
+spare_probe: $(FINAL).odb
+	@status=0; for item in $(SPARE_PROBE_CASES); do \
+		probe=$${item%%:*}; expected=,$${item#*:},; dir=$(SPARE_PROBE_DIR)/$$probe; mkdir -p $$dir; \
+		SPARE_PROBE_CASE=$$probe SPARE_PROBE_DATABASE=$< SPARE_PROBE_OUT=$$dir/bad.odb \
+			$(call layout,scripts/spare_probe.tcl,$$dir/probe.log) || { tail -3 $$dir/probe.log; exit 1; }; \
+		grep '^spare_probe' $$dir/probe.log; \
+		CHECK_MODE=func CHECK_DATABASE=$$dir/bad.odb CHECK_SDC=$(FUNC_SDC) \
+			$(call layout,scripts/check_layout.tcl,$$dir/layout.log); layout=$$?; \
+		grep -E '^(MISS|check_layout)' $$dir/layout.log; \
+		CLOCK_DATABASE=$$dir/bad.odb CLOCK_CORNER=slow CLOCK_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+			$(call layout,scripts/clock_report.tcl,$$dir/clock.log); clock=$$?; \
+		grep -E '^(MISS|clock_report|Error)' $$dir/clock.log; \
+		SCAN_DATABASE=$$dir/bad.odb SCAN_NETLIST=$$dir/netlist.v SCAN_LENGTHS=$$dir/lengths.txt \
+			$(call layout,scripts/scan_chains.tcl,$$dir/chains.log); chains=$$?; \
+		grep -E '^(scan_chains: [0-9]+ of|Error)' $$dir/chains.log; \
+		for result in layout:$$layout clock:$$clock chains:$$chains; do \
+			check=$${result%%:*}; code=$${result#*:}; log=$$dir/$$check.log; \
+			case $$expected in *,$$check,*) want=fail;; *) want=pass;; esac; \
+			got=pass; [ $$code -eq 0 ] || got=other; \
+			[ $$code -ne 0 ] && grep -qE '^(MISS|Error).*spare_g00_' $$log && got=fail; \
+			if [ $$got = $$want ]; then echo "spare_probe: $$probe: $$check $$got as expected"; \
+			else echo "MISS: spare_probe: $$probe: $$check $$got, expected $$want"; status=1; fi; \
+		done; \
 	done; exit $$status
 
 # Reports for the run records, on the parasitics that the whole sign-off run extracted: the
@@ -361,13 +407,13 @@ scan_flush: $(SCAN_DATABASE)
 		status=$$?; grep '^\(scan_flush\|\[\)' $(CHECK_DIR)/scan/sim.log; exit $$status
 
 # no control output unknown after both resets, in four states on the RTL
-reset_x: $(if $(filter 1.1,$(RELEASE)),eco-src)
+reset_x: $(RELEASE_SRC)
 	@mkdir -p $(CHECK_DIR)
 	@$(call simulate,$(RELEASE_RTL_FILES) $(RELEASE_TESTS)/reset_x_tb.sv,reset_x_tb,$(CHECK_DIR)/reset_x.log); \
 		status=$$?; grep -E 'reset_x|ERROR|FATAL' $(CHECK_DIR)/reset_x.log; exit $$status
 
 # every bench run in the four-state simulator
-bench-four-state: $(if $(filter 1.1,$(RELEASE)),eco-src)
+bench-four-state: $(RELEASE_SRC)
 	tools/bench_four_state.sh $(BUILD)/bench_four_state_$(RELEASE) $(RELEASE_DESIGN)
 
 pictures: $(LAYOUT_DIR)/1_floorplan.png $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
@@ -478,7 +524,7 @@ $(ECO_LAYOUT_DIR)/7_netlist.odb: $(ECO_LAYOUT_DIR)/7_netlist.sha256
 # the clock report at every corner before routing (review finding ECO-1), on placement estimates
 eco-clock-report: $(ECO_LAYOUT_DIR)/clock_report.log
 
-$(ECO_LAYOUT_DIR)/clock_report.log: $(ECO_LAYOUT_DIR)/7_netlist.odb scripts/clock_report.tcl
+$(ECO_LAYOUT_DIR)/clock_report.log: $(ECO_LAYOUT_DIR)/7_netlist.odb scripts/clock_report.tcl scripts/spare_cells.tcl
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		log=$(ECO_LAYOUT_DIR)/clock_$$corner.log; \
 		CLOCK_DATABASE=$< CLOCK_CORNER=$$corner $(call layout,scripts/clock_report.tcl,$$log) || status=1; \
@@ -528,9 +574,10 @@ ECO_RECORDS := $(addprefix $(ECO_LAYOUT_DIR)/,removed_cells.txt new_cells.txt sp
 
 .PHONY: eco-frozen spares-table
 
-# the spare groups' table of the integration notes, from the change order's listing
-spares-table: $(ECO_LAYOUT_DIR)/9_final.odb
-	python3 scripts/spares_table.py $(ECO_LAYOUT_DIR)/spares.txt doc/spares.rst
+# the spare groups' table of the integration notes, from the change order's listing, with the
+# cells that release 1.2 uses
+spares-table: $(ECO_LAYOUT_DIR)/9_final.odb $(ECO12_LAYOUT_DIR)/10_change.odb
+	python3 scripts/spares_table.py $(ECO_LAYOUT_DIR)/spares.txt doc/spares.rst 1.2=$(ECO12_LAYOUT_DIR)/used_spares.txt
 
 eco-frozen: $(ECO_LAYOUT_DIR)/9_final.odb
 	python3 scripts/eco_frozen.py $(ECO_RECORDS) $(ECO_FROZEN)
@@ -548,7 +595,119 @@ $(ECO_LAYOUT_DIR)/9_final.odb: $(ECO_LAYOUT_DIR)/9_final.sha256
 	ECO_PREVIOUS=8_round_$(ECO_LAST_ROUND) $(ECO_SETTINGS) $(call layout,flow/eco_final.tcl,$(ECO_LAYOUT_DIR)/9_final.log)
 	@cat $(ECO_LAYOUT_DIR)/9_final.rpt
 
+# Release 1.2, a metal-only change on the final 1.1 database. The RTL and test changes are
+# patches in eco/1_2/, applied on top of the 1.1 copy in build/eco12/src; eco/1_2/design.json
+# names the patched files.
+ECO12_DIR := $(BUILD)/eco12
+ECO12_SRC := $(ECO12_DIR)/src
+ECO12_PATCHES := eco/1_2/rtl.patch eco/1_2/bench.patch
+
+.PHONY: eco12-src eco12-synth eco12-equiv
+
+eco12-src: $(ECO12_SRC)/applied
+
+$(ECO12_DIR)/src.sha256: FORCE | $(ECO_SRC)/applied
+	$(call stamp,$(sort $(wildcard rtl/* tb/* tests/*)) $(ECO_PATCHES) eco/design.json $(ECO12_PATCHES) eco/1_2/design.json,)
+
+$(ECO12_SRC)/applied: $(ECO12_DIR)/src.sha256
+	rm -rf $(ECO12_SRC)
+	mkdir -p $(ECO12_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO12_SRC)/
+	for patch in $(ECO12_PATCHES); do patch -d $(ECO12_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# The 1.2 RTL synthesised with the 1.0 settings: the reference of equivalence for the change.
+ECO12_SYNTH_DIR := $(ECO12_DIR)/synth
+ECO12_NETLIST := $(ECO12_SYNTH_DIR)/$(DESIGN).v
+ECO12_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/1_2/design.json"))["files"]))')
+
+eco12-synth: $(ECO12_NETLIST)
+
+$(ECO12_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO12_SRC)/applied
+	$(call stamp,eco/1_2/design.json $(ECO12_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),)
+
+$(ECO12_NETLIST): $(ECO12_SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(ECO12_SYNTH_DIR)
+	$(call synthesize,$(DESIGN),$(ECO12_RTL_FILES),$(FUNC_SDC),$(ECO12_SYNTH_DIR),$(ECO12_SYNTH_DIR)/synth.log)
+	@grep -m1 -E 'cells' $(ECO12_SYNTH_DIR)/cell_counts.txt
+
+# the 1.2 netlist against the 1.2 RTL
+eco12-equiv: $(ECO12_NETLIST)
+	$(call equivalence,$(DESIGN),$(ECO12_RTL_FILES),$(ECO12_NETLIST),$(ECO12_SYNTH_DIR)/stages,$(ECO12_DIR)/equiv)
+
+# Stage 10: the metal-only change on the final 1.1 database. Its wires may take only the layers
+# of MO_LAYERS, chosen before routing; every other layer stays as release 1.1 has it.
+ECO12_LAYOUT_DIR := $(ECO12_DIR)/layout
+MO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+MO_SCRIPTS := flow/setup.tcl flow/scan.tcl flow/mo_lib.tcl scripts/spare_cells.tcl eco/1_2/change.tcl $(SRAM_VIEWS)
+MO_SETTINGS := LAYOUT_DIR=$(ECO12_LAYOUT_DIR) MO_DIR=$(ECO12_LAYOUT_DIR) MO_START=$(ECO_LAYOUT_DIR)/9_final.odb \
+	MO_START_DIR=$(ECO_LAYOUT_DIR) MO_LAYERS='$(MO_LAYERS)'
+
+.PHONY: eco12-change
+
+eco12-change: $(ECO12_LAYOUT_DIR)/10_change.odb
+
+# The start must be the final 1.1 database of the release runs: its DEF has the hash in
+# eco/1_2/start.sha256, that of the DEF which run signoff-12 signed off.
+$(ECO12_LAYOUT_DIR)/start_check.log: $(ECO_LAYOUT_DIR)/9_final.odb eco/1_2/start.sha256
+	@mkdir -p $(ECO12_LAYOUT_DIR)
+	sha256sum -c eco/1_2/start.sha256 > $@.new || { echo "MISS: the final 1.1 DEF differs from release 1.1's"; exit 1; }
+	@mv $@.new $@
+
+$(ECO12_LAYOUT_DIR)/10_change.sha256: FORCE | $(ECO12_LAYOUT_DIR)/start_check.log
+	$(call stamp,$(ECO_LAYOUT_DIR)/9_final.odb $(ECO_LAYOUT_DIR)/scan_chains.txt $(MO_SCRIPTS) flow/mo_change.tcl \
+		$(FUNC_SDC),$(MO_LAYERS))
+
+# The stage exits with 3 when the router cannot draw the branch to the scan chain at the chosen
+# place; the next place in the chain's order is then tried.
+$(ECO12_LAYOUT_DIR)/10_change.odb: $(ECO12_LAYOUT_DIR)/10_change.sha256
+	@for rank in 0 1 2 3 4; do \
+		MO_CHAIN_RANK=$$rank $(MO_SETTINGS) $(call layout,flow/mo_change.tcl,$(ECO12_LAYOUT_DIR)/10_change.log); \
+		status=$$?; cp $(ECO12_LAYOUT_DIR)/10_change.log $(ECO12_LAYOUT_DIR)/10_change_rank_$$rank.log; \
+		[ $$status -eq 3 ] || break; \
+	done; grep '^mo: ' $(ECO12_LAYOUT_DIR)/10_change.log; grep -q '^mo: .* pin changes' $(ECO12_LAYOUT_DIR)/10_change.log
+
+# The round's sign-off timing checks on the changed database, in a folder of their own; stage 11
+# reads their parasitics, reports the change's paths at each corner and writes the final
+# database. A run that leaves no parasitics stops the build.
+.PHONY: eco12-final eco12-frozen
+
+$(SIGNOFF_DIR)/mo_round_0/report.json: $(ECO12_LAYOUT_DIR)/10_change.odb
+	-signoff run signoff/$(DESIGN)_1_2.toml -D stage=10_change --only slack,electrical,clocks --out $(SIGNOFF_DIR)/mo_round_0
+	@ls $(SIGNOFF_DIR)/mo_round_0/parasitics/slow_*.spef $(SIGNOFF_DIR)/mo_round_0/parasitics/fast_*.spef
+
+$(ECO12_LAYOUT_DIR)/11_final.sha256: FORCE | $(SIGNOFF_DIR)/mo_round_0/report.json
+	$(call stamp,$(ECO12_LAYOUT_DIR)/10_change.odb $(wildcard $(SIGNOFF_DIR)/mo_round_0/parasitics/*.spef) \
+		$(MO_SCRIPTS) flow/mo_final.tcl $(FUNC_SDC),)
+
+$(ECO12_LAYOUT_DIR)/11_final.odb: $(ECO12_LAYOUT_DIR)/11_final.sha256
+	MO_PARASITICS=$(SIGNOFF_DIR)/mo_round_0/parasitics $(MO_SETTINGS) \
+		$(call layout,flow/mo_final.tcl,$(ECO12_LAYOUT_DIR)/11_final.log)
+	@grep '^mo: ' $(ECO12_LAYOUT_DIR)/11_final.log
+
+# The record of the change (cells, nets rewired by cause, masks) from the 1.1 and 1.2 DEFs and
+# the change's listing, and the [frozen] table of the 1.2 sign-off that it gives: make
+# eco12-frozen writes the table, and the final stage checks that the committed one equals it.
+ECO12_FROZEN := signoff/$(DESIGN)_1_2_frozen.toml
+ECO12_RECORD := $(ECO12_LAYOUT_DIR)/record.txt
+
+eco12-final: $(ECO12_LAYOUT_DIR)/11_final.odb $(ECO12_LAYOUT_DIR)/frozen_check.log
+
+$(ECO12_RECORD): $(ECO12_LAYOUT_DIR)/11_final.odb scripts/mo_record.py
+	python3 scripts/mo_record.py $(ECO_LAYOUT_DIR)/9_final.def $(ECO12_LAYOUT_DIR)/11_final.def \
+		$(ECO12_LAYOUT_DIR)/change.txt $(ECO12_LAYOUT_DIR)/frozen.toml > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+eco12-frozen: $(ECO12_RECORD)
+	cp $(ECO12_LAYOUT_DIR)/frozen.toml $(ECO12_FROZEN)
+
+$(ECO12_LAYOUT_DIR)/frozen_check.log: $(ECO12_RECORD) $(ECO12_FROZEN)
+	@cmp -s $(ECO12_LAYOUT_DIR)/frozen.toml $(ECO12_FROZEN) || \
+		{ echo "MISS: $(ECO12_FROZEN) differs from the change order's records (make eco12-frozen)"; exit 1; }
+	@echo "frozen table equals the change order's records" > $@
+
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO12_DIR) $(HANDOFF_DIR)
 
 FORCE:

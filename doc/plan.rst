@@ -872,3 +872,89 @@ make stages in ``build/eco/layout``:
   the gap between its extraction and sign-off's. The port nets' wires are
   held around routing, because their antenna figures are part of the
   abstract. Stage 9 is the final database after the last round.
+
+Release 1.2 metal-only change
+-----------------------------
+
+Release 1.2 adds STATUS bit 4 SATURATION and ID revision 3 (see Pulse
+compression) to the signed-off release 1.1 as a fab would take a fix after the
+base layers are processed: by some metal and via layers alone, through the
+spare cells of release 1.1. ``rtl/``, ``tb/`` and ``tests/`` stay as release 1.0
+froze them and ``eco/`` keeps the 1.1 patches, so that make still builds
+releases 1.0 and 1.1 unchanged (``make RELEASE=1.0 ...``, ``make RELEASE=1.1
+...``, each with its own sign-off configuration). The 1.2 RTL and bench changes
+are patches in ``eco/1_2/``, which ``make eco12-src`` applies on top of the 1.1
+copy. The change runs as make stages in ``build/eco12/layout``:
+
+- Start. The final 1.1 database, which make rebuilds from this repository. Its
+  DEF must hash as the one that run ``signoff-12`` signed off
+  (``eco/1_2/start.sha256``).
+- Function in spare cells (``eco/1_2/change.tcl``). The flag is a spare scan
+  flop; its next state is ``range_valid & range_saturated | flag &
+  ~(write_status & write_data[4])``, from a NAND2 (the clear), an AOI22 and an
+  inverter. The STATUS read of bit 4 adds ``flag & (address == STATUS) &
+  ~coef_done`` to the 1.1 read data bit (a NOR2, an AND2 and an OR2), and the
+  ID read of bit 24 adds ``(address == ID) & ~coef_done`` (an OR2), so both
+  follow the read priority of the RTL, in which a coefficient read's data win.
+  The 1.1 netlist carries the saturation event's two terms, the STATUS write
+  strobe, write data bit 4, the decoded STATUS and ID addresses and
+  ``coef_done``; these nets were found by simulating the 1.1 netlist on random
+  words and comparing each net's values with the wanted function, and the
+  equivalence check of the result proves them. Each role takes an unused spare
+  of its kind from the group nearest its anchor cells (STATUS bits 3:0 for the
+  flag and its next state, the read-data registers for the read terms), found
+  by query at run time; a signal with several copies behind buffers comes from
+  the copy whose driver lies nearest the spare pin among those with at most six
+  loads, so that every joined net keeps headroom under the fanout limit of
+  eight.
+- Clock, reset and scan (review findings MO-1 and MO-4). Bits 3:0 of STATUS
+  have no clock gate, and neither has the flag: its ``CLK`` comes from the
+  ungated ``clk`` leaf whose driver lies nearest it with a free pin, so no gate
+  enable changes. ``RESET_B`` comes from the core reset's buffer tree that
+  drives bits 3:0, ``SCE`` from the ``scan_en`` tree that drives them, each
+  from the net nearest with a free pin. The flop joins the chain at the hop
+  between two ``clk`` flops joined directly (no lockup latch) nearest it:
+  ``SCD`` from the flop before it, its ``Q`` to the next flop's ``SCD``. Every
+  pin of the flop is listed in the change's record. The chains stay within 10%
+  of each other, and the hand-off chain order is written again.
+- Cuts (review finding MO-5). A pin that leaves a net (a spare input leaving its
+  tie net, a read-data register's ``D``, the next flop's ``SCD``) takes with it
+  the wire paths that land on it and every path near them that the net's other
+  pins no longer need; a path whose removal would leave a via alone on a layer
+  stays (minimum area). All pins that leave one net are cut together, and a
+  cut that would part the other pins stops the stage.
+- Branches. Every existing wire stays. During routing each wire is held as its
+  net's special wiring, which the router keeps clear of and does not rip up;
+  each existing net that gains pins gets a net of its own holding the new pins
+  and one pin of the net (the tap: its driver first, then its loads by
+  distance), with the shapes on the tap pin left out of the held wiring so that
+  the router can reach it. After routing the branch's wire is appended to the
+  net's and the pins return to it. A tap where the router leaves a violation
+  gives way to the next one, at most three attempts; if the branch to the scan
+  chain cannot be drawn, the stage takes the next hop of the chain in its
+  order. The router's markers that name no net of the change lie between held
+  wires alone (at a tap, where the held wiring lacks the shapes on the pin) and
+  are listed; the sign-off decks judge the layout.
+- Layers. The change may use Metal1 to Metal3 and Via1 and Via2, chosen before
+  routing (``MO_LAYERS``); a cut or a new wire on any other layer stops the
+  stage. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
+  stay as release 1.1 has them.
+- Round and final stage. The changed database goes through the sign-off timing
+  checks in a folder of its own (``build/signoff/mo_round_0``); stage 11 reads
+  that run's parasitics at slow and fast, reports setup and hold of the paths
+  through the change's nets at each corner and stops on a miss or a Liberty
+  limit. Hold on those paths would be met with spare inverter pairs; no run
+  needed them.
+- Record (``scripts/mo_record.py``). From the 1.1 and 1.2 DEFs and the change's
+  listing: cells added, removed, moved and resized (each must be 0), every net
+  whose wires or pins changed with its cause (a net without one fails), the
+  wire and via layers that changed, and the ``[frozen]`` table of the 1.2
+  sign-off, which keeps ``base_layers``, ``pins``, ``pin_order``, ``outline``
+  and every unchanged layer, with ``except`` empty.
+- Spare accounting (review finding MO-2). A spare is in use once one of its
+  input pins has left its tie net (``scripts/spare_cells.tcl``). The layout
+  check, its set-up filter, the clock report, the scan chain tracer and the
+  change itself use that rule: a used spare flop is checked as a chain and
+  clock member. ``make spare_probe`` shows each check failing on a spare wired
+  but unfinished. The spare table of the integration notes marks the cells
+  that release 1.2 uses.

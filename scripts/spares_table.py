@@ -1,7 +1,8 @@
 """The spare cell groups of release 1.1 as a reStructuredText table for the integration notes,
-from the listing that the change order writes (build/eco/layout/spares.txt).
+from the listing that the change order writes (build/eco/layout/spares.txt), with the cells that
+each later release uses, from that release's list of used spares (name cell group role).
 
-usage: spares_table.py SPARES.txt OUT.rst
+usage: spares_table.py SPARES.txt OUT.rst [RELEASE=USED.txt ...]
 """
 
 import re
@@ -9,8 +10,21 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
+    used = {}
+    for item in sys.argv[3:]:
+        release, _, path = item.partition('=')
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if not fields or fields[0].startswith('#'):
+                    continue
+                if len(fields) != 4:
+                    sys.exit(f'spares_table: a line of {path} is not name cell group role: {line.strip()}')
+                used.setdefault(fields[2], []).append(f'``{fields[0][len(fields[2]) + 1:]}`` ({release}: {fields[3]})')
+    if sys.argv[3:] and not used:
+        sys.exit('spares_table: the lists of used spares name no cell')
     groups = []
     kinds = {}
     with open(sys.argv[1]) as stream:
@@ -50,13 +64,18 @@ def main():
         '     - Cells',
         '     - x span',
         '     - y span',
+        '     - Used',
     ]
     for name, x, y, count, x0, y0, x1, y1 in groups:
         lines += [f'   * - ``{name}``', f'     - {x:.2f}', f'     - {y:.2f}', f'     - {count}',
-                  f'     - {x0:.2f} to {x1:.2f}', f'     - {y0:.2f} to {y1:.2f}']
+                  f'     - {x0:.2f} to {x1:.2f}', f'     - {y0:.2f} to {y1:.2f}',
+                  f'     - {", ".join(used.get(name, [])) or "none"}']
     with open(sys.argv[2], 'w') as out:
         out.write('\n'.join(lines) + '\n')
-    print(f'spares_table: {len(groups)} groups')
+    unknown = set(used) - {group[0] for group in groups}
+    if unknown:
+        sys.exit(f'spares_table: used spares in groups that the listing lacks: {sorted(unknown)}')
+    print(f'spares_table: {len(groups)} groups, {sum(len(cells) for cells in used.values())} cells used')
 
 
 if __name__ == '__main__':
