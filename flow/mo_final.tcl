@@ -8,6 +8,9 @@ source flow/mo_lib.tcl
 set ::clock_tree_built 1
 read_db $layout_dir/10_change.odb
 read_constraints
+# the block's routing keeps Metal1 to Metal5, as in release 1.1; stage 10 routed on the
+# change's layers alone
+set_routing_layers -signal Metal1-Metal5
 set block [ord::get_db_block]
 foreach corner {slow fast} {
     set files [glob -nocomplain $::env(MO_PARASITICS)/${corner}_*.spef]
