@@ -351,9 +351,13 @@ spare_probe: $(FINAL).odb
 	done; exit $$status
 
 # Reports for the run records, on the parasitics that the whole sign-off run extracted: the
-# worst hold endpoints at fast in each mode, by class, and the lockup latches' paths in shift
-# mode at slow and fast.
+# worst hold endpoints at fast in each mode, by class, the lockup latches' paths in shift mode
+# at slow and fast, and for release 1.2 the paths through the change's nets.
 PATH_REPORTS := hold:func:fast hold:shift:fast lockup:shift:slow lockup:shift:fast
+# release 1.2: the paths through the nets of the metal-only change, in each mode at every corner
+ifeq ($(RELEASE),1.2)
+PATH_REPORTS += $(foreach mode,func shift,$(foreach corner,slow typ fast,change:$(mode):$(corner)))
+endif
 
 path_reports: $(FINAL_DATABASE)
 	@mkdir -p $(CHECK_DIR)/paths
@@ -363,6 +367,7 @@ path_reports: $(FINAL_DATABASE)
 		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; exit 1; }; \
 		out=$(CHECK_DIR)/paths/$${report}_$${mode}_$${corner}; \
 		PATH_REPORT=$$report PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DATABASE=$< PATH_SPEF=$$spef \
+			PATH_CHANGE=$(FINAL_DIR)/change.txt \
 			PATH_OUT=$$out.txt $(call layout,scripts/path_report.tcl,$$out.log) || { tail -3 $$out.log; exit 1; }; \
 		tail -1 $$out.log; \
 	done

@@ -7,6 +7,8 @@
 #   other   any other register-to-register path
 #   lockup  setup and hold of the scan paths into and out of each lockup latch, with the clock
 #           arrival at each side
+#   change  setup and hold of the worst path through each net that a metal-only change drew or
+#           joined (the nets of PATH_CHANGE, a change listing's "wire" lines)
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     if {$default eq ""} { error "path_report: $name is not set" }
@@ -20,10 +22,11 @@ set mode [setting PATH_MODE ""]
 set spef [setting PATH_SPEF ""]
 set count [setting PATH_COUNT 10]
 set report_file [setting PATH_OUT ""]
-if {$report ni {hold lockup}} { error "path_report: unknown report $report" }
+if {$report ni {hold lockup change}} { error "path_report: unknown report $report" }
 
 set libraries {
     slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
 }
 if {![dict exists $libraries $corner]} { error "path_report: unknown corner $corner" }
@@ -86,6 +89,50 @@ proc hold_report {} {
     report_checks -path_delay min -group_path_count $count -endpoint_path_count 1 -fields {slew cap fanout} \
         -digits 3 > [file rootname $report_file].paths
     puts "path_report: $rank endpoints in $mode at $corner"
+}
+
+# The worst setup and hold path through each net of the change, and the worst of all.
+proc change_report {} {
+    global mode corner spef report_file
+    set listing [setting PATH_CHANGE ""]
+    set stream [open $listing]
+    set names {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^wire (\S+) } $line - name]} { lappend names [string map {\\ {}} $name] }
+    }
+    close $stream
+    if {![llength $names]} { error "path_report: $listing names no net" }
+    set out [open $report_file w]
+    puts $out "# paths through the nets of the change, mode $mode, corner $corner, parasitics $spef"
+    puts $out "# net check slack_ns from to"
+    set paths_file [file rootname $report_file].paths
+    file delete $paths_file
+    set worst [dict create setup {} hold {}]
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} { error "path_report: no net $name" }
+        foreach delay {max min} {
+            set check [expr {$delay eq "max" ? "setup" : "hold"}]
+            set paths [find_timing_paths -path_delay $delay -through $net -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} {
+                puts $out [format "%-40s %-5s no timed path" $name $check]
+                continue
+            }
+            set path [lindex $paths 0]
+            set slack [expr {[$path slack] * 1e9}]
+            set line [format "%-40s %-5s %8.3f %s %s" $name $check $slack [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+            puts $out $line
+            if {[dict get $worst $check] eq "" || $slack < [lindex [dict get $worst $check] 0]} { dict set worst $check [list $slack $line] }
+            report_checks -path_delay $delay -through $net -digits 3 -fields {slew cap fanout} >> $paths_file
+        }
+    }
+    foreach check {setup hold} {
+        if {[dict get $worst $check] eq ""} { error "path_report: no $check path through the change in $mode at $corner" }
+        set line [format "path_report: change %s %s %s worst %.3f ns" $mode $corner $check [lindex [dict get $worst $check] 0]]
+        puts $out $line
+        puts $line
+    }
+    close $out
 }
 
 # The clock pin of the instance that a pin belongs to.
