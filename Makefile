@@ -20,6 +20,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_0
 CHECK_DIR := $(BUILD)/checks_1_0
 COMMITTED_VIEW_DIR := views/release_1_0
+SHIFT_SDC := constraints/shift.sdc
 RELEASE_DESIGN := design.json
 RELEASE_TESTS := tests
 RELEASE_SRC :=
@@ -31,6 +32,7 @@ HANDOFF_DIR := $(ECO_DIR)/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full
 CHECK_DIR := $(BUILD)/checks
 COMMITTED_VIEW_DIR := views/release_1_1
+SHIFT_SDC := constraints/shift.sdc
 RELEASE_DESIGN := eco/design.json
 RELEASE_TESTS := $(ECO_DIR)/src/tests
 RELEASE_SRC := eco-src
@@ -42,6 +44,7 @@ HANDOFF_DIR := $(BUILD)/eco12/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_2
 CHECK_DIR := $(BUILD)/checks_1_2
 COMMITTED_VIEW_DIR := views
+SHIFT_SDC := constraints/shift.sdc constraints/shift_1_2.sdc
 RELEASE_DESIGN := eco/1_2/design.json
 RELEASE_TESTS := $(BUILD)/eco12/src/tests
 RELEASE_SRC := eco12-src
@@ -175,7 +178,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check_views.log
 
 $(HANDOFF_DIR)/views.sha256: FORCE | $(FINAL).gds
 	$(call stamp,$(FINAL).odb $(FINAL).def $(FINAL).gds $(FLOW_SCRIPTS) \
-		flow/views.tcl constraints/func.sdc constraints/shift.sdc,)
+		flow/views.tcl $(sort constraints/func.sdc constraints/shift.sdc $(SHIFT_SDC)),)
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
@@ -192,7 +195,8 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 		sed -i -e '1i /* $(VIEW_NOTE) */' -e '/^\/\* generated-by: .*\*\/$$/d' $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib; \
 	done
 	for mode in func shift; do \
-		VIEW=constraints VIEW_SDC=constraints/$$mode.sdc VIEW_MODE=$$mode $(VIEW_SETTINGS) \
+		sdc=$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo constraints/$$mode.sdc); \
+		VIEW=constraints VIEW_SDC="$$sdc" VIEW_MODE=$$mode $(VIEW_SETTINGS) \
 			$(call layout,flow/views.tcl,$(HANDOFF_DIR)/constraints_$$mode.log) || exit 1; \
 	done
 
@@ -266,7 +270,8 @@ check_final: $(FINAL).odb
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func shift; do \
 		log=$(CHECK_DIR)/check_final_$$mode.log; \
-		CHECK_MODE=$$mode CHECK_DATABASE=$< CHECK_SDC=constraints/$$mode.sdc \
+		sdc=$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo constraints/$$mode.sdc); \
+		CHECK_MODE=$$mode CHECK_DATABASE=$< CHECK_SDC="$$sdc" \
 			$(call layout,scripts/check_layout.tcl,$$log) || { grep -E '^MISS|rror' $$log; exit 1; }; \
 		tail -1 $$log; \
 	done
@@ -367,7 +372,7 @@ path_reports: $(FINAL_DATABASE)
 		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; exit 1; }; \
 		out=$(CHECK_DIR)/paths/$${report}_$${mode}_$${corner}; \
 		PATH_REPORT=$$report PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DATABASE=$< PATH_SPEF=$$spef \
-			PATH_CHANGE=$(FINAL_DIR)/change.txt \
+			PATH_CHANGE=$(FINAL_DIR)/change.txt PATH_SDC="$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo constraints/$$mode.sdc)" \
 			PATH_OUT=$$out.txt $(call layout,scripts/path_report.tcl,$$out.log) || { tail -3 $$out.log; exit 1; }; \
 		tail -1 $$out.log; \
 	done
@@ -683,12 +688,13 @@ $(SIGNOFF_DIR)/mo_round_0/report.json: $(ECO12_LAYOUT_DIR)/10_change.odb
 
 $(ECO12_LAYOUT_DIR)/11_final.sha256: FORCE | $(SIGNOFF_DIR)/mo_round_0/report.json
 	$(call stamp,$(ECO12_LAYOUT_DIR)/10_change.odb $(wildcard $(SIGNOFF_DIR)/mo_round_0/parasitics/*.spef) \
-		$(MO_SCRIPTS) flow/mo_final.tcl $(FUNC_SDC),)
+		$(LAYOUT_DIR)/3_place.rpt $(MO_SCRIPTS) flow/mo_final.tcl $(FUNC_SDC),)
 
 $(ECO12_LAYOUT_DIR)/11_final.odb: $(ECO12_LAYOUT_DIR)/11_final.sha256
-	MO_PARASITICS=$(SIGNOFF_DIR)/mo_round_0/parasitics $(MO_SETTINGS) \
+	MO_PARASITICS=$(SIGNOFF_DIR)/mo_round_0/parasitics MO_PLACE_DIR=$(LAYOUT_DIR) $(MO_SETTINGS) \
 		$(call layout,flow/mo_final.tcl,$(ECO12_LAYOUT_DIR)/11_final.log)
 	@grep '^mo: ' $(ECO12_LAYOUT_DIR)/11_final.log
+	@cat $(ECO12_LAYOUT_DIR)/11_final.rpt
 
 # The record of the change (cells, nets rewired by cause, masks) from the 1.1 and 1.2 DEFs and
 # the change's listing, and the [frozen] table of the 1.2 sign-off that it gives: make

@@ -65,4 +65,12 @@ check_placement
 check_antennas -report_file $layout_dir/11_final_antenna.rpt
 save_stage 11_final
 write_verilog $layout_dir/11_final.v
+
+# the figures of the stage report on the sign-off parasitics; the window's area in the
+# scan-inserted netlist comes from the 1.0 placement, which the change leaves as it is
+read_constraints
+set layout_dir $::env(MO_PLACE_DIR)
+set window_area [window_netlist_area]
+set layout_dir $::env(LAYOUT_DIR)
+write_stage_report 11_final $window_area
 puts "mo: final database written"

@@ -34,7 +34,7 @@ if {$::env(VIEW) eq "parasitics"} {
         timing {
             set corner [lindex $corners 0]
             read_spef $view_dir/${design}_$corner.spef
-            read_sdc $::env(VIEW_SDC)
+            foreach sdc $::env(VIEW_SDC) { read_sdc $sdc }
             write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
                 $view_dir/${design}_$corner.lib
         }
@@ -42,7 +42,7 @@ if {$::env(VIEW) eq "parasitics"} {
             foreach corner $corners {
                 read_spef -corner $corner $view_dir/${design}_$corner.spef
             }
-            read_sdc $::env(VIEW_SDC)
+            foreach sdc $::env(VIEW_SDC) { read_sdc $sdc }
             set sdc $view_dir/${design}_$::env(VIEW_MODE).sdc
             write_sdc $sdc
 

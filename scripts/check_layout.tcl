@@ -11,7 +11,7 @@ read_liberty $sram_lib_dir/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 # CHECK_MODE floorplan judges the outline and the starting utilization, func the placed
 # design against every target, shift the constraints alone
 read_db $::env(CHECK_DATABASE)
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) { read_sdc $sdc }
 
 set block [ord::get_db_block]
 set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
@@ -35,7 +35,7 @@ proc box_um {box} {
 }
 
 # constraints: every object that the SDC names exists, every endpoint is constrained
-set sdc_text [read [open $::env(CHECK_SDC)]]
+set sdc_text [join [lmap sdc $::env(CHECK_SDC) { read [open $sdc] }] \n]
 set query {\[get_(ports|clocks|pins|cells|nets) (\{[^\}]*\}|[^\s\]]+)\]}
 foreach {whole kind pattern} [regexp -all -inline $query $sdc_text] {
     foreach name [lindex $pattern 0] {

@@ -507,11 +507,16 @@ def path_report_entries(report, timing, run_dir, check_dir, kind, mode, role):
     text_path, log_path = stem.with_suffix('.txt'), stem.with_suffix('.log')
     text, log = read_text(text_path), read_text(log_path)
     made_after(text_path, report)
-    noun = 'endpoints' if kind == 'hold' else 'lockup paths'
-    summary = needed_line(log, rf'^path_report: \d+ {noun} in {mode} at {role}$', log_path, 'path_report summary')
+    if kind == 'change':
+        summary = needed_line(log, rf'^path_report: change {mode} {role} hold worst -?[\d.]+ ns$', log_path,
+                              'path_report summary')
+    else:
+        noun = 'endpoints' if kind == 'hold' else 'lockup paths'
+        summary = needed_line(log, rf'^path_report: \d+ {noun} in {mode} at {role}$', log_path, 'path_report summary')
     if re.search(r'^(Error|\[ERROR)', log, re.M):
         raise Missing(f'{shown(log_path)}: the report ended in an error')
-    title = 'worst hold endpoints' if kind == 'hold' else 'lockup latch paths'
+    title = {'hold': 'worst hold endpoints', 'lockup': 'lockup latch paths',
+             'change': 'paths through the nets of the change'}[kind]
     head = needed_line(text, rf'^# {title}, mode {mode}, corner {role}, parasitics (\S+)$', text_path, 'header')
     parasitics_of_run(head, run_dir, shown(text_path))
     return text_path, log_path, text, summary
@@ -689,6 +694,43 @@ def eco_excerpt(report, layout_dir):
     return sources, lines
 
 
+def change_excerpt(report, timing, run_dir, check_dir, mode, role):
+    # release 1.2: setup and hold of the worst path through each net of the metal-only change
+    text_path, log_path, text, summary = path_report_entries(report, timing, run_dir, check_dir, 'change', mode, role)
+    body = [line for line in text.splitlines() if line.strip() and not line.startswith('#')]
+    rows = [line for line in body if re.match(r'^\S+\s+(setup|hold)\s+(-?[\d.]+ \S+ \S+|no timed path)$', line)]
+    worst = [line for line in body if re.match(r'^path_report: change \S+ \S+ (setup|hold) worst -?[\d.]+ ns$', line)]
+    if not rows or len(worst) != 2 or len(rows) + len(worst) != len(body):
+        raise Missing(f'{shown(text_path)}: {len(rows)} net rows and {len(worst)} worst lines in {len(body)} lines')
+    corner = timing.corner(mode, role)
+    lines = [report.verdict()] + report.items('slack', [f'setup/{mode}/{corner}', f'hold/{mode}/{corner}'])
+    lines += ['report: ' + line[2:] for line in text.splitlines() if line.startswith('# ')]
+    lines += body
+    return [report.path, text_path, log_path], lines
+
+
+def metal_fix_excerpt(report, layout_dir):
+    # release 1.2: the frozen check with its figures, the equivalence, and the records of the
+    # metal-only change
+    lines = [report.verdict()] + report.items('frozen') + report.notes('frozen')
+    lines.append(report.figures(['cells_added', 'cells_removed', 'cells_resized', 'cells_moved', 'nets_rerouted']))
+    lines += report.items('equiv') + report.notes('equiv') + report.items('rtl') + report.notes('rtl')
+    sources = [report.path]
+    for name, pattern in [('10_change.log', r'^mo: (?!attempt \d+: the branch).*$'),
+                          ('11_final.log', r'^mo: .*$'),
+                          ('record.txt', r'^(?:mo_record|MISS).*$')]:
+        path = layout_dir / name
+        text = read_text(path)
+        found = re.findall(pattern, text, re.M)
+        if not found:
+            raise Missing(f'{shown(path)}: no line of the change')
+        if name == 'record.txt' and any(line.startswith('MISS') for line in found):
+            raise Missing(f'{shown(path)}: the record has a miss')
+        lines += [f'{name}: {line}' for line in found]
+        sources.append(path)
+    return sources, lines
+
+
 def commit_of(commit):
     if not re.fullmatch(r'[0-9a-f]{7,40}', commit):
         raise Missing(f'COMMIT {commit!r} is not a commit hash')
@@ -715,7 +757,7 @@ def main():
     parser.add_argument('--layout', required=True, type=Path, help='the folder of the final layout')
     parser.add_argument('--start-layout', required=True, type=Path,
                         help='the folder of the 1.0 layout, with its stage reports and check_*.log files')
-    parser.add_argument('--final-stage', required=True, help='the final stage, 6_final or 9_final')
+    parser.add_argument('--final-stage', required=True, help='the final stage, 6_final, 9_final or 11_final')
     parser.add_argument('--out', required=True, type=Path, help='folder of the excerpts')
     options = parser.parse_args()
 
@@ -773,15 +815,17 @@ def main():
             problems.append('no path report is listed')
         for entry in entries:
             parts = entry.split(':')
-            if len(parts) != 3 or parts[0] not in ('hold', 'lockup'):
-                problems.append(f'path report {entry!r} is not hold:MODE:CORNER or lockup:MODE:CORNER')
+            if len(parts) != 3 or parts[0] not in ('hold', 'lockup', 'change'):
+                problems.append(f'path report {entry!r} is not hold:MODE:CORNER, lockup:MODE:CORNER or '
+                                f'change:MODE:CORNER')
                 continue
             kind, mode, role = parts
             if mode not in timing.modes:
                 problems.append(f'path report {entry}: mode {mode} is not timed in the run')
                 continue
-            make = hold_classes_excerpt if kind == 'hold' else lockup_excerpt
-            name = f'hold_classes_{mode}_{role}.txt' if kind == 'hold' else f'lockup_{mode}_{role}.txt'
+            make = {'hold': hold_classes_excerpt, 'lockup': lockup_excerpt, 'change': change_excerpt}[kind]
+            name = {'hold': f'hold_classes_{mode}_{role}.txt', 'lockup': f'lockup_{mode}_{role}.txt',
+                    'change': f'change_{mode}_{role}.txt'}[kind]
             build(name, make, report, timing, run_dir, check_dir, mode, role)
         build('scan_flush.txt', scan_excerpt, report, check_dir)
         build('checks.txt', checks_excerpt, report)
@@ -794,8 +838,10 @@ def main():
         build('constrained.txt', items_excerpt, report, ['constrained', 'exceptions'])
         build('views_outline.txt', views_excerpt, report, options.handoff, options.start_layout, check_dir,
               options.final_stage)
-        if options.final_stage != '6_final':
+        if options.final_stage == '9_final':
             build('eco.txt', eco_excerpt, report, options.layout)
+        elif options.final_stage == '11_final':
+            build('metal_fix.txt', metal_fix_excerpt, report, options.layout)
 
     if problems:
         print(f'excerpts: {len(problems)} problem{"" if len(problems) == 1 else "s"}, nothing written',

@@ -30,7 +30,8 @@ set libraries {
     fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C}
 }
 if {![dict exists $libraries $corner]} { error "path_report: unknown corner $corner" }
-foreach path [list $database $spef constraints/$mode.sdc] {
+set sdc [setting PATH_SDC constraints/$mode.sdc]
+foreach path [list $database $spef {*}$sdc] {
     if {![file readable $path]} { error "path_report: cannot read $path" }
 }
 
@@ -44,7 +45,7 @@ read_db $database
 # parasitics before the constraints, whose port budgets count from the mean clock arrival
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+foreach file $sdc { read_sdc $file }
 set_propagated_clock [all_clocks]
 
 proc endpoint_class {path} {
