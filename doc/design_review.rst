@@ -212,3 +212,76 @@ change order's scripts and the run or test that covers it.
        there; make orders these runs.
      - ``make signoff`` on a clean clone of the release commit
        (``signoff-14``); sign-off slack and electrical
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2 (specification, Release 1.2 metal-only change) was read
+against the design in the same way. Each finding has a fix in the change's
+scripts and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - Bits 3:0 of STATUS have no clock gate. Hung on the nearest counter gate
+       (enable = clear or event), the flag would miss a write-1-to-clear, and
+       widening that enable to STATUS writes would make SATURATED count on
+       every STATUS write.
+     - serious
+     - The flag's ``CLK`` comes from the ungated ``clk`` leaf nearest it with a
+       free pin (``clkbuf_leaf_45_clock_north``, four loads after the change);
+       no gate enable changes.
+     - bench ``saturation`` (clear of bit 4 with and without an event in the
+       same cycle); ``equiv`` of the final netlist in ``signoff-16``; the clock
+       report at slow, typical and fast on the final layout
+   * - MO-2
+     - A used spare keeps its ``spare_`` name: the layout check would report a
+       spare flop on a chain, the clock report one flop missing at every
+       corner, and the set-up filter would hide findings on spare pins.
+     - serious
+     - One rule (``scripts/spare_cells.tcl``): a spare is in use once an input
+       pin has left its tie net. The layout check, its set-up filter, the clock
+       report, the scan chain tracer and the change itself use it; the spare
+       table marks the cells that release 1.2 uses.
+     - ``make check_final``, ``make clock_report`` and ``make scan_flush`` on
+       the 1.2 layout; ``make spare_probe``, where each fails on a spare wired
+       but unfinished
+   * - MO-3
+     - With ``rtl/`` at 1.2 the 1.0 netlist and DEF change, the start check of
+       the 1.1 change order stops and its patch no longer applies.
+     - serious
+     - ``rtl/``, ``tb/`` and ``tests/`` stay at 1.0 and ``eco/`` keeps the 1.1
+       patches; the 1.2 patches in ``eco/1_2/`` apply on top of the 1.1 copy
+       (``make eco12-src``).
+     - ``make signoff`` on a clean clone of the release commit, rebuilding 1.0,
+       1.1 and 1.2 (``signoff-17``)
+   * - MO-4
+     - The spare flop's ``SCE`` tied low with its other inputs would leave the
+       flag loading its ``D`` while shifting, and the flush of its chain would
+       fail from there on.
+     - moderate
+     - Every pin of the flop is in the change's record: ``CLK``, ``RESET_B``,
+       ``D``, ``SCD`` from the flop before it, ``SCE`` from the ``scan_en``
+       tree net nearest it with a free pin, ``Q`` to its loads and the next
+       flop's ``SCD``.
+     - ``make scan_flush`` on the 1.2 netlist over all eight chains; the
+       hand-off chain order
+   * - MO-5
+     - Rerouting whole nets would redraw the Metal4 and Metal5 segments of long
+       existing nets, so that a kept layer fails ``[frozen]`` or nearly every
+       mask changes; in 1.1, 7 rerouted nets had no traced cause.
+     - moderate
+     - Every existing wire is held while the router draws the branches and new
+       nets on Metal1 to Metal3; only the paths that reach pins leaving a net
+       are cut; ``scripts/mo_record.py`` traces every changed net to a cause
+       and gives the masks changed. The 7 nets of 1.1 are traced by
+       ``scripts/eco_nets.py``.
+     - sign-off frozen with the kept layers in ``signoff-16``; the change
+       order's record (``runs/eco.rst``)

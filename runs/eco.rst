@@ -120,8 +120,30 @@ Rewired nets
 
 The 410 nets had wires over the free sites that the new and spare cells took
 (their wires came within 1 um of an added cell); the router rewired them clear
-of those cells. The report lists the 7 others by name; why the router took them
-up was not traced. The 1,689 added cells are the 669 of the netlist change
+of those cells. The 7 others were traced later (release 1.2, review finding
+MO-5): each made room for a new wire. In each, a wire or via that the net lost
+lay on, or closer than the layer's minimum spacing to, a wire or via that a net
+with a traced cause gained on the same layer. ``scripts/eco_nets.py`` now
+applies that rule after the two earlier causes and counts a changed net with
+no traced cause as a miss; on the same DEFs it reads::
+
+    nets with new wires: 730, of which 313 whose pins the change order touched,
+      410 whose old wires crossed an added cell (1 um around it), 7 whose old
+      wires made room for a new wire (closer than the layer's spacing), 0 other
+      made room: _00805_ on Metal2 at (1223.515, 1320.900) um for net9996 (new), 0.000 um apart
+      made room: _06309_ on Metal2 at (1124.160, 500.785) um for _06308_ (crossed an added cell), 0.130 um apart
+      made room: _19059_ on Metal2 at (1407.355, 1328.460) um for u_regs.gen_counter\[0\].count\[14\] (pins touched), 0.000 um apart
+      made room: _19165_ on Metal3 at (1320.625, 1370.460) um for u_regs.gen_counter\[2\].count\[16\] (pins touched), 0.190 um apart
+      made room: net1262 on Metal4 at (1150.345, 536.340) um for net10018 (new), 0.000 um apart
+      made room: net1335 on Metal2 at (1347.465, 1229.905) um for u_regs.gates\[2\] (pins touched), 0.164 um apart
+      made room: net8512 on Metal3 at (1232.160, 908.880) um for _06626_ (crossed an added cell), 0.000 um apart
+    eco_nets: 0 missed
+
+Four of the seven made room for pin vias of a new or touched net, three for
+its wires. No unchanged net of the final layout meets the rule, and on a copy
+of the final DEF with one Metal3 segment of ``_00067_`` moved one track, far
+from any change, the script listed ``_00067_`` as other and reported 1 missed.
+The 1,689 added cells are the 669 of the netlist change
 (589 copied gates, 33 registers, the clock gate, six clock buffers, a tie cell
 and 39 repair buffers) and the 1,020 spare cells.
 
