@@ -566,7 +566,8 @@ def scan_excerpt(report, check_dir):
     text = read_text(chains)
     made_after(chains, report)
     lines = [report.verdict()] + re.findall(r'^scan_chains: chain .*$', text, re.M)
-    lines.append(needed_line(text, r'^scan_chains: \d+ of \d+ scan flops in \d+ chains$', chains, 'scan_chains summary'))
+    lines.append(needed_line(text, r'^scan_chains: \d+ of \d+ scan flops in \d+ chains(?: \(\d+ unused spare flops not counted\))?$',
+                             chains, 'scan_chains summary'))
     text = read_text(simulation)
     made_after(simulation, report)
     flushed = re.findall(r'^scan_flush: chain .*$', text, re.M)
