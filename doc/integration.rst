@@ -14,6 +14,57 @@ sign-off of the layout of commit ``6fc9540`` (see ``runs/release.rst``), and the
 view check that ``make handoff`` runs on the same layout. All other figures are
 limits or the floorplan's own numbers.
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on release 1.1 (specification, Release 1.2
+metal-only change). No cell is added, removed, moved or resized; the base layers
+and Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 are those of release 1.1,
+and the 1.2 layout rebuilds the committed LEF of releases 1.0 and 1.1 byte for
+byte. Unless a figure names a 1.2 run (``runs/metal_fix.rst``), the figures of
+the sections below are those of release 1.0 or 1.1, which the 1.2 runs read
+again within the limits.
+
+- Registers: ``STATUS`` bit 4 SATURATION is new and ``ID`` reads revision 3
+  (interface description, Registers). Nothing at the ports changes.
+- Masks: a chip that has release 1.1 on its base layers redoes the masks of
+  Metal1, Via1, Metal2, Via2 and Metal3 for release 1.2, and no other. The
+  change used eight spare cells of two groups.
+- Timing at the ports: the 1.2 timing models in ``views/`` have the same 174
+  pins and 638 arcs as the 1.1 ones (``views/release_1_1``). The largest changes, from
+  ``scripts/compare_models.py``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Arc
+       - Slow
+       - Fast
+     * - clock to output, ``s_axis_tready``
+       - +1.5 ps
+       - +0.4 ps
+     * - hold, ``s_axis_tvalid``
+       - +0.7 ps
+       - +0.2 ps
+     * - setup, ``rst_n``
+       - -4.7 ps
+       - -1.3 ps
+     * - minimum period of ``clk`` (the block's own worst path)
+       - +35.7 ps
+       - +10.5 ps
+
+  The minimum period follows the block's worst setup path, the SATURATED
+  counter's carry chain, which lost 36 ps at slow to the coupling of the new
+  wires in the north band. The port budgets of this document still hold.
+- Scan: the flag's flop joins chain 7 between ``u_regs.gen_type[2].type_shift[3]``
+  and ``u_regs.gen_type[3].type_shift[3]``; the chains hold 513, 514, 514, 515,
+  513, 514, 514 and 547 flops (4,144 in all). The order is in
+  ``dongying_pcp_scan_chains.txt`` of the hand-off.
+- Spare cells left: 757 of the 765 spare logic cells and flops are unused, 49
+  groups untouched; the table below marks the cells that release 1.2 uses. A
+  spare is in use once one of its input pins has left its tie net; the scan
+  chains and the clock tree leave out only unused spares.
+
 Release 1.1
 -----------
 
@@ -63,7 +114,8 @@ and every 1.0 cell keeps its place. Unless a figure names a 1.1 run
   area, every standard cell within 148 um of one. Every input is tied low
   (at most eight inputs on a tie cell) and every output is open, so the spare
   flop sits in reset with no clock and the spare clock gate is off. Their names
-  begin with ``spare_``; the scan chains and the clock tree leave them out.
+  begin with ``spare_``; unused spares sit on no scan chain and take no clock,
+  and a spare used by a later release joins both.
 
 .. include:: spares.rst
 
@@ -336,9 +388,9 @@ selects the scan input of every flop and opens every clock gate. ``scan_mode``
 takes both resets straight from their pins. Only these two modes are
 constrained.
 
-There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with 513 to 546
-flops each and 4,143 in all in release 1.1 (513 or 514 and 4,110 in release
-1.0); the flops of a chain follow bands across the core, west to east and
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, with 513 to 547
+flops each and 4,144 in all in release 1.2 (4,143 and 546 at most in release
+1.1, 513 or 514 and 4,110 in release 1.0); the flops of a chain follow bands across the core, west to east and
 back. Every scan port is on ``clk``. The 70 ``cfg_clk`` flops
 sit in the middle of chain 0 between two lockup latches (``scan_lockup_0_1``
 from ``clk`` to ``cfg_clk`` and ``scan_lockup_0_2`` back). Each latch is open
@@ -363,12 +415,14 @@ without fill (run ``signoff-9``).
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.1 from the committed files into
-``build/eco/handoff`` and checks them (``scripts/check_views.tcl``);
-``make RELEASE=1.0 handoff`` builds those of release 1.0 into ``build/handoff``.
-The LEF and the two Liberty models are also committed in ``views/`` (``make
-views``; release 1.0's models in ``views/release_1_0``), and every whole
-sign-off run finds them equal to freshly built ones.
+``make handoff`` builds every view of release 1.2 from the committed files into
+``build/eco12/handoff`` and checks them (``scripts/check_views.tcl``);
+``make RELEASE=1.1 handoff`` and ``make RELEASE=1.0 handoff`` build those of
+releases 1.1 and 1.0 into ``build/eco/handoff`` and ``build/handoff``. The LEF,
+the same for all three releases, and the two Liberty models are also committed
+in ``views/`` (``make views``; the models of releases 1.1 and 1.0 in
+``views/release_1_1`` and ``views/release_1_0``), and every whole sign-off run
+finds them equal to freshly built ones.
 
 .. list-table::
    :header-rows: 1

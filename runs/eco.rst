@@ -221,4 +221,4 @@ chains", counts the 51 spare flops, which sit on no chain by design; the
 layout check leaves them out and finds every other scan flop on a chain); the
 four-state reset check of the 1.1 RTL; the layout
 check on the final database in both modes (499 and 48 checks). The excerpts of
-this run are in ``runs/excerpts/``.
+this run are in ``runs/release_1_1/excerpts/``.

@@ -75,6 +75,44 @@ scratch copies, not kept.
        the VSS drop log removed
      - ``excerpts: 2 problems, nothing written``, naming the cut path and the
        missing log, exit 1
+   * - ``make check_final``, ``make clock_report``, ``make scan_flush`` (the
+       spare rule, ``make spare_probe``)
+     - the final 1.2 database with spare ``spare_g00_sdfrbpq_0`` wired as a used
+       flop but left off the chain and unclocked (its ``D`` on a functional
+       net), and with a spare input on no net and an unused spare driving a load
+     - ``MISS: every scan flop is in a chain (4144 of 4145, unused spares left
+       out) missing: spare_g00_sdfrbpq_0``; ``MISS: 1 of 4145 flops are on
+       neither clk nor cfg_clk: spare_g00_sdfrbpq_0``; ``scan_chains: 1 of 4145
+       scan flops on no chain: spare_g00_sdfrbpq_0``, exit 1; ``MISS: every
+       spare input is on a net and no unused spare drives a load``
+   * - ``scripts/eco_nets.py`` (release 1.1's rewired nets)
+     - a copy of the final 1.1 DEF with one Metal3 segment of ``_00067_`` moved
+       one track, far from any change
+     - ``other: _00067_``, ``eco_nets: 1 missed``, exit 1
+   * - stage 10 of release 1.2 (start check)
+     - ``eco/1_2/start.sha256`` with an altered hash
+     - ``MISS: the final 1.1 DEF differs from release 1.1's``, exit 1
+   * - ``scripts/mo_record.py`` (release 1.2's record)
+     - a copy of the final 1.2 DEF with one Metal3 segment of ``_00067_``, a net
+       the change does not touch, moved one track
+     - ``MISS: net _00067_: wires or pins changed with no cause in the
+       listing`` (and that it lost and gained a wire), exit 1
+   * - ``make eco12-final`` (frozen table check)
+     - a committed ``[frozen]`` table that differs from the change's records
+       (the first, hand-written one)
+     - ``MISS: signoff/dongying_pcp_1_2_frozen.toml differs from the change
+       order's records (make eco12-frozen)``, exit 2 from make
+
+On the layout of run ``signoff-16`` (release 1.2) every own check passed:
+insertion delay 1.612 to 1.966 ns and skew 0.353 ns at slow (0.237 ns
+typical, 0.179 ns fast) with 4,074 flops on ``clk``, the flag's flop among
+them and the latest; starting utilization 53.00% and final 56.22%, window area
+ratio 1.113 and read-path slack +4.113 ns; no TopMetal2 shape; all eight chains
+of 513 to 547 flops flushed ("4144 of 4144 scan flops in 8 chains (50 unused
+spare flops not counted)"); no unknown control output after both resets in the
+1.2 RTL; the layout check on the final database in both modes (500 and 49
+checks, with the spare rule). ``make spare_probe`` on the same database gave
+each check's expected verdict in all four cases.
 
 On the layout of run ``signoff-9`` every own check passed: insertion delay
 1.612 to 1.963 ns and skew 0.351 ns at slow (0.237 ns typical, 0.178 ns fast),

@@ -285,5 +285,38 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 584,191
+   * - ``mo-1``
+     - release 1.2 metal-only change (stages 10 and 11 and the sign-off timing
+       round ``mo_round_0``), commit ``f3b1620``: 8 spare cells wired, 27 nets
+       rewired on Metal1 to Metal3, no cell changed; the nearest chain hop
+       failed in the router, the next one passed (``runs/metal_fix.rst``)
+     - +0.313
+     - 0
+     - +0.215 / +0.007 (shift, before ``constraints/shift_1_2.sdc``)
+     - 
+     - router 0
+     - 584,191
+   * - ``signoff-15``
+     - whole sign-off of release 1.1 with its configuration after its models
+       moved to ``views/release_1_1``, project folder, lock and ``--record``,
+       files of commit ``0876967``: SIGNOFF PASS, 31 checks, figures equal to
+       ``signoff-12``
+     - +0.349
+     - 0
+     - +0.220 / +0.072
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 584,191
+   * - ``signoff-16``
+     - whole sign-off of release 1.2 in the project folder, lock and
+       ``--record``, commit ``ab3a267``: SIGNOFF PASS, 31 checks, frozen (base
+       layers, pins, pin order, outline, Via3 to TopMetal2) and rebuilt among
+       them
+     - +0.313
+     - 0
+     - +0.215 / +0.072
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 584,191
 
 The records of these runs are in this folder, one file a stage.

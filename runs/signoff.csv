@@ -35,3 +35,21 @@ dongying_pcp_1_0,setup_slack_ns,0.623898
 dongying_pcp_1_0,synth_cells,27218
 dongying_pcp_1_0,timed_endpoints,19164
 dongying_pcp_1_0,wire_length_um,2.14348e+06
+dongying_pcp_1_2,bench_cycles,65809
+dongying_pcp_1_2,bench_lanes,4
+dongying_pcp_1_2,bench_range_period_cycles,10
+dongying_pcp_1_2,bench_spectrum_period_cycles,304
+dongying_pcp_1_2,cell_area_um2,584191
+dongying_pcp_1_2,core_area_um2,3.09679e+06
+dongying_pcp_1_2,die_area_um2,3.17578e+06
+dongying_pcp_1_2,excepted_endpoints,2232
+dongying_pcp_1_2,exceptions,22
+dongying_pcp_1_2,hold_slack_ns,0.071651
+dongying_pcp_1_2,max_delays_ns,29.71
+dongying_pcp_1_2,period_ns,9.71
+dongying_pcp_1_2,power_mw,17.1899
+dongying_pcp_1_2,range_period_by_lanes,40
+dongying_pcp_1_2,setup_slack_ns,0.312941
+dongying_pcp_1_2,synth_cells,27351
+dongying_pcp_1_2,timed_endpoints,19368
+dongying_pcp_1_2,wire_length_um,2.18911e+06
