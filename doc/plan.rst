@@ -786,7 +786,9 @@ buffered, so that its pin drives a single load.
 
 Release 1.1 puts its 32 counter registers into chain 7 (546 flops) and its
 saturation event register into chain 3 (515 flops), next to flops of the same
-clock (see Release 1.1 engineering change order).
+clock (see Release 1.1 engineering change order). Release 1.2 puts the
+STATUS saturation flag, a spare scan flop, into chain 7 (547 flops), between
+two ``clk`` flops of ``pcp_regs`` (see Release 1.2 metal-only change).
 
 The layout check finds every flop a scan flop, every scan flop on a chain, each
 change of clock behind a lockup latch, no chain ending on a synchronizer's first
@@ -939,6 +941,12 @@ copy. The change runs as make stages in ``build/eco12/layout``:
   routing (``MO_LAYERS``); a cut or a new wire on any other layer stops the
   stage. Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
   stay as release 1.1 has them.
+- Constraints. The flag keeps its spare's name, which the scan-shift
+  constraints' pattern for the register port's receivers (``u_regs.*/D``) does
+  not match; ``constraints/shift_1_2.sdc``, read after ``constraints/shift.sdc``
+  for release 1.2 only, gives its ``D`` pin their bound and no hold relation,
+  since it takes ``SCD`` while shifting as STATUS bits 3:0 do. Releases 1.0
+  and 1.1 keep their constraints.
 - Round and final stage. The changed database goes through the sign-off timing
   checks in a folder of its own (``build/signoff/mo_round_0``); stage 11 reads
   that run's parasitics at slow and fast, reports setup and hold of the paths
