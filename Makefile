@@ -240,10 +240,24 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 	@sed -n '/^\[power\]/,$$p' $(LAYOUT_DIR)/power_sources.log
 
 # The whole sign-off on the final layout, and the timing checks alone between layouts
-# the whole sign-off, then the project's own checks of the targets that it does not measure
+# the whole sign-off, then the project's own checks of the targets that it does not measure;
+# for release 1.2 also the hand-off views of releases 1.1 and 1.0 with the 1.1 change order's
+# record checks, each view equal to its committed copy
 signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final)
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
+	$(if $(filter 1.2,$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
+	$(if $(filter 1.2,$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
+
+# the built abstract and timing models of the release equal the committed ones
+.PHONY: views-equal
+
+views-equal: $(HANDOFF_VIEWS)
+	@status=0; for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib; do \
+		committed=$$([ $$view = $(DESIGN).lef ] && echo views/$$view || echo $(COMMITTED_VIEW_DIR)/$$view); \
+		if cmp -s $(HANDOFF_DIR)/$$view $$committed; then echo "views-equal: $(HANDOFF_DIR)/$$view equals $$committed"; \
+		else echo "MISS: $(HANDOFF_DIR)/$$view differs from $$committed"; status=1; fi; \
+	done; exit $$status
 
 signoff-timing: $(FINAL).odb
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_RUN)_timing
@@ -550,10 +564,11 @@ $(ECO_LAYOUT_DIR)/8_round_0.odb: $(ECO_LAYOUT_DIR)/8_round_0.sha256
 	ECO_ROUND=0 ECO_PREVIOUS=7_netlist $(ECO_SETTINGS) $(call layout,flow/eco_route.tcl,$(ECO_LAYOUT_DIR)/8_round_0.log)
 	@grep '^eco: ' $(ECO_LAYOUT_DIR)/8_round_0.log
 
-# A round's sign-off timing checks, in a folder of their own. They may fail: the next round
-# reads their parasitics and repairs. A run that leaves no parasitics stops the build.
+# A round's sign-off timing checks with the 1.1 configuration, in a folder of their own. They
+# may fail: the next round reads their parasitics and repairs. A run that leaves no parasitics
+# stops the build.
 $(SIGNOFF_DIR)/eco_round_%/report.json: $(ECO_LAYOUT_DIR)/8_round_%.odb
-	-signoff run $(CONFIG) -D stage=8_round_$* --only slack,electrical,clocks --out $(SIGNOFF_DIR)/eco_round_$*
+	-signoff run signoff/$(DESIGN).toml -D stage=8_round_$* --only slack,electrical,clocks --out $(SIGNOFF_DIR)/eco_round_$*
 	@ls $(SIGNOFF_DIR)/eco_round_$*/parasitics/slow_*.spef $(SIGNOFF_DIR)/eco_round_$*/parasitics/fast_*.spef
 
 define eco_round
