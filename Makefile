@@ -717,7 +717,8 @@ $(ECO12_LAYOUT_DIR)/11_final.odb: $(ECO12_LAYOUT_DIR)/11_final.sha256
 ECO12_FROZEN := signoff/$(DESIGN)_1_2_frozen.toml
 ECO12_RECORD := $(ECO12_LAYOUT_DIR)/record.txt
 
-eco12-final: $(ECO12_LAYOUT_DIR)/11_final.odb $(ECO12_LAYOUT_DIR)/frozen_check.log
+# the sign-off of release 1.2 reads its patched sources and the synthesised 1.2 netlist too
+eco12-final: $(ECO12_LAYOUT_DIR)/11_final.odb $(ECO12_LAYOUT_DIR)/frozen_check.log $(ECO12_NETLIST)
 
 $(ECO12_RECORD): $(ECO12_LAYOUT_DIR)/11_final.odb scripts/mo_record.py
 	python3 scripts/mo_record.py $(ECO_LAYOUT_DIR)/9_final.def $(ECO12_LAYOUT_DIR)/11_final.def \
