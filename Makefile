@@ -60,6 +60,7 @@ PLACE_DENSITY ?= 0.6
 PLACE_TIMING_DRIVEN ?= 1
 
 include tools/tools.mk
+include tools/mutant_proof.mk
 PYTHON_EXE ?= python3
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -297,8 +298,8 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 # continuous integration: the lock, design, bench, coverage and mutants of release 1.2 and its
 # reset check; the 1.0 flow through placement with its checks, equivalence and the early
 # sign-off; of the 1.1 change order what needs no routed database (the 1.1 synthesis, its
-# equivalence with the 1.1 RTL and the cones that it copies); and the 1.2 synthesis and its
-# equivalence with the 1.2 RTL
+# equivalence with the 1.1 RTL and the cones that it copies); the 1.2 synthesis and its
+# equivalence with the 1.2 RTL; and the proof of the surviving mutant
 ci: eco12-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	$(MAKE) reset_x
@@ -308,6 +309,18 @@ ci: eco12-src
 	$(MAKE) early
 	$(MAKE) eco-equiv
 	$(MAKE) eco12-equiv
+	$(MAKE) mutant-proof
+
+# The survivor of the second mutant draw of release 1.1, read_pending[1] of the corner-turn
+# memory held at 1, proved to act as the original from reset (proofs/README.rst); with
+# MUTANT_PATCH=proofs/capture_half_stuck.patch, a mutant that the bench kills, it fails.
+MUTANT_PATCH ?= proofs/read_pending_stuck.patch
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proof
+
+.PHONY: mutant-proof
+
+mutant-proof:
+	$(call prove_mutant,$(MUTANT_PATCH),$(MUTANT_PROOF_DIR))
 
 # the project's own checks of the targets that sign-off does not measure
 FINAL_DATABASE ?= $(FINAL).odb
@@ -735,6 +748,6 @@ $(ECO12_LAYOUT_DIR)/frozen_check.log: $(ECO12_RECORD) $(ECO12_FROZEN)
 	@echo "frozen table equals the change order's records" > $@
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO12_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO12_DIR) $(HANDOFF_DIR) $(MUTANT_PROOF_DIR)
 
 FORCE:
