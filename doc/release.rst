@@ -1,6 +1,62 @@
 Dongying-PCP release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the STATUS saturation flag and ID revision 3 to release 1.1 by
+a metal-only change on the final 1.1 database, through eight of its spare
+cells. No cell is added, removed, moved or resized, and only the masks of
+Metal1, Via1, Metal2, Via2 and Metal3 change; the figures come from the runs
+named in ``runs/metal_fix.rst`` and ``runs/release.rst``, which also gives the
+release commit and its release runs.
+
+What changed for the chip:
+
+- Function: ``STATUS`` bit 4 SATURATION is set by the saturation event that
+  ``SATURATED`` counts, cleared by writing 1 (a set in the cycle of a clearing
+  write stays set) and by the core reset; ``ID`` reads revision 3 (interface
+  description, Registers). Nothing at the ports changes.
+- Masks: Metal1, Via1, Metal2, Via2 and Metal3 change; the base layers, Via3,
+  Metal4, Via4, Metal5, TopVia1 and TopMetal1 are those of release 1.1, which
+  the sign-off ``frozen`` check holds.
+- Timing models: rebuilt and committed in ``views/`` (those of release 1.1 in
+  ``views/release_1_1``); the same pins and arcs, with changes of at most
+  +1.5 ps (clock to ``s_axis_tready``) and -4.7 ps (setup of ``rst_n``) at slow,
+  and +35.7 ps of minimum period, the setup slack that the SATURATED counter's
+  carry chain lost to the new wires' coupling (integration notes, Release 1.2).
+- Abstract: the committed LEF of releases 1.0 and 1.1, which the 1.2 layout
+  rebuilds byte for byte.
+- Scan: the flag is a scan flop in chain 7, which now holds 547 flops; the
+  chain order in the hand-off changes with it. The scan-shift constraints of
+  release 1.2 (``constraints/shift.sdc`` and ``constraints/shift_1_2.sdc``) add
+  the flag's ``D`` pin to the register port's receivers.
+- Spare cells: 8 of the 765 spare logic cells and flops are used, in groups
+  ``spare_g50`` and ``spare_g42``; 49 groups are untouched (integration notes,
+  spare table).
+- Hand-off: ``make handoff`` builds the 1.2 views into ``build/eco12/handoff``;
+  ``make RELEASE=1.1 handoff`` and ``make RELEASE=1.0 handoff`` still build
+  those of releases 1.1 and 1.0.
+
+Known to be open in release 1.2:
+
+- The kit's density rules were not run, as in releases 1.0 and 1.1 (no metal
+  fill).
+- The timing models cannot carry the bound on the reset inputs, as before.
+- Sign-off's ``equiv`` check is a full proof of the layout netlist against the
+  synthesised 1.2 netlist, with ``scan_en`` held at 0. Its ``rtl`` check, which
+  compares the layout netlist with the 1.2 RTL, proves all but 194 of 14,208
+  compare points: the lanes' product bits rest on 20,000 random cycles. The
+  scan path is covered by the scan flush of the final netlist.
+- The mutant of the corner-turn memory that holds ``read_pending[1]`` at 1
+  (second mutant draw of release 1.1) has no test because no test can see it:
+  ``make mutant-proof`` proves from reset, with ``scan_en`` at 0, that the
+  design with it acts as the original. The memory's own outputs differ only
+  until its result register is first loaded after a reset, before the engine
+  reads them; the proof's five jobs decide, and the step from them to the
+  whole design is an argument over how the units are joined
+  (``proofs/README.rst``).
+
 Release 1.1
 -----------
 

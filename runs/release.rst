@@ -1,6 +1,40 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+The layout of release 1.2 is that of commit ``ab3a267``, which run
+``signoff-16`` signed off and recorded (``runs/metal_fix.rst``). Later commits
+add records, documents, the mutant proof and make targets that build no stage
+of the layout.
+
+signoff-17
+~~~~~~~~~~
+
+``make signoff`` on a clean clone of commit ``d2153e3`` (no ``build`` folder, no
+locked limits beside it, an empty ``HOME``), 50 minutes. It rebuilt release 1.0
+from synthesis to its final database, whose DEF matched ``eco/start.sha256``;
+the 1.1 change order with its three rounds and final stage, whose DEF matched
+``eco/1_2/start.sha256``; the 1.2 sources and synthesis; stage 10, where the
+nearest chain hop failed in the router as in ``mo-1`` and the next one passed;
+the sign-off timing round and stage 11 with the record and the frozen table's
+check; the 1.2 hand-off views with the view check; the whole sign-off; the own
+checks and the path reports; and then the hand-off views of releases 1.1 and
+1.0 with the 1.1 change order's record checks (``eco_nets: 0 missed``). The
+sign-off gave ``SIGNOFF PASS dongying_pcp_1_2: 31 passed; not applicable: lock,
+levels, faults``; the lock is not applicable out of the project folder, and the
+record check found every main figure equal to ``runs/signoff.csv``. The final
+DEFs of releases 1.0, 1.1 and 1.2, the 1.2 abstract, both 1.2 timing models and
+the scan chain orders of 1.1 and 1.2 were byte for byte those of the project
+folder; ``make views-equal`` found the abstract and the timing models of each
+release equal to the committed ones (``views/``, ``views/release_1_1``,
+``views/release_1_0``). The 1.2 GDS differs from the project folder's only in
+its time stamps (the library's and each cell's creation and change dates): with
+those records cleared both hash alike. The own checks gave the figures of the
+README (skew 0.353, 0.237 and 0.179 ns; the layout check's 500 and 49 checks;
+eight chains flushed).
+
 Release 1.1
 -----------
 
