@@ -261,7 +261,7 @@ scripts and the run or test that covers it.
        patches; the 1.2 patches in ``eco/1_2/`` apply on top of the 1.1 copy
        (``make eco12-src``).
      - ``make signoff`` on a clean clone of the release commit, rebuilding 1.0,
-       1.1 and 1.2 (``signoff-17``)
+       1.1 and 1.2 (``signoff-18``, and ``signoff-17`` before it)
    * - MO-4
      - The spare flop's ``SCE`` tied low with its other inputs would leave the
        flag loading its ``D`` while shifting, and the flush of its chain would

@@ -8,8 +8,11 @@ Release 1.2 adds the STATUS saturation flag and ID revision 3 to release 1.1 by
 a metal-only change on the final 1.1 database, through eight of its spare
 cells. No cell is added, removed, moved or resized, and only the masks of
 Metal1, Via1, Metal2, Via2 and Metal3 change; the figures come from the runs
-named in ``runs/metal_fix.rst`` and ``runs/release.rst``, which also gives the
-release commit and its release runs.
+named in ``runs/metal_fix.rst`` and ``runs/release.rst``. The release commit is
+``34d5710``: the release run ``release-1.2`` (``--release``) gave ``SIGNOFF
+PASS`` with nothing open, and ``make signoff`` on a clean clone of it
+(``signoff-18``) rebuilt releases 1.0, 1.1 and 1.2, passed, and found the views
+of all three equal to the committed ones.
 
 What changed for the chip:
 

@@ -4,10 +4,76 @@ Release runs
 Release 1.2
 -----------
 
-The layout of release 1.2 is that of commit ``ab3a267``, which run
-``signoff-16`` signed off and recorded (``runs/metal_fix.rst``). Later commits
-add records, documents, the mutant proof and make targets that build no stage
-of the layout.
+The release commit of 1.2 is ``34d5710``: the layout of commit ``ab3a267``,
+which run ``signoff-16`` signed off and recorded (``runs/metal_fix.rst``), with
+the documents, the run records, the excerpts and the mutant proof of release
+1.2. Commits between them add records, documents, the mutant proof and make
+targets that build no stage of the layout; later commits add the records of the
+release runs.
+
+release-1.2
+~~~~~~~~~~~
+
+``signoff run signoff/dongying_pcp_1_2.toml --release`` in the project folder
+on the files of commit ``34d5710`` (13 minutes)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  bench        15 of 15 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  placement    3 of 3 items passed, 43 s
+    PASS  coverage     3 of 3 items passed, 68 s
+    PASS  antenna      1 of 1 items passed, 98 s
+    PASS  grid         7 of 7 items passed, 105 s
+    PASS  parasitics   3 of 3 items passed, 125 s
+    PASS  crossings    10 of 10 items passed, 125 s
+    PASS  electrical   19 of 19 items passed, 127 s
+    PASS  corners      12 of 12 items passed, 133 s
+    PASS  slack        39 of 39 items passed, 133 s
+    PASS  macros       11 of 11 items passed, 166 s
+    PASS  equiv        6 of 6 items passed, 166 s
+    PASS  mutants      2 of 2 items passed, 189 s
+    PASS  clocks       16 of 16 items passed, 197 s
+    PASS  constrained  19 of 19 items passed, 197 s
+    PASS  exceptions   3 of 3 items passed, 200 s
+    PASS  sdc          21 of 21 items passed, 200 s
+    PASS  gatesim      22 of 22 items passed, 216 s
+    PASS  frozen       12 of 12 items passed, 260 s
+    PASS  power        4 of 4 items passed, 296 s
+    PASS  routing      6 of 6 items passed, 528 s
+    PASS  ir           2 of 2 items passed, 548 s
+    PASS  rtl          7 of 7 items passed, 552 s
+    PASS  lvs          11 of 11 items passed, 744 s
+    PASS  drc          3 of 3 items passed, 761 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dongying_pcp_1_2: 32 passed; not applicable: levels, faults
+
+Nothing was open: ``signoff/pending`` does not exist. The record check found
+every main figure equal to those that ``signoff-16`` wrote.
+
+signoff-18
+~~~~~~~~~~
+
+``make signoff`` on a clean clone of the release commit ``34d5710`` (no
+``build`` folder, no locked limits beside it, an empty ``HOME``), 47 minutes,
+the same steps as ``signoff-17`` below. The sign-off gave ``SIGNOFF PASS
+dongying_pcp_1_2: 31 passed; not applicable: lock, levels, faults``, with the
+record check's 20 figures equal to ``runs/signoff.csv``. The final DEFs of
+releases 1.0, 1.1 and 1.2, the 1.2 abstract and timing models, the 1.1 and 1.0
+slow models and the scan chain orders of 1.1 and 1.2 were byte for byte those
+of the project folder; ``make views-equal`` found the abstract and the timing
+models of each release equal to the committed ones; the 1.2 GDS differs only in
+its time stamps. The own checks gave the figures of the README (skew 0.353,
+0.237 and 0.179 ns; 4,144 of 4,144 scan flops on the eight chains, all
+flushed; the layout check's 500 and 49 checks), the 1.1 change order's record
+``eco_nets: 0 missed``.
 
 signoff-17
 ~~~~~~~~~~

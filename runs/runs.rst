@@ -329,5 +329,25 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 584,191
+   * - ``release-1.2``
+     - ``--release`` of release 1.2 in the project folder, commit ``34d5710``:
+       SIGNOFF PASS, 32 checks, nothing open
+     - +0.313
+     - 0
+     - +0.215 / +0.072
+     - 
+     - 0 (main rules), LVS clean
+     - 584,191
+   * - ``signoff-18``
+     - ``make signoff`` on a clean clone of commit ``34d5710``: releases 1.0,
+       1.1 and 1.2 rebuilt, SIGNOFF PASS, 31 checks; DEFs, abstract, models and
+       chain orders byte for byte those of the project folder, views of all
+       three releases equal to the committed ones
+     - +0.313
+     - 0
+     - +0.215 / +0.072
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 584,191
 
 The records of these runs are in this folder, one file a stage.
