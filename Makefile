@@ -7,12 +7,58 @@ SIGNOFF_DIR := $(BUILD)/signoff
 ECO_DIR := $(BUILD)/eco
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
-# The release that the hand-off, sign-off and own checks judge: 1.2 (the metal-only change on the
-# final 1.1 database) unless RELEASE=1.1 or RELEASE=1.0 is given. Release 1.0 is built by the
-# layout stages below and release 1.1 by the change order on its final database; each is signed
-# off with its own configuration.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.0)
+# The release that the hand-off, sign-off and own checks judge: 2.0 (the 115 MHz grade, a new
+# layout of the 1.2 function by the layout stages below) unless RELEASE=1.2, 1.1 or 1.0 is given.
+# Release 1.0 is built by the same layout stages from the 1.0 sources, release 1.1 by the change
+# order on the final 1.0 database and release 1.2 by the metal-only change on the final 1.1
+# database; each is signed off with its own configuration.
+RELEASE ?= 2.0
+# the design file, netlist constraints and settings of the layout stages: release 1.0's unless
+# the grade's are given below
+DESIGN_FILE := design.json
+FUNC_SDC := constraints/func.sdc
+# The grade's layout and check settings, off for releases 1.x; set here so that a make of a 1.x
+# release called from a make of the grade does not take the grade's from its environment.
+export FLOW_SIGNOFF_RC := 0
+export FLOW_SHARE_TIES := 0
+export FLOW_SPARES := 0
+export CTS_SRAM_LEAD :=
+export CTS_SHARED_LANE_LEAVES := 0
+export CLOCK_SRAM_LEAD :=
+export CLOCK_SLEW_LIMIT :=
+export CHECK_SRAM_CAPTURE :=
+ifeq ($(RELEASE),2.0)
+GRADE_DIR := $(BUILD)/g20
+SYNTH_DIR := $(GRADE_DIR)/synth
+LAYOUT_DIR := $(GRADE_DIR)/layout
+DESIGN_FILE := grade/design.json
+FUNC_SDC := constraints/func_2_0.sdc
+CONFIG := signoff/$(DESIGN)_2_0.toml
+FINAL_DIR := $(LAYOUT_DIR)
+FINAL_STAGE := 6_final
+HANDOFF_DIR := $(GRADE_DIR)/handoff
+SIGNOFF_RUN := $(SIGNOFF_DIR)/full_2_0
+CHECK_DIR := $(BUILD)/checks_2_0
+COMMITTED_VIEW_DIR := views
+SHIFT_SDC := constraints/shift.sdc
+RELEASE_DESIGN := grade/design.json
+RELEASE_TESTS := $(BUILD)/eco12/src/tests
+RELEASE_SRC := eco12-src
+# The grade's layout settings: parasitics estimated and extracted as sign-off extracts them,
+# shared tie cells, spare groups placed with the logic, SRAM clock pins ahead of their capture
+# registers by CTS_SRAM_LEAD ns at the slow corner, and each lane's clock gates on one leaf.
+export FLOW_SIGNOFF_RC := 1
+export FLOW_SHARE_TIES := 1
+export FLOW_SPARES := 1
+export CTS_SRAM_LEAD := 0.2
+export CTS_SHARED_LANE_LEAVES := 1
+# The own checks of the grade: the SRAM clock pins' lead on their capture registers (least at
+# slow, most), the highest clock slew at a sink, and one capture flop alone within 25 um of each
+# corner-turn read-data pin.
+export CLOCK_SRAM_LEAD := 0.10 0.25
+export CLOCK_SLEW_LIMIT := 0.15
+export CHECK_SRAM_CAPTURE := 25
+else ifeq ($(RELEASE),1.0)
 CONFIG := signoff/$(DESIGN)_1_0.toml
 FINAL_DIR := $(LAYOUT_DIR)
 FINAL_STAGE := 6_final
@@ -43,13 +89,13 @@ FINAL_STAGE := 11_final
 HANDOFF_DIR := $(BUILD)/eco12/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_2
 CHECK_DIR := $(BUILD)/checks_1_2
-COMMITTED_VIEW_DIR := views
+COMMITTED_VIEW_DIR := views/release_1_2
 SHIFT_SDC := constraints/shift.sdc constraints/shift_1_2.sdc
 RELEASE_DESIGN := eco/1_2/design.json
 RELEASE_TESTS := $(BUILD)/eco12/src/tests
 RELEASE_SRC := eco12-src
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 2.0, 1.2, 1.1 or 1.0)
 endif
 FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
 RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
@@ -63,14 +109,19 @@ include tools/tools.mk
 include tools/mutant_proof.mk
 PYTHON_EXE ?= python3
 
-RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-FUNC_SDC := constraints/func.sdc
+# the functional constraints with the file that a grade's constraints read
+FUNC_SDC_INPUTS := $(sort $(FUNC_SDC) constraints/func.sdc)
 # the kit's own SRAM Liberty files, which the layout reads
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_VIEWS := $(foreach size,1024x64 64x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
 	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl $(SRAM_VIEWS)
+# the grade's settings and the scripts that only its placement reads, in the stages' stamps
+GRADE_SETTINGS := $(if $(filter 2.0,$(RELEASE)), grade $(FLOW_SIGNOFF_RC) $(FLOW_SHARE_TIES) $(FLOW_SPARES) \
+	$(CTS_SRAM_LEAD) $(CTS_SHARED_LANE_LEAVES))
+GRADE_PLACE_SCRIPTS := $(if $(filter 2.0,$(RELEASE)),flow/ties.tcl flow/eco_spares.tcl)
 
 export LAYOUT_DIR WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN
 export FLOW_THREADS := $(THREADS)
@@ -94,7 +145,7 @@ endef
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),)
+	$(call stamp,$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC_INPUTS),)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(SYNTH_DIR)
@@ -110,33 +161,33 @@ route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/1_floorplan.sha256: FORCE | $(NETLIST) $(SRAM_VIEWS)
-	$(call stamp,$(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl $(FUNC_SDC),$(WINDOW_DENSITY))
+	$(call stamp,$(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl $(FUNC_SDC_INPUTS),$(WINDOW_DENSITY)$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
 
 $(LAYOUT_DIR)/2_pdn.sha256: FORCE | $(LAYOUT_DIR)/1_floorplan.odb
-	$(call stamp,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) flow/pdn.tcl $(FUNC_SDC),)
+	$(call stamp,$(LAYOUT_DIR)/1_floorplan.odb $(FLOW_SCRIPTS) flow/pdn.tcl $(FUNC_SDC_INPUTS),$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
 	$(call layout,flow/pdn.tcl,$(LAYOUT_DIR)/2_pdn.log)
 
 $(LAYOUT_DIR)/3_place.sha256: FORCE | $(LAYOUT_DIR)/2_pdn.odb
-	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FLOW_SCRIPTS) flow/place.tcl $(FUNC_SDC),$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN))
+	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FLOW_SCRIPTS) flow/place.tcl $(GRADE_PLACE_SCRIPTS) $(FUNC_SDC_INPUTS),$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN)$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha256
 	$(call layout,flow/place.tcl,$(LAYOUT_DIR)/3_place.log)
 	@cat $(LAYOUT_DIR)/3_place.rpt
 
 $(LAYOUT_DIR)/4_cts.sha256: FORCE | $(LAYOUT_DIR)/3_place.odb
-	$(call stamp,$(LAYOUT_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FUNC_SDC),)
+	$(call stamp,$(LAYOUT_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FUNC_SDC_INPUTS),$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha256
 	$(call layout,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)
 	@cat $(LAYOUT_DIR)/4_cts.rpt
 
 $(LAYOUT_DIR)/5_route.sha256: FORCE | $(LAYOUT_DIR)/4_cts.odb
-	$(call stamp,$(LAYOUT_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl $(FUNC_SDC),)
+	$(call stamp,$(LAYOUT_DIR)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl $(FUNC_SDC_INPUTS),$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha256
 	$(call layout,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
@@ -144,11 +195,25 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha256
 
 $(LAYOUT_DIR)/6_final.sha256: FORCE | $(LAYOUT_DIR)/5_route.odb
 	$(call stamp,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.spef $(LAYOUT_DIR)/5_route_drc.rpt \
-		$(FLOW_SCRIPTS) flow/eco.tcl $(FUNC_SDC),)
+		$(FLOW_SCRIPTS) flow/eco.tcl $(FUNC_SDC_INPUTS),$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha256
 	$(call layout,flow/eco.tcl,$(LAYOUT_DIR)/6_final.log)
 	@cat $(LAYOUT_DIR)/6_final.rpt
+
+# Worst setup slack at slow of each path class of the release 2.0 plan at a layout stage: on
+# placement estimates before routing, on the stage's slow parasitics after it
+PATH_CLASS_STAGES := 3_place 4_cts 5_route 6_final
+
+.PHONY: path-classes
+
+path-classes: $(foreach stage,$(PATH_CLASS_STAGES),$(LAYOUT_DIR)/classes_$(stage).txt)
+
+$(LAYOUT_DIR)/classes_%.txt: $(LAYOUT_DIR)/%.odb scripts/path_classes.tcl
+	PATH_CLASS_DATABASE=$< PATH_CLASS_SDC=$(FUNC_SDC) PATH_CLASS_OUT=$@ \
+		PATH_CLASS_SPEF=$(firstword $(wildcard $(LAYOUT_DIR)/$*_slow.spef) $(wildcard $(LAYOUT_DIR)/$*.spef)) \
+		$(call layout,scripts/path_classes.tcl,$(LAYOUT_DIR)/classes_$*.log)
+	@cat $@
 
 # GDS of the final database with the kit's cell and SRAM layouts
 gds: $(FINAL).gds
@@ -169,6 +234,10 @@ $(FINAL).gds: $(FINAL)_gds.sha256
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _slow.spef _fast.spef \
 	_slow.lib _fast.lib _func.sdc _shift.sdc _scan_chains.txt)
 COMMITTED_VIEWS := $(addprefix $(COMMITTED_VIEW_DIR)/$(DESIGN),_slow.lib _fast.lib)
+# the abstract of release 1.0 stands for releases 1.0 to 1.2, which rebuild it unchanged; the
+# grade has its own
+COMMITTED_LEF := $(if $(filter 2.0,$(RELEASE)),views,views/release_1_2)/$(DESIGN).lef
+COMMITTED_VIEWS += $(if $(filter 2.0,$(RELEASE)),$(COMMITTED_LEF))
 VIEW_NOTE := generated from the final layout by make handoff and committed by make views; do not edit
 VIEW_SETTINGS := VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=$(FINAL_STAGE) LAYOUT_DIR=$(FINAL_DIR)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -179,7 +248,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check_views.log
 
 $(HANDOFF_DIR)/views.sha256: FORCE | $(FINAL).gds
 	$(call stamp,$(FINAL).odb $(FINAL).def $(FINAL).gds $(FLOW_SCRIPTS) \
-		flow/views.tcl $(sort constraints/func.sdc constraints/shift.sdc $(SHIFT_SDC)),)
+		flow/views.tcl $(sort $(FUNC_SDC_INPUTS) constraints/shift.sdc $(SHIFT_SDC)),)
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
@@ -187,7 +256,8 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 	VIEW=netlist $(VIEW_SETTINGS) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/netlist.log)
 	VIEW=abstract $(VIEW_SETTINGS) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/abstract.log)
 	sed -i -e '1i # $(VIEW_NOTE)' -e '/^# generated-by: /d' $(HANDOFF_DIR)/$(DESIGN).lef
-	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/timing_model.sdc
+	{ $(if $(filter-out constraints/func.sdc,$(FUNC_SDC)),grep -v '^source ' $(FUNC_SDC);) grep -v set_driving_cell constraints/func.sdc; } \
+		> $(HANDOFF_DIR)/timing_model.sdc
 	for corner in slow fast; do \
 		VIEW=parasitics VIEW_CORNER=$$corner $(VIEW_SETTINGS) \
 			$(OPENROAD) flow/views.tcl > $(HANDOFF_DIR)/parasitics_$$corner.log 2>&1 || exit 1; \
@@ -196,7 +266,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 		sed -i -e '1i /* $(VIEW_NOTE) */' -e '/^\/\* generated-by: .*\*\/$$/d' $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib; \
 	done
 	for mode in func shift; do \
-		sdc=$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo constraints/$$mode.sdc); \
+		sdc=$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo $(FUNC_SDC)); \
 		VIEW=constraints VIEW_SDC="$$sdc" VIEW_MODE=$$mode $(VIEW_SETTINGS) \
 			$(call layout,flow/views.tcl,$(HANDOFF_DIR)/constraints_$$mode.log) || exit 1; \
 	done
@@ -244,18 +314,31 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # the whole sign-off, then the project's own checks of the targets that it does not measure;
 # for release 1.2 also the hand-off views of releases 1.1 and 1.0 with the 1.1 change order's
 # record checks, each view equal to its committed copy
-signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final)
+# for release 2.0 the final DEF of release 1.2 first, which its [frozen] table starts from, and
+# after the sign-off the hand-off views of releases 1.2, 1.1 and 1.0 and the grade's path classes
+signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final) \
+		$(if $(filter 2.0,$(RELEASE)),grade-start)
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
-	$(if $(filter 1.2,$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
-	$(if $(filter 1.2,$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) path-classes)
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) RELEASE=1.2 eco12-final handoff views-equal)
+	$(if $(filter 1.2 2.0,$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
+	$(if $(filter 1.2 2.0,$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
+
+# The grade's [frozen] table starts from release 1.2's final DEF, which must be the one that run
+# signoff-16 signed off: its hash is in grade/start.sha256.
+.PHONY: grade-start
+
+grade-start:
+	$(MAKE) RELEASE=1.2 eco12-final
+	sha256sum -c grade/start.sha256 || { echo "MISS: the final 1.2 DEF differs from release 1.2's"; exit 1; }
 
 # the built abstract and timing models of the release equal the committed ones
 .PHONY: views-equal
 
 views-equal: $(HANDOFF_VIEWS)
 	@status=0; for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib; do \
-		committed=$$([ $$view = $(DESIGN).lef ] && echo views/$$view || echo $(COMMITTED_VIEW_DIR)/$$view); \
+		committed=$$([ $$view = $(DESIGN).lef ] && echo $(COMMITTED_LEF) || echo $(COMMITTED_VIEW_DIR)/$$view); \
 		if cmp -s $(HANDOFF_DIR)/$$view $$committed; then echo "views-equal: $(HANDOFF_DIR)/$$view equals $$committed"; \
 		else echo "MISS: $(HANDOFF_DIR)/$$view differs from $$committed"; status=1; fi; \
 	done; exit $$status
@@ -263,9 +346,12 @@ views-equal: $(HANDOFF_VIEWS)
 signoff-timing: $(FINAL).odb
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_RUN)_timing
 
-# sign-off of the constraints on the placed design of release 1.0, in every mode
+# sign-off of the constraints on the placed design of the layout stages' release (2.0, or 1.0
+# for releases 1.x), in every mode
+EARLY_CONFIG := $(if $(filter 2.0,$(RELEASE)),$(CONFIG),signoff/$(DESIGN)_1_0.toml)
+EARLY_RUN := $(if $(filter 2.0,$(RELEASE)),early_2_0,early)
 early: $(LAYOUT_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN)_1_0.toml --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+	signoff run $(EARLY_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_DIR)/$(EARLY_RUN)
 
 # the layout against the floorplan and scan targets: the floorplan, then the placed design in
 # each mode
@@ -275,7 +361,7 @@ check: $(LAYOUT_DIR)/3_place.odb
 	@for check in $(CHECKS); do \
 		mode=$${check%%:*}; rest=$${check#*:}; stage=$${rest%%:*}; sdc=$${rest#*:}; \
 		log=$(LAYOUT_DIR)/check_$$mode.log; \
-		CHECK_MODE=$$mode CHECK_DATABASE=$(LAYOUT_DIR)/$$stage.odb CHECK_SDC=constraints/$$sdc.sdc \
+		CHECK_MODE=$$mode CHECK_DATABASE=$(LAYOUT_DIR)/$$stage.odb CHECK_SDC=$$([ $$sdc = shift ] && echo constraints/shift.sdc || echo $(FUNC_SDC)) \
 			$(call layout,scripts/check_layout.tcl,$$log) || { grep -E '^MISS|rror' $$log; exit 1; }; \
 		tail -1 $$log; \
 	done
@@ -285,21 +371,23 @@ check_final: $(FINAL).odb
 	@mkdir -p $(CHECK_DIR)
 	@for mode in func shift; do \
 		log=$(CHECK_DIR)/check_final_$$mode.log; \
-		sdc=$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo constraints/$$mode.sdc); \
+		sdc=$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo $(FUNC_SDC)); \
 		CHECK_MODE=$$mode CHECK_DATABASE=$< CHECK_SDC="$$sdc" \
 			$(call layout,scripts/check_layout.tcl,$$log) || { grep -E '^MISS|rror' $$log; exit 1; }; \
 		tail -1 $$log; \
 	done
 
 # the netlist of the first placement, scan chains stitched, against the RTL
+EQUIV_DIR := $(if $(filter 2.0,$(RELEASE)),$(GRADE_DIR)/equiv,$(BUILD)/equiv)
 equiv: $(LAYOUT_DIR)/3_place.odb
-	$(call equivalence,$(DESIGN),$(RTL_FILES),$(LAYOUT_DIR)/3_global_place.v,$(SYNTH_DIR)/stages,$(BUILD)/equiv)
+	$(call equivalence,$(DESIGN),$(RTL_FILES),$(LAYOUT_DIR)/3_global_place.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 
-# continuous integration: the lock, design, bench, coverage and mutants of release 1.2 and its
-# reset check; the 1.0 flow through placement with its checks, equivalence and the early
-# sign-off; of the 1.1 change order what needs no routed database (the 1.1 synthesis, its
-# equivalence with the 1.1 RTL and the cones that it copies); the 1.2 synthesis and its
-# equivalence with the 1.2 RTL; and the proof of the surviving mutant
+# continuous integration: the lock, design, bench, coverage and mutants of release 2.0 and its
+# reset check; the grade's synthesis and flow through placement with its checks, the
+# equivalence of the placed netlist and the early sign-off; of the 1.1 change order what needs
+# no routed database (the 1.1 synthesis, its equivalence with the 1.1 RTL and the cones that it
+# copies); the 1.2 synthesis and its equivalence with the 1.2 RTL; and the proof of the
+# surviving mutant of release 1.1
 ci: eco12-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	$(MAKE) reset_x
@@ -307,8 +395,7 @@ ci: eco12-src
 	$(MAKE) check
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) eco-equiv
-	$(MAKE) eco12-equiv
+	$(MAKE) RELEASE=1.2 eco-equiv eco12-equiv
 	$(MAKE) mutant-proof
 
 # The survivor of the second mutant draw of release 1.1, read_pending[1] of the corner-turn
@@ -344,9 +431,9 @@ clock_report: $(CLOCK_DATABASE)
 		log=$(CHECK_DIR)/clock_$$corner.log; \
 		spef=$$(ls $(SIGNOFF_RUN)/parasitics/$${corner}_*.spef 2> /dev/null); \
 		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; status=1; continue; }; \
-		CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+		CLOCK_DATABASE=$< CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_SDC=$(FUNC_SDC) \
 			$(call layout,scripts/clock_report.tcl,$$log) || status=1; \
-		grep -E '^(MISS|insertion|skew|SRAM|clock_report|Error)' $$log; \
+		grep -E '^(MISS|insertion|skew|SRAM|clock slew|clock_report|Error)' $$log; \
 	done; exit $$status
 
 # The own checks' spare rule seen to fail: each case of scripts/spare_probe.tcl wires one spare of
@@ -399,7 +486,7 @@ path_reports: $(FINAL_DATABASE)
 		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; exit 1; }; \
 		out=$(CHECK_DIR)/paths/$${report}_$${mode}_$${corner}; \
 		PATH_REPORT=$$report PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DATABASE=$< PATH_SPEF=$$spef \
-			PATH_CHANGE=$(FINAL_DIR)/change.txt PATH_SDC="$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo constraints/$$mode.sdc)" \
+			PATH_CHANGE=$(FINAL_DIR)/change.txt PATH_SDC="$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo $(FUNC_SDC))" \
 			PATH_OUT=$$out.txt $(call layout,scripts/path_report.tcl,$$out.log) || { tail -3 $$out.log; exit 1; }; \
 		tail -1 $$out.log; \
 	done
@@ -411,7 +498,7 @@ utilization: $(LAYOUT_DIR)/1_floorplan.odb $(FINAL_DATABASE)
 	UTIL_STAGE=start UTIL_DATABASE=$(LAYOUT_DIR)/1_floorplan.odb UTIL_NOTES=$(CHECK_DIR)/window_netlist.txt \
 		$(call layout,scripts/utilization.tcl,$(CHECK_DIR)/utilization_start.log) || status=1; \
 	grep -E '^(MISS|utilization|window|Error)' $(CHECK_DIR)/utilization_start.log; \
-	UTIL_STAGE=final UTIL_DATABASE=$(FINAL_DATABASE) UTIL_NOTES=$(CHECK_DIR)/window_netlist.txt UTIL_CLOCKS=$(FINAL_CLOCKS) \
+	UTIL_STAGE=final UTIL_DATABASE=$(FINAL_DATABASE) UTIL_NOTES=$(CHECK_DIR)/window_netlist.txt UTIL_CLOCKS=$(FINAL_CLOCKS) UTIL_SDC=$(FUNC_SDC) \
 		UTIL_SPEF=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
 		$(call layout,scripts/utilization.tcl,$(CHECK_DIR)/utilization_final.log) || status=1; \
 	grep -E '^(MISS|utilization|window|Error)' $(CHECK_DIR)/utilization_final.log; \
@@ -512,7 +599,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO_SRC)/applied
-	$(call stamp,eco/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),)
+	$(call stamp,eco/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC_INPUTS),)
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(ECO_SYNTH_DIR)
@@ -552,7 +639,7 @@ $(ECO_LAYOUT_DIR)/start_check.log: $(LAYOUT_DIR)/6_final.odb eco/start.sha256
 
 $(ECO_LAYOUT_DIR)/7_netlist.sha256: FORCE | $(ECO_LAYOUT_DIR)/cones.tcl $(ECO_LAYOUT_DIR)/start_check.log
 	$(call stamp,$(ECO_LAYOUT_DIR)/cones.tcl $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/scan_chains.txt \
-		$(ECO_SCRIPTS) flow/eco_netlist.tcl flow/eco_spares.tcl $(FUNC_SDC),)
+		$(ECO_SCRIPTS) flow/eco_netlist.tcl flow/eco_spares.tcl $(FUNC_SDC_INPUTS),)
 
 $(ECO_LAYOUT_DIR)/7_netlist.odb: $(ECO_LAYOUT_DIR)/7_netlist.sha256
 	$(ECO_SETTINGS) $(call layout,flow/eco_netlist.tcl,$(ECO_LAYOUT_DIR)/7_netlist.log)
@@ -571,7 +658,7 @@ $(ECO_LAYOUT_DIR)/clock_report.log: $(ECO_LAYOUT_DIR)/7_netlist.odb scripts/cloc
 eco-rounds: $(SIGNOFF_DIR)/eco_round_$(ECO_LAST_ROUND)/report.json
 
 $(ECO_LAYOUT_DIR)/8_round_0.sha256: FORCE | $(ECO_LAYOUT_DIR)/7_netlist.odb $(ECO_LAYOUT_DIR)/clock_report.log
-	$(call stamp,$(ECO_LAYOUT_DIR)/7_netlist.odb $(ECO_SCRIPTS) flow/eco_route.tcl $(FUNC_SDC),)
+	$(call stamp,$(ECO_LAYOUT_DIR)/7_netlist.odb $(ECO_SCRIPTS) flow/eco_route.tcl $(FUNC_SDC_INPUTS),)
 
 $(ECO_LAYOUT_DIR)/8_round_0.odb: $(ECO_LAYOUT_DIR)/8_round_0.sha256
 	ECO_ROUND=0 ECO_PREVIOUS=7_netlist $(ECO_SETTINGS) $(call layout,flow/eco_route.tcl,$(ECO_LAYOUT_DIR)/8_round_0.log)
@@ -587,7 +674,7 @@ $(SIGNOFF_DIR)/eco_round_%/report.json: $(ECO_LAYOUT_DIR)/8_round_%.odb
 define eco_round
 $(ECO_LAYOUT_DIR)/8_round_$(1).sha256: FORCE | $(SIGNOFF_DIR)/eco_round_$(2)/report.json
 	$$(call stamp,$(ECO_LAYOUT_DIR)/8_round_$(2).odb $$(wildcard $(SIGNOFF_DIR)/eco_round_$(2)/parasitics/*.spef) \
-		$(ECO_SCRIPTS) flow/eco_route.tcl $(FUNC_SDC),)
+		$(ECO_SCRIPTS) flow/eco_route.tcl $(FUNC_SDC_INPUTS),)
 
 $(ECO_LAYOUT_DIR)/8_round_$(1).odb: $(ECO_LAYOUT_DIR)/8_round_$(1).sha256
 	ECO_ROUND=$(1) ECO_PREVIOUS=8_round_$(2) ECO_PARASITICS=$(SIGNOFF_DIR)/eco_round_$(2)/parasitics \
@@ -627,7 +714,7 @@ $(ECO_LAYOUT_DIR)/frozen_check.log: $(ECO_LAYOUT_DIR)/9_final.odb scripts/eco_fr
 	@mv $@.new $@
 
 $(ECO_LAYOUT_DIR)/9_final.sha256: FORCE | $(SIGNOFF_DIR)/eco_round_$(ECO_LAST_ROUND)/report.json
-	$(call stamp,$(ECO_LAYOUT_DIR)/8_round_$(ECO_LAST_ROUND).odb $(ECO_SCRIPTS) flow/eco_final.tcl $(FUNC_SDC),)
+	$(call stamp,$(ECO_LAYOUT_DIR)/8_round_$(ECO_LAST_ROUND).odb $(ECO_SCRIPTS) flow/eco_final.tcl $(FUNC_SDC_INPUTS),)
 
 $(ECO_LAYOUT_DIR)/9_final.odb: $(ECO_LAYOUT_DIR)/9_final.sha256
 	ECO_PREVIOUS=8_round_$(ECO_LAST_ROUND) $(ECO_SETTINGS) $(call layout,flow/eco_final.tcl,$(ECO_LAYOUT_DIR)/9_final.log)
@@ -662,7 +749,7 @@ ECO12_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open
 eco12-synth: $(ECO12_NETLIST)
 
 $(ECO12_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO12_SRC)/applied
-	$(call stamp,eco/1_2/design.json $(ECO12_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC),)
+	$(call stamp,eco/1_2/design.json $(ECO12_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC_INPUTS),)
 
 $(ECO12_NETLIST): $(ECO12_SYNTH_DIR)/inputs.sha256
 	@mkdir -p $(ECO12_SYNTH_DIR)
@@ -694,7 +781,7 @@ $(ECO12_LAYOUT_DIR)/start_check.log: $(ECO_LAYOUT_DIR)/9_final.odb eco/1_2/start
 
 $(ECO12_LAYOUT_DIR)/10_change.sha256: FORCE | $(ECO12_LAYOUT_DIR)/start_check.log
 	$(call stamp,$(ECO_LAYOUT_DIR)/9_final.odb $(ECO_LAYOUT_DIR)/scan_chains.txt $(MO_SCRIPTS) flow/mo_change.tcl \
-		$(FUNC_SDC),$(MO_LAYERS))
+		$(FUNC_SDC_INPUTS),$(MO_LAYERS))
 
 # The stage exits with 3 when the router cannot draw the branch to the scan chain at the chosen
 # place; the next place in the chain's order is then tried.
@@ -716,7 +803,7 @@ $(SIGNOFF_DIR)/mo_round_0/report.json: $(ECO12_LAYOUT_DIR)/10_change.odb
 
 $(ECO12_LAYOUT_DIR)/11_final.sha256: FORCE | $(SIGNOFF_DIR)/mo_round_0/report.json
 	$(call stamp,$(ECO12_LAYOUT_DIR)/10_change.odb $(wildcard $(SIGNOFF_DIR)/mo_round_0/parasitics/*.spef) \
-		$(LAYOUT_DIR)/3_place.rpt $(MO_SCRIPTS) flow/mo_final.tcl $(FUNC_SDC),)
+		$(LAYOUT_DIR)/3_place.rpt $(MO_SCRIPTS) flow/mo_final.tcl $(FUNC_SDC_INPUTS),)
 
 $(ECO12_LAYOUT_DIR)/11_final.odb: $(ECO12_LAYOUT_DIR)/11_final.sha256
 	MO_PARASITICS=$(SIGNOFF_DIR)/mo_round_0/parasitics MO_PLACE_DIR=$(LAYOUT_DIR) $(MO_SETTINGS) \

@@ -1,5 +1,8 @@
-# core clock and register-port clock
-create_clock -name clk -period 9.71 [get_ports clk]
+# core clock and register-port clock; a grade's constraints set core_period before reading these
+if {![info exists core_period]} {
+    set core_period 9.71
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
@@ -52,7 +55,7 @@ set_output_delay {*}$core_edge -max 5.1 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # the core reset asserts asynchronously at its synchronizer: bounded by one core period
-set_max_delay -ignore_clock_latency 9.71 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports rst_n]
 # the register-port reset asserts asynchronously at its synchronizer: bounded by one cfg_clk period
@@ -63,10 +66,10 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # clk and cfg_clk are asynchronous. The request level enters a two-flop synchronizer and the
 # held address and data are read only under the synchronized level, so the crossing is bounded
 # by one core period, which is less than the synchronizer delay
-set_max_delay -ignore_clock_latency 9.71 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks clk]
 # asynchronous crossing: no hold relation between the clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # the acknowledge level and the held read data cross back the same way, bounded alike
-set_max_delay -ignore_clock_latency 9.71 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks cfg_clk]
 # asynchronous crossing: no hold relation between the clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -147,6 +147,54 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
+# Release 2.0 (CTS_SHARED_LANE_LEAVES): the clock gates of each lane's operand, product and
+# accumulator registers hang on one leaf net, so that the one-cycle accumulate sees no skew from
+# the tree above the gates (review finding GR-4): the leaf of one of the three that has room
+# for the others within the fanout limit of 8, else a buffer of their own on the accumulator
+# gate's leaf, at the gates' mean place.
+proc input_loads {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+if {[info exists ::env(CTS_SHARED_LANE_LEAVES)] && $::env(CTS_SHARED_LANE_LEAVES)} {
+    set lane_gates [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^gen_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_(operand|product|accumulate)_gate\.} [$inst getName] - lane role]} {
+            dict set lane_gates $lane $role $inst
+        }
+    }
+    if {[dict size $lane_gates] == 0} { error "cts: no lane clock gates found" }
+    dict for {lane gates} $lane_gates {
+        if {[dict size $gates] != 3} { error "cts: lane $lane has [dict size $gates] of its three clock gates" }
+        set pins [lmap role {accumulate product operand} { [dict get $gates $role] findITerm CLK }]
+        set shared ""
+        foreach leaf [lsort -unique [lmap iterm $pins { $iterm getNet }]] {
+            set joining [llength [lmap iterm $pins { expr {[$iterm getNet] eq $leaf ? [continue] : $iterm} }]]
+            if {[input_loads $leaf] + $joining <= 8 && ($shared eq "" || [input_loads $leaf] < [input_loads $shared])} {
+                set shared $leaf
+            }
+        }
+        if {$shared eq ""} {
+            set x 0.0
+            set y 0.0
+            foreach iterm $pins {
+                lassign [[$iterm getInst] getLocation] inst_x inst_y
+                set x [expr {$x + $inst_x * $to_um / 3.0}]
+                set y [expr {$y + $inst_y * $to_um / 3.0}]
+            }
+            set feed [[lindex $pins 0] getNet]
+            [lindex $pins 0] disconnect
+            set shared [add_clock_buffer lane_${lane}_clock sg13g2_buf_4 $feed $x $y]
+        }
+        foreach iterm $pins {
+            if {[$iterm getNet] eq $shared} continue
+            $iterm disconnect
+            $iterm connect $shared
+        }
+        puts "cts: lane $lane's clock gates on [$shared getName] ([input_loads $shared] loads)"
+    }
+    detailed_placement
+}
+
 set ::clock_tree_built 1
 read_constraints
 # a buffer ahead of a clock input, at a place in microns
@@ -174,13 +222,34 @@ for {set round 0} {$round < 12} {incr round} {
 # target with room for routing; buffers ahead of an SRAM clock pin take off the rest.
 set sram_lead 0.25
 set register_mean [mean_arrival [concat {*}[dict values $members]]]
+
+# Release 2.0 (CTS_SRAM_LEAD): each SRAM's lead counts against the registers that capture its
+# read data straight from its pins, where it has them, and takes the stated amount.
+proc capture_clock_pins {sram} {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+            set clock [[$load getInst] findITerm CLK]
+            if {$clock ne "NULL"} { lappend pins [sta::db_to_sta_pin $clock] }
+        }
+    }
+    lsort -unique $pins
+}
+set grade_lead [expr {[info exists ::env(CTS_SRAM_LEAD)] && $::env(CTS_SRAM_LEAD) ne ""}]
+if {$grade_lead} { set sram_lead $::env(CTS_SRAM_LEAD) }
+
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} continue
     set pin [sta::db_to_sta_pin $iterm]
+    set reference_pins {}
+    if {$grade_lead} { set reference_pins [capture_clock_pins $inst] }
     for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
-        set lead [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+        set reference [expr {[llength $reference_pins] ? [mean_arrival $reference_pins] : $register_mean}]
+        set lead [expr {$reference - [get_property $pin arrival_max_rise]}]
         if {$lead - $sram_lead < $delay_step / 2} break
         set driver [lindex [lmap candidate [[$iterm getNet] getITerms] {
             expr {[$candidate isOutputSignal] ? [$candidate getInst] : [continue]}
@@ -188,7 +257,12 @@ foreach iterm $sinks {
         lassign [$driver getLocation] x y
         delay_clock_pin $iterm [$inst getName]_clock_delay_$round [expr {$x * $to_um}] [expr {$y * $to_um}]
     }
-    puts [format "cts: %s clocked %.3f ns ahead of the registers' mean" [$inst getName] $lead]
+    if {[llength $reference_pins]} {
+        puts [format "cts: %s clocked %.3f ns ahead of its %d capture registers" [$inst getName] $lead \
+            [llength $reference_pins]]
+    } else {
+        puts [format "cts: %s clocked %.3f ns ahead of the registers' mean" [$inst getName] $lead]
+    }
 }
 detailed_placement
 

@@ -14,7 +14,7 @@ proc misses {} {
 # Timing on the routed wires as the route stage extracted them, at both corners. An extraction
 # here would drop the router's patches ahead of the saved database.
 file delete $layout_dir/6_eco_drc.rpt
-read_spef $layout_dir/5_route.spef
+read_parasitics 5_route
 set found [misses]
 puts "eco: on the routed database $found"
 

@@ -1,5 +1,11 @@
 source flow/setup.tcl
 source flow/scan.tcl
+
+# release 2.0 settings: tie cells shared after repair, spare groups placed with the cells
+set share_ties [expr {[info exists ::env(FLOW_SHARE_TIES)] && $::env(FLOW_SHARE_TIES)}]
+set place_spares [expr {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES)}]
+if {$share_ties} { source flow/ties.tcl }
+if {$place_spares} { source flow/eco_spares.tcl }
 open_stage 2_pdn
 
 # the window's area in the scan-inserted netlist
@@ -21,9 +27,18 @@ estimate_parasitics -placement
 buffer_ports
 set sram_read_buffers [buffer_sram_outputs]
 repair_design
+if {$share_ties} { share_tie_cells }
 detailed_placement
 release_cells $sram_read_buffers
 optimize_mirroring
+
+# The spare groups need every other cell placed; the fill that their placement adds goes
+# again, for the clock tree and repair to come.
+if {$place_spares} {
+    place_spare_groups
+    remove_fillers
+}
+if {$share_ties} { report_tie_cells }
 check_placement
 global_connect
 estimate_parasitics -placement

@@ -66,6 +66,40 @@ proc read_constraints {} {
     set_clock_uncertainty -hold 0.15 [lsort -unique $capture_clock_pins]
     source $::platform/setRC.tcl
     kit_via_resistance
+    if {[signoff_rc]} { corner_wire_rc }
+}
+
+# Release 2.0 estimates and extracts parasitics as sign-off does (FLOW_SIGNOFF_RC=1): sign-off
+# extracts with the kit's rules and scales every capacitance by 1.12 at the slow corner and 0.88
+# at the fast one, keeping the resistance. The 1.x flow timed every corner on the nominal values.
+set corner_rc_scales {slow 1.12 typ 1.0 fast 0.88}
+
+proc signoff_rc {} {
+    expr {[info exists ::env(FLOW_SIGNOFF_RC)] && $::env(FLOW_SIGNOFF_RC)}
+}
+
+# the platform's layer and wire estimates again for each corner, with its capacitance scaled
+proc corner_wire_rc {} {
+    set file [open $::platform/setRC.tcl]
+    set text [read $file]
+    close $file
+    set found 0
+    foreach line [split $text \n] {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $line - layer ohms farads]} {
+            set target [list -layer $layer]
+        } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)\s*$} $line - kind ohms farads]} {
+            set target [list -$kind]
+        } else {
+            continue
+        }
+        foreach corner $::corners {
+            set scale [dict get $::corner_rc_scales $corner]
+            set command [expr {[lindex $target 0] eq "-layer" ? "set_layer_rc" : "set_wire_rc"}]
+            $command {*}$target -corner $corner -resistance $ohms -capacitance [expr {$farads * $scale}]
+        }
+        incr found
+    }
+    if {$found < 7} { error "setup: only $found layer and wire estimates in the platform's setRC.tcl" }
 }
 
 # The platform's wire model gives every via 2 ohm; the kit's technology LEF gives 20 ohm to
@@ -108,11 +142,37 @@ proc save_stage {name} {
     write_def $::layout_dir/$name.def
 }
 
-# parasitics of the routed wires, which the timer takes through a SPEF file
+# parasitics of the routed wires, which the timer takes through a SPEF file; with the sign-off's
+# scaling, one file for each corner beside the nominal one, whose capacitance unit carries the
+# corner's scale as the sign-off's files do
 proc read_extraction {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::layout_dir/$name.spef
-    read_spef $::layout_dir/$name.spef
+    if {[signoff_rc]} {
+        set file [open $::layout_dir/$name.spef]
+        set text [read $file]
+        close $file
+        foreach corner $::corners {
+            set scale [dict get $::corner_rc_scales $corner]
+            if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+                error "setup: no capacitance unit of 1 PF in $name.spef"
+            }
+            set file [open $::layout_dir/${name}_$corner.spef w]
+            puts -nonewline $file $scaled
+            close $file
+        }
+    }
+    read_parasitics $name
+}
+
+proc read_parasitics {name} {
+    if {[signoff_rc]} {
+        foreach corner $::corners {
+            read_spef -corner $corner $::layout_dir/${name}_$corner.spef
+        }
+    } else {
+        read_spef $::layout_dir/$name.spef
+    }
 }
 
 proc area_of {insts} {

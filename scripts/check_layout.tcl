@@ -433,4 +433,34 @@ foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
 }
 expect {$enable_loads <= 8} "scan_en is buffered ($enable_loads loads on the port's net, $enable_diodes antenna diodes not counted)"
 
+# Release 2.0 (CHECK_SRAM_CAPTURE, um): each read-data pin of a corner-turn SRAM drives one
+# capture flop alone, within the given distance of the pin (review finding GR-3)
+if {[info exists ::env(CHECK_SRAM_CAPTURE)] && $::env(CHECK_SRAM_CAPTURE) ne ""} {
+    set reach $::env(CHECK_SRAM_CAPTURE)
+    set read_pins 0
+    set alone 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+            incr read_pins
+            if {[$iterm getNet] eq "NULL"} continue
+            set loads [lmap load [[$iterm getNet] getITerms] {
+                expr {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]] ? $load : [continue]}
+            }]
+            if {[llength $loads] != 1} continue
+            set load [lindex $loads 0]
+            if {[[$load getMTerm] getName] ne "D" || [[$load getInst] findITerm CLK] eq "NULL"} continue
+            lassign [$iterm getAvgXY] - pin_x pin_y
+            lassign [$load getAvgXY] - load_x load_y
+            set distance [expr {(abs($load_x - $pin_x) + abs($load_y - $pin_y)) * $to_um}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance <= $reach} { incr alone }
+        }
+    }
+    expect {$read_pins == 256 && $alone == $read_pins} [format "each of the %d corner-turn read-data pins drives one capture flop alone within %.0f um (%d do; farthest %.1f um)" \
+        $read_pins $reach $alone $farthest]
+}
+
 finish

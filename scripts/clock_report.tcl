@@ -13,6 +13,11 @@ set latency_limit [setting CLOCK_LATENCY_LIMIT 2.7]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set sram_count 6
+# Release 2.0: the least and the most lead of an SRAM's clock pin on the registers that capture
+# its read data, at the slow corner ("LEAST MOST", ns); at the other corners the lead must lie
+# between 0 and the most. And the highest clock slew at a sink, at every corner (ns).
+set sram_lead [expr {[info exists ::env(CLOCK_SRAM_LEAD)] ? $::env(CLOCK_SRAM_LEAD) : ""}]
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : ""}]
 
 set libraries {
     slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C}
@@ -138,6 +143,57 @@ if {$corner eq "slow"} {
 }
 if {$skew > $skew_limit} {
     miss [format "skew %.3f ns is over %.2f ns" $skew $skew_limit]
+}
+
+# SRAM clock pins ahead of their capture registers: the registers whose data pin an SRAM's
+# read-data pin drives
+if {$sram_lead ne ""} {
+    lassign $sram_lead least most
+    if {$corner ne "slow"} { set least 0.0 }
+    set measured 0
+    foreach pin $srams {
+        set sram [sta::sta_to_db_inst [get_property $pin instance]]
+        set capture {}
+        foreach iterm [$sram getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+                set clock [[$load getInst] findITerm CLK]
+                if {$clock ne "NULL"} { lappend capture [sta::db_to_sta_pin $clock] }
+            }
+        }
+        set capture [lsort -unique $capture]
+        if {![llength $capture]} {
+            puts "SRAM lead [$sram getName]: no register captures its read data straight from its pins"
+            continue
+        }
+        set sum 0.0
+        foreach clock $capture { set sum [expr {$sum + [get_property $clock arrival_max_rise]}] }
+        set lead [expr {$sum / [llength $capture] - [get_property $pin arrival_max_rise]}]
+        puts [format "SRAM lead %s: %.3f ns ahead of its %d capture registers" [$sram getName] $lead [llength $capture]]
+        if {$lead < $least || $lead > $most} {
+            miss [format "SRAM %s leads its capture registers by %.3f ns, outside %.2f to %.2f ns" \
+                [$sram getName] $lead $least $most]
+        }
+        incr measured
+    }
+    if {$measured < 4} { miss "only $measured SRAMs have capture registers at their read-data pins, expected the 4 corner-turn SRAMs at least" }
+}
+
+# the highest slew at a sink's clock pin
+if {$slew_limit ne ""} {
+    set worst_slew 0.0
+    set worst_slew_pin ""
+    foreach pin [concat $flops $srams] {
+        set slew [get_property $pin slew_max_rise]
+        if {![string is double -strict $slew]} { miss "no clock slew at [get_full_name $pin]"; continue }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_slew_pin [get_full_name $pin]
+        }
+    }
+    puts [format "clock slew: %.3f ns at %s" $worst_slew $worst_slew_pin]
+    if {$worst_slew > $slew_limit} { miss [format "clock slew %.3f ns at %s is over %.3f ns" $worst_slew $worst_slew_pin $slew_limit] }
 }
 
 puts "clock_report: corner $corner, $misses missed"
