@@ -12,6 +12,7 @@
     "grade/rtl/pcp_mac_seq.sv",
     "grade/rtl/pcp_window.sv",
     "grade/rtl/pcp_coef_mem.sv",
+    "grade/rtl/pcp_prefix_adder.sv",
     "grade/rtl/pcp_lane.sv",
     "grade/rtl/pcp_combine.sv",
     "grade/rtl/pcp_ct_wr.sv",

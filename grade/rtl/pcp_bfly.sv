@@ -10,12 +10,20 @@ module pcp_bfly (
     output logic [31:0] out_x1
 );
 
+    // rounding 2^13, less 2^(2j+17) for each row j of both products, whose sign bits are inverted
+    localparam logic [30:0] CONSTANT_ROW = 31'h0000_2000 - 31'h2aaa_0000 - 31'h2aaa_0000;
+
+    // negative flag of each booth digit
+    localparam logic [20:0] NEGATE = {7{3'b100}};
+
     logic operand_valid;
     logic difference_valid;
+    logic multiply_valid;
     logic product_valid;
 
     logic operand_clk;
     logic difference_clk;
+    logic multiply_clk;
     logic product_clk;
     logic result_clk;
 
@@ -37,10 +45,19 @@ module pcp_bfly (
     logic signed [13:0] weight_imag;
     logic               bypass;
 
-    logic signed [29:0] bypass_real;
-    logic signed [29:0] bypass_imag;
-    logic signed [30:0] rounded_real;
-    logic signed [30:0] rounded_imag;
+    logic [20:0]        real_digits;
+    logic [20:0]        imag_digits;
+    logic [20:0]        negated_imag_digits;
+    logic [57:0]        real_vectors;
+    logic [57:0]        imag_vectors;
+
+    logic [31:0]        half_sum_m;
+    logic [30:2]        real_sum;
+    logic [30:2]        real_carry;
+    logic [30:2]        imag_sum;
+    logic [30:2]        imag_carry;
+    logic [30:2]        rounded_real;
+    logic [30:2]        rounded_imag;
 
     logic [31:0]        half_sum_p;
     logic signed [16:0] scaled_real;
@@ -53,11 +70,13 @@ module pcp_bfly (
         if (!rst_n) begin
             operand_valid <= 1'b0;
             difference_valid <= 1'b0;
+            multiply_valid <= 1'b0;
             product_valid <= 1'b0;
         end else begin
             operand_valid <= in_valid;
             difference_valid <= operand_valid;
-            product_valid <= difference_valid;
+            multiply_valid <= difference_valid;
+            product_valid <= multiply_valid;
         end
     end
 
@@ -76,6 +95,51 @@ module pcp_bfly (
         b_q <= in_b[31:16];
         operand_k <= in_k;
     end
+
+    // radix-4 booth digits of a weight, {negative, two, one} each, digit j from bits 2j+1 to 2j-1
+    function automatic logic [20:0] booth_digits(input logic [13:0] weight);
+        logic [14:0] bits;
+        bits = {weight, 1'b0};
+        for (int digit = 0; digit < 7; digit++) begin
+            booth_digits[3*digit] = bits[2*digit+1] ^ bits[2*digit];
+            booth_digits[3*digit+1] = (bits[2*digit+2] && !bits[2*digit+1] && !bits[2*digit])
+                                      || (!bits[2*digit+2] && bits[2*digit+1] && bits[2*digit]);
+            booth_digits[3*digit+2] = bits[2*digit+2];
+        end
+    endfunction
+
+    // one partial product: digit times d, inverted when negative, with its sign bit inverted
+    function automatic logic [17:0] booth_row(input logic [16:0] difference, input logic [2:0] digit);
+        logic [17:0] multiple;
+        multiple = digit[0] ? {difference[16], difference} : (digit[1] ? {difference, 1'b0} : 18'd0);
+        multiple = multiple ^ {18{digit[2]}};
+        booth_row = {!multiple[17], multiple[16:0]};
+    endfunction
+
+    // first * first weight + second * second weight + 2^13 in carry-save form modulo 2^31, {carry, sum}
+    // from bit 2 up: carry bits 1:0 are always 0, so sum bits 1:0 never reach the rounded bits
+    function automatic logic [57:0] product_sum(input logic [16:0] first, input logic [20:0] first_digits,
+                                                input logic [16:0] second, input logic [20:0] second_digits);
+        logic [30:0] rows [44];
+        rows[14] = CONSTANT_ROW;
+        rows[15] = 31'd0;
+        for (int digit = 0; digit < 7; digit++) begin
+            rows[digit] = 31'(booth_row(first, first_digits[3*digit +: 3])) << (2 * digit);
+            rows[7+digit] = 31'(booth_row(second, second_digits[3*digit +: 3])) << (2 * digit);
+
+            // a negative digit adds its 1 at bit 2j, where the constant row has no bits
+            rows[14][2*digit] = first_digits[3*digit+2];
+            rows[15][2*digit] = second_digits[3*digit+2];
+        end
+
+        // each carry-save adder takes the next three rows and appends two: six levels for 16 rows
+        for (int adder = 0; adder < 14; adder++) begin
+            rows[16+2*adder] = rows[3*adder] ^ rows[3*adder+1] ^ rows[3*adder+2];
+            rows[17+2*adder] = ((rows[3*adder] & rows[3*adder+1]) | (rows[3*adder] & rows[3*adder+2])
+                                | (rows[3*adder+1] & rows[3*adder+2])) << 1;
+        end
+        product_sum = {rows[43][30:2], rows[42][30:2]};
+    endfunction
 
     // sum, difference and twiddle
     assign sum_i = a_i + b_i + 17'sd1;
@@ -173,23 +237,45 @@ module pcp_bfly (
         bypass <= operand_k == 5'd0;
     end
 
-    // twiddle +1 adds d * 2^13 beside the multipliers; its table weights are zero
-    assign bypass_real = bypass ? {difference_i, 13'd0} : 30'sd0;
-    assign bypass_imag = bypass ? {difference_q, 13'd0} : 30'sd0;
+    // twiddle +1 (k = 0) is the top digit +2 on the zero real weight of the table: d * 2^13
+    assign real_digits = booth_digits(weight_real) | {1'b0, bypass, 19'd0};
+    assign imag_digits = booth_digits(weight_imag);
+    assign negated_imag_digits = imag_digits ^ NEGATE;
 
-    // complex product, round half up at 2^-14
-    assign rounded_real = difference_i * weight_real - difference_q * weight_imag + bypass_real + 31'sd8192;
-    assign rounded_imag = difference_i * weight_imag + difference_q * weight_real + bypass_imag + 31'sd8192;
+    // complex product with the rounding term, up to the carry-propagate adds
+    assign real_vectors = product_sum(difference_i, real_digits, difference_q, negated_imag_digits);
+    assign imag_vectors = product_sum(difference_i, imag_digits, difference_q, real_digits);
+
+    // the scaling path is cut here, between the carry-save tree and the carry-propagate adder
+    pcp_clock_gate u_multiply_gate (
+        .clk         (clk),
+        .enable      (difference_valid),
+        .test_enable (scan_en),
+        .gated_clk   (multiply_clk)
+    );
+
+    // carry-save products
+    always_ff @(posedge multiply_clk) begin
+        half_sum_m <= half_sum_d;
+        real_sum <= real_vectors[28:0];
+        real_carry <= real_vectors[57:29];
+        imag_sum <= imag_vectors[28:0];
+        imag_carry <= imag_vectors[57:29];
+    end
+
+    // carry-propagate adds: the tree holds the rounding term, so this rounds half up at 2^-14
+    assign rounded_real = real_sum + real_carry;
+    assign rounded_imag = imag_sum + imag_carry;
 
     pcp_clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (difference_valid),
+        .enable      (multiply_valid),
         .test_enable (scan_en),
         .gated_clk   (product_clk)
     );
 
     always_ff @(posedge product_clk) begin
-        half_sum_p <= half_sum_d;
+        half_sum_p <= half_sum_m;
         scaled_real <= rounded_real[30:14];
         scaled_imag <= rounded_imag[30:14];
     end

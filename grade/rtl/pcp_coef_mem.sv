@@ -134,6 +134,21 @@ module pcp_coef_mem #(
     logic       memory_read;
     logic       memory_upper;
     logic [1:0] memory_position;
+    logic       word_valid;
+    logic       word_read;
+    logic [LANES-1:0] memory_lane;
+
+    // one-hot lane of the addressed coefficient
+    always_comb begin
+        memory_lane = '0;
+        for (int l = 0; l < LANES; l++) begin
+            if (l < LOW_LANES) begin
+                memory_lane[l] = ~memory_upper & (memory_position == 2'(l));
+            end else begin
+                memory_lane[l] = memory_upper & (memory_position == 2'(l - LOW_LANES));
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -145,6 +160,8 @@ module pcp_coef_mem #(
             memory_read <= 1'b0;
             memory_upper <= 1'b0;
             memory_position <= '0;
+            word_valid <= 1'b0;
+            word_read <= 1'b0;
             coef_done <= 1'b0;
         end else begin
             access_valid <= coef_start;
@@ -155,24 +172,45 @@ module pcp_coef_mem #(
             memory_read <= access_read;
             memory_upper <= access_upper;
             memory_position <= access_position;
-            coef_done <= memory_valid;
+            word_valid <= memory_valid;
+            word_read <= memory_read;
+            coef_done <= word_valid;
         end
     end
 
+    // The word is captured in the cycle after the read, before the next step
+    // read replaces it, from both srams so that no logic follows their outputs.
+    logic                word_load;
+    logic                word_clk;
+    logic [LANES*20-1:0] read_word;
+    logic [LANES-1:0]    word_lane;
+
+    assign word_load = memory_valid & memory_read;
+
+    pcp_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        read_word <= coefficients;
+        word_lane <= memory_lane;
+    end
+
+    // slot select one cycle later
     logic        read_load;
     logic        read_clk;
-    logic [59:0] read_word;
     logic [19:0] read_slot;
 
-    assign read_load = memory_valid & memory_read;
-    assign read_word = data_out[memory_upper][59:0];
+    assign read_load = word_valid & word_read;
 
     always_comb begin
-        case (memory_position)
-            2'd0: read_slot = read_word[19:0];
-            2'd1: read_slot = read_word[39:20];
-            default: read_slot = read_word[59:40];
-        endcase
+        read_slot = '0;
+        for (int l = 0; l < LANES; l++) begin
+            read_slot = read_slot | (read_word[l*20 +: 20] & {20{word_lane[l]}});
+        end
     end
 
     pcp_clock_gate u_read_gate (

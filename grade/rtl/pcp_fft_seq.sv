@@ -51,6 +51,7 @@ module pcp_fft_seq (
     logic       read_step;
     logic       bfly_step;
     logic       hold_step;
+    logic       second_hold_step;
     logic       write_step;
     logic       last_gate;
     logic       readout_issue;
@@ -62,6 +63,7 @@ module pcp_fft_seq (
     logic       swap_slots;
     logic [3:0] read_word;
     logic [3:0] bfly_word;
+    logic [3:0] hold_word;
     logic [3:0] write_word;
     logic [3:0] readout_word;
     logic       readout_bank;
@@ -77,9 +79,10 @@ module pcp_fft_seq (
     logic        hold_first_bank0;
     logic [31:0] hold_bank0;
     logic [31:0] hold_bank1;
+    logic        second_hold_clk;
     logic        write_first_bank0;
-    logic [31:0] write_bank0;
-    logic [31:0] write_bank1;
+    logic [31:0] second_hold_bank0;
+    logic [31:0] second_hold_bank1;
 
     logic [READ_LATENCY-1:0] tag_valid;
     logic                    tag_bank [READ_LATENCY];
@@ -117,12 +120,16 @@ module pcp_fft_seq (
     endfunction
 
     // schedule within a stage: read pair n at step 2n, butterflies at 2n+4
-    // and 2n+5, hold at 2n+8, write-back at 2n+9; step 39 ends the drain
+    // and 2n+5, hold at 2n+9 and 2n+10, write-back at 2n+11; step 41 ends
+    // the drain
+    // write-backs stay on odd steps: on an even step the read of pair n+5
+    // would take the port and the write would be lost
     assign in_stage = fft_active && !in_readout;
     assign read_step = in_stage && !step[0] && !step[5];
     assign bfly_step = in_stage && (step >= 6'd4) && (step <= 6'd35);
-    assign hold_step = in_stage && !step[0] && (step >= 6'd8);
-    assign write_step = in_stage && step[0] && (step >= 6'd9);
+    assign hold_step = in_stage && step[0] && (step >= 6'd9) && (step <= 6'd39);
+    assign second_hold_step = in_stage && !step[0] && (step >= 6'd10);
+    assign write_step = in_stage && step[0] && (step >= 6'd11);
 
     assign last_gate = {1'b0, gate} == (frame_gates - 7'd1);
     assign readout_issue = fft_active && in_readout && (credits != 4'd0);
@@ -145,7 +152,8 @@ module pcp_fft_seq (
 
     assign read_word = step[4:1];
     assign bfly_word = step[4:1] - 4'd2;
-    assign write_word = step[4:1] - 4'd4;
+    assign hold_word = step[4:1] - 4'd4;
+    assign write_word = step[4:1] - 4'd5;
 
     // bin m lies at chirp bitrev(m)
     assign readout_word = {step[0], step[1], step[2], step[3]};
@@ -186,7 +194,7 @@ module pcp_fft_seq (
     assign bfly_k = twiddle_exponent(stage, bfly_word, operand_slot);
 
     // first butterfly of a pair waits for the second
-    assign hold_first_bank0 = first_in_bank0(stage, write_word, 1'b0);
+    assign hold_first_bank0 = first_in_bank0(stage, hold_word, 1'b0);
 
     pcp_clock_gate u_hold_gate (
         .clk         (clk),
@@ -200,12 +208,24 @@ module pcp_fft_seq (
         hold_bank1 <= hold_first_bank0 ? bfly_x1 : bfly_x0;
     end
 
-    // write-back of both words
+    // second butterfly of a pair waits one step
     assign write_first_bank0 = first_in_bank0(stage, write_word, 1'b1);
-    assign write_bank0 = write_first_bank0 ? bfly_x0 : bfly_x1;
-    assign write_bank1 = write_first_bank0 ? bfly_x1 : bfly_x0;
-    assign engine_write_data0 = {write_bank0, hold_bank0};
-    assign engine_write_data1 = swap_slots ? {hold_bank1, write_bank1} : {write_bank1, hold_bank1};
+
+    pcp_clock_gate u_second_hold_gate (
+        .clk         (clk),
+        .enable      (second_hold_step),
+        .test_enable (scan_en),
+        .gated_clk   (second_hold_clk)
+    );
+
+    always_ff @(posedge second_hold_clk) begin
+        second_hold_bank0 <= write_first_bank0 ? bfly_x0 : bfly_x1;
+        second_hold_bank1 <= write_first_bank0 ? bfly_x1 : bfly_x0;
+    end
+
+    // write-back of both words
+    assign engine_write_data0 = {second_hold_bank0, hold_bank0};
+    assign engine_write_data1 = swap_slots ? {hold_bank1, second_hold_bank1} : {second_hold_bank1, hold_bank1};
 
     // sequencer state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -253,7 +273,7 @@ module pcp_fft_seq (
                         gate <= gate + 6'd1;
                     end
                 end
-            end else if (step == 6'd39) begin
+            end else if (step == 6'd41) begin
                 step <= 6'd0;
                 if (stage == 3'd5) begin
                     stage <= 3'd0;

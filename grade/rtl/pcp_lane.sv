@@ -99,12 +99,31 @@ module pcp_lane (
     logic        accumulate_clk;
     logic [27:0] addend_i;
     logic [27:0] addend_q;
+    logic [27:0] sum_i;
+    logic [27:0] sum_q;
 
     // a skipped tap holds the sum, except on the first step, which clears it
     assign accumulate_enable = product_valid & (product_tap | product_first);
 
     assign addend_i = 28'(product_i);
     assign addend_q = 28'(product_q);
+
+    // prefix adders for the one-cycle accumulate
+    pcp_prefix_adder #(
+        .WIDTH (28)
+    ) u_adder_i (
+        .a   (acc_i),
+        .b   (addend_i),
+        .sum (sum_i)
+    );
+
+    pcp_prefix_adder #(
+        .WIDTH (28)
+    ) u_adder_q (
+        .a   (acc_q),
+        .b   (addend_q),
+        .sum (sum_q)
+    );
 
     pcp_clock_gate u_accumulate_gate (
         .clk         (clk),
@@ -118,8 +137,8 @@ module pcp_lane (
             acc_i <= addend_i & {28{product_tap}};
             acc_q <= addend_q & {28{product_tap}};
         end else begin
-            acc_i <= acc_i + addend_i;
-            acc_q <= acc_q + addend_q;
+            acc_i <= sum_i;
+            acc_q <= sum_q;
         end
     end
 
