@@ -24,6 +24,7 @@ export FLOW_SHARE_TIES := 0
 export FLOW_SPARES := 0
 export CTS_SRAM_LEAD :=
 export CTS_SHARED_LANE_LEAVES := 0
+export FLOW_PIN_PLACES :=
 export CLOCK_SRAM_LEAD :=
 export CLOCK_SLEW_LIMIT :=
 export CHECK_SRAM_CAPTURE :=
@@ -52,6 +53,7 @@ export FLOW_SHARE_TIES := 1
 export FLOW_SPARES := 1
 export CTS_SRAM_LEAD := 0.2
 export CTS_SHARED_LANE_LEAVES := 1
+export FLOW_PIN_PLACES := grade/pins.tcl
 # The own checks of the grade: the SRAM clock pins' lead on their capture registers (least at
 # slow, most), the highest clock slew at a sink, and one capture flop alone within 25 um of each
 # corner-turn read-data pin.
@@ -161,7 +163,7 @@ route: $(LAYOUT_DIR)/5_route.odb
 eco: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/1_floorplan.sha256: FORCE | $(NETLIST) $(SRAM_VIEWS)
-	$(call stamp,$(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl $(FUNC_SDC_INPUTS),$(WINDOW_DENSITY)$(GRADE_SETTINGS))
+	$(call stamp,$(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl $(FLOW_PIN_PLACES) $(FUNC_SDC_INPUTS),$(WINDOW_DENSITY)$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/1_floorplan.log)
@@ -324,6 +326,12 @@ signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RE
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) RELEASE=1.2 eco12-final handoff views-equal)
 	$(if $(filter 1.2 2.0,$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
 	$(if $(filter 1.2 2.0,$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
+
+# The grade's pins take the places and shapes of release 1.2's (grade/pins.tcl, committed)
+.PHONY: grade-pins
+
+grade-pins: grade-start scripts/pin_places.py
+	python3 scripts/pin_places.py $(BUILD)/eco12/layout/11_final.def grade/pins.tcl
 
 # The grade's [frozen] table starts from release 1.2's final DEF, which must be the one that run
 # signoff-16 signed off: its hash is in grade/start.sha256.

@@ -138,7 +138,17 @@ foreach {patterns edge low high} $pin_regions {
     set_io_pin_constraint -pin_names [ports_like $patterns] -region $edge:[expr {$low + 0.5}]-[expr {$high - 0.5}]
     puts [format "floorplan: pins %s on the %s edge within %.2f to %.2f um" $patterns $edge $low $high]
 }
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+# Release 2.0 (FLOW_PIN_PLACES) takes each pin's place and shape from release 1.2's, within the
+# same spans: the placer would otherwise order them by the new netlist's cells.
+if {[info exists ::env(FLOW_PIN_PLACES)] && $::env(FLOW_PIN_PLACES) ne ""} {
+    source $::env(FLOW_PIN_PLACES)
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] { $bpin setPlacementStatus PLACED }
+    }
+    puts "floorplan: pins placed from $::env(FLOW_PIN_PLACES)"
+} else {
+    place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+}
 
 # soft region for the window register file in the west of the north band; other cells and
 # repair buffers may stand in it too

@@ -145,8 +145,9 @@ if {$skew > $skew_limit} {
     miss [format "skew %.3f ns is over %.2f ns" $skew $skew_limit]
 }
 
-# SRAM clock pins ahead of their capture registers: the registers whose data pin an SRAM's
-# read-data pin drives
+# Corner-turn SRAM clock pins ahead of their capture registers: the registers whose data pin an
+# SRAM's read-data pin drives (review finding GR-3). The coefficient SRAMs' figures are given
+# beside them and not judged: their read data pass logic or buffers to most of their registers.
 if {$sram_lead ne ""} {
     lassign $sram_lead least most
     if {$corner ne "slow"} { set least 0.0 }
@@ -171,13 +172,14 @@ if {$sram_lead ne ""} {
         foreach clock $capture { set sum [expr {$sum + [get_property $clock arrival_max_rise]}] }
         set lead [expr {$sum / [llength $capture] - [get_property $pin arrival_max_rise]}]
         puts [format "SRAM lead %s: %.3f ns ahead of its %d capture registers" [$sram getName] $lead [llength $capture]]
+        if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
         if {$lead < $least || $lead > $most} {
             miss [format "SRAM %s leads its capture registers by %.3f ns, outside %.2f to %.2f ns" \
                 [$sram getName] $lead $least $most]
         }
         incr measured
     }
-    if {$measured < 4} { miss "only $measured SRAMs have capture registers at their read-data pins, expected the 4 corner-turn SRAMs at least" }
+    if {$measured != 4} { miss "$measured corner-turn SRAMs have capture registers at their read-data pins, expected 4" }
 }
 
 # the highest slew at a sink's clock pin
