@@ -25,6 +25,7 @@ export FLOW_SPARES := 0
 export CTS_SRAM_LEAD :=
 export CTS_SHARED_LANE_LEAVES := 0
 export FLOW_PIN_PLACES :=
+export FLOW_HOLD_PORT_BUFFERS := 0
 export CLOCK_SRAM_LEAD :=
 export CLOCK_SLEW_LIMIT :=
 export CHECK_SRAM_CAPTURE :=
@@ -54,6 +55,7 @@ export FLOW_SPARES := 1
 export CTS_SRAM_LEAD := 0.2
 export CTS_SHARED_LANE_LEAVES := 1
 export FLOW_PIN_PLACES := grade/pins.tcl
+export FLOW_HOLD_PORT_BUFFERS := 1
 # The own checks of the grade: the SRAM clock pins' lead on their capture registers (least at
 # slow, most), the highest clock slew at a sink, and one capture flop alone within 25 um of each
 # corner-turn read-data pin.
@@ -122,7 +124,7 @@ SRAM_VIEWS := $(foreach size,1024x64 64x64,$(foreach corner,slow_1p08V_125C fast
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl $(SRAM_VIEWS)
 # the grade's settings and the scripts that only its placement reads, in the stages' stamps
 GRADE_SETTINGS := $(if $(filter 2.0,$(RELEASE)), grade $(FLOW_SIGNOFF_RC) $(FLOW_SHARE_TIES) $(FLOW_SPARES) \
-	$(CTS_SRAM_LEAD) $(CTS_SHARED_LANE_LEAVES))
+	$(CTS_SRAM_LEAD) $(CTS_SHARED_LANE_LEAVES) $(FLOW_HOLD_PORT_BUFFERS))
 GRADE_PLACE_SCRIPTS := $(if $(filter 2.0,$(RELEASE)),flow/ties.tcl flow/eco_spares.tcl)
 
 export LAYOUT_DIR WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN

@@ -4,6 +4,7 @@ source flow/scan.tcl
 # release 2.0 settings: tie cells shared after repair, spare groups placed with the cells
 set share_ties [expr {[info exists ::env(FLOW_SHARE_TIES)] && $::env(FLOW_SHARE_TIES)}]
 set place_spares [expr {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES)}]
+set hold_port_buffers [expr {[info exists ::env(FLOW_HOLD_PORT_BUFFERS)] && $::env(FLOW_HOLD_PORT_BUFFERS)}]
 if {$share_ties} { source flow/ties.tcl }
 if {$place_spares} { source flow/eco_spares.tcl }
 open_stage 2_pdn
@@ -25,6 +26,26 @@ save_stage 3_global_place
 # ports, SRAM read data, fan-out, slew and capacitance, then legal places
 estimate_parasitics -placement
 buffer_ports
+
+# Release 2.0 keeps each port's buffer, placed at its pin, as the port's only cell: repair may
+# otherwise take a buffer into the logic and leave the chip's driver a long wire (s_axis_tvalid
+# had 150 fF to a cell 805 um from its pin), which the timing model carries less exactly.
+if {$hold_port_buffers} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+        incr held
+    }
+    puts "place: $held port nets and their buffers held"
+}
 set sram_read_buffers [buffer_sram_outputs]
 repair_design
 if {$share_ties} { share_tie_cells }

@@ -15,7 +15,11 @@ foreach bterm [$block getBTerms] {
     set first [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     if {$first eq ""} continue
     set inst [odb::dbInst_create $block $diode "[string map {\[ _ \] {}} [$bterm getName]]_diode"]
+    # a port net that placement holds (release 2.0) takes its diode all the same
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
     [$inst findITerm A] connect $net
+    if {$held} { $net setDoNotTouch 1 }
     $inst setLocation {*}[[$first getInst] getLocation]
     $inst setPlacementStatus PLACED
     incr diodes
