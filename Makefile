@@ -714,6 +714,13 @@ ECO_RECORDS := $(addprefix $(ECO_LAYOUT_DIR)/,removed_cells.txt new_cells.txt sp
 spares-table: $(ECO_LAYOUT_DIR)/9_final.odb $(ECO12_LAYOUT_DIR)/10_change.odb
 	python3 scripts/spares_table.py $(ECO_LAYOUT_DIR)/spares.txt doc/spares.rst 1.2=$(ECO12_LAYOUT_DIR)/used_spares.txt
 
+# the spare groups that release 2.0 places with its logic, for its integration notes
+.PHONY: grade-spares-table
+
+grade-spares-table: $(LAYOUT_DIR)/3_place.odb
+	SPARES_SOURCE="release 2.0's listing of spare cells\n   (make grade-spares-table)" \
+		python3 scripts/spares_table.py $(LAYOUT_DIR)/spares.txt doc/spares_2_0.rst
+
 eco-frozen: $(ECO_LAYOUT_DIR)/9_final.odb
 	python3 scripts/eco_frozen.py $(ECO_RECORDS) $(ECO_FROZEN)
 

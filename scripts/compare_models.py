@@ -1,8 +1,10 @@
 """What changed at the ports between two timing models of the block: for each pin, the same
 timing arcs (related pin, timing type, table) in both files and the largest change of a table
-value, and the pins or arcs that only one file has.
+value, the arcs whose tables have other sizes (not compared), and the pins or arcs that only one
+file has. With the two abstracts, also the footprint: the die size and each pin's layer and
+shapes, which must be equal.
 
-usage: compare_models.py OLD.lib NEW.lib
+usage: compare_models.py OLD.lib NEW.lib [OLD.lef NEW.lef]
 """
 
 import re
@@ -71,9 +73,44 @@ def read_model(path):
     return arcs
 
 
+def read_abstract(path):
+    """The die size and each pin's shapes (layer and rectangle) of an abstract."""
+    with open(path) as stream:
+        text = stream.read()
+    size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', text, re.M)
+    if not size:
+        sys.exit(f'compare_models: {path} holds no SIZE')
+    pins = {}
+    for match in re.finditer(r'^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$', text, re.M | re.S):
+        shapes = []
+        layer = ''
+        for line in match.group(2).splitlines():
+            found = re.match(r'\s*LAYER\s+(\S+)\s*;', line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r'\s*RECT\s+(.*?)\s*;', line)
+            if found:
+                shapes.append((layer, tuple(float(value) for value in found.group(1).split())))
+        pins[match.group(1)] = sorted(shapes)
+    if not pins:
+        sys.exit(f'compare_models: {path} holds no pin')
+    return (float(size.group(1)), float(size.group(2))), pins
+
+
+def compare_abstracts(old_path, new_path):
+    old_size, old_pins = read_abstract(old_path)
+    new_size, new_pins = read_abstract(new_path)
+    differing = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
+    print(f'footprint: die {old_size[0]} x {old_size[1]} um in the old abstract, {new_size[0]} x {new_size[1]} um '
+          f'in the new; {len(old_pins)} and {len(new_pins)} pins; pins with other layers or shapes: '
+          f'{differing or "none"}')
+    return old_size == new_size and not differing
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 5):
         sys.exit(__doc__)
+    footprint_equal = compare_abstracts(sys.argv[3], sys.argv[4]) if len(sys.argv) == 5 else True
     old, new = read_model(sys.argv[1]), read_model(sys.argv[2])
     only_old = sorted(set(old) - set(new))
     only_new = sorted(set(new) - set(old))
@@ -85,16 +122,19 @@ def main():
                 continue
             a, b = old[pin][key], new[pin][key]
             if len(a) != len(b):
-                rows.append((pin, key, None))
+                rows.append((pin, key, 'sizes'))
                 continue
             change = max((y - x for x, y in zip(a, b)), key=abs, default=0.0)
             rows.append((pin, key, change))
     print(f'pins: {len(old)} in the old model, {len(new)} in the new; only in the old: {only_old or "none"}; '
           f'only in the new: {only_new or "none"}')
     unmatched = [row for row in rows if row[2] is None]
-    print(f'arcs compared: {len(rows) - len(unmatched)}; in one model only: {len(unmatched)}')
+    resized = [row for row in rows if row[2] == 'sizes']
+    print(f'arcs compared: {len(rows) - len(unmatched) - len(resized)}; in both with tables of other sizes, '
+          f'not compared: {len(resized)}; in one model only: {len(unmatched)}')
     for pin, key, _ in unmatched:
         print(f'  one model only: {pin} {key}')
+    rows = [row for row in rows if row[2] != 'sizes']
     by_kind = {}
     for pin, key, change in rows:
         if change is None:
@@ -108,6 +148,9 @@ def main():
         print(f'largest change of {kind}: {change * 1000:+.1f} ps at {pin} (related {related or "-"})')
     changed = sum(1 for row in rows if row[2] is not None and abs(row[2]) > 0.0005)
     print(f'compare_models: {changed} arcs changed by more than 0.5 ps')
+    if only_old or only_new or unmatched or not footprint_equal:
+        print('compare_models: the models or abstracts differ in pins, arcs or footprint')
+        return 1
     return 0
 
 
