@@ -29,6 +29,7 @@ export FLOW_HOLD_PORT_BUFFERS := 0
 export CLOCK_SRAM_LEAD :=
 export CLOCK_SLEW_LIMIT :=
 export CHECK_SRAM_CAPTURE :=
+export CHECK_START_UTILIZATION :=
 ifeq ($(RELEASE),2.0)
 GRADE_DIR := $(BUILD)/g20
 SYNTH_DIR := $(GRADE_DIR)/synth
@@ -62,6 +63,8 @@ export FLOW_HOLD_PORT_BUFFERS := 1
 export CLOCK_SRAM_LEAD := 0.10 0.25
 export CLOCK_SLEW_LIMIT := 0.15
 export CHECK_SRAM_CAPTURE := 25
+# release 1.0's outline with the grade's netlist: 53.8% at the start, not 1.0's 53%
+export CHECK_START_UTILIZATION := 53.8
 else ifeq ($(RELEASE),1.0)
 CONFIG := signoff/$(DESIGN)_1_0.toml
 FINAL_DIR := $(LAYOUT_DIR)

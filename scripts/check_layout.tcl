@@ -118,8 +118,12 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 set fill_note [format "%d fill and decap cells of %.0f um2 not counted" $fill_count $fill_area]
 puts [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, %s" \
     $utilization $cell_area $macro_area $core_width $core_height $fill_note]
+# The outline was sized at release 1.0's RTL freeze for 53%; release 2.0 keeps that outline with
+# a larger netlist and states its own starting figure (CHECK_START_UTILIZATION, 53.8%).
 if {$::env(CHECK_MODE) eq "floorplan"} {
-    expect {abs($utilization - 53.0) <= 0.5} [format "starting utilization %.1f%% is 53%%" $utilization]
+    set planned [expr {[info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne "" ? \
+        $::env(CHECK_START_UTILIZATION) : 53.0}]
+    expect {abs($utilization - $planned) <= 0.5} [format "starting utilization %.1f%% is %s%%" $utilization $planned]
     finish
 }
 expect {$utilization >= 50.0 && $utilization <= 65.0} \

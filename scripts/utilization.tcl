@@ -10,7 +10,9 @@ proc setting {name default} {
 set stage [setting UTIL_STAGE ""]
 set database [setting UTIL_DATABASE ""]
 set notes [setting UTIL_NOTES ""]
-set target_pct 53.0
+# release 1.0's outline was sized for 53% at its RTL freeze; release 2.0 states its own figure
+# for the same outline (CHECK_START_UTILIZATION)
+set target_pct [setting CHECK_START_UTILIZATION 53.0]
 set tolerance_pct 0.5
 set ratio_limit 1.25
 if {$stage ni {start final}} { error "utilization: unknown stage $stage" }
@@ -67,7 +69,7 @@ puts [format "utilization: %s %.2f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f 
 
 if {$stage eq "start"} {
     if {abs($utilization - $target_pct) > $tolerance_pct} {
-        miss [format "starting utilization %.2f%% is not %.0f%% (within %.1f)" $utilization $target_pct $tolerance_pct]
+        miss [format "starting utilization %.2f%% is not %.1f%% (within %.1f)" $utilization $target_pct $tolerance_pct]
     }
     set window_area 0.0
     set names {}
