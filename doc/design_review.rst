@@ -285,3 +285,67 @@ scripts and the run or test that covers it.
        ``scripts/eco_nets.py``.
      - sign-off frozen with the kept layers in ``signoff-16``; the change
        order's record (``runs/eco.rst``)
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of release 2.0 (specification, Release 2.0: the 115 MHz grade) was
+read against the whole design, in ordinary operation, at limits, resets and
+mode changes, and against the budgets. Each finding has its fix and the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - One more butterfly register breaks the FFT schedule. Each stage reads
+       pair n at step 2n and writes it back at 2n+9: reads on even steps,
+       write-backs on odd steps of the same single-port SRAMs. A fifth
+       butterfly register puts both write-backs at 2n+10 at the earliest, an
+       even step, where the request multiplexer serves the read of pair n+5
+       first, so 11 of 16 write-backs of a stage are lost.
+     - serious
+     - The butterfly gains one stage and the sequencer a second hold register:
+       holds at 2n+9 and 2n+10, write-back at 2n+11, last step 41; 6 x (32 +
+       10) + 64 = 316 cycles per spectrum. The specification states the
+       schedule (Release 2.0: the 115 MHz grade).
+     - the locked bench's eleven runs on the grade's RTL (``g20-bench``) and
+       its netlist (gate simulation of ``signoff-19``), ``FIGURE
+       spectrum_period_cycles 316``; the 1.2 sequencer with the new butterfly
+       fails 10 of the 11 runs
+   * - GR-2
+     - 8.70 ns is 114.94 MHz: a chip clock of exactly 115 MHz would run 4.3 ps
+       faster than the signed-off period, and the rate would rise 11.6%, short
+       of the 11.7% the grade is for.
+     - moderate
+     - The grade's locked period is 8.69 ns (115.07 MHz, +11.7% on 9.71 ns).
+     - the sign-off of the grade with its locked limits (``signoff-19``)
+   * - GR-3
+     - The corner-turn read budget left out the clock network's derate: the
+       SRAM clock pin timed late against the capture flop timed early, with
+       little reconvergence credit, costs about 0.13 ns, and most of the early
+       skew that could pay for it was spent.
+     - moderate
+     - The budget is restated with the clock derates and reconvergence
+       (specification, Release 2.0). One capture flop alone on each read-data
+       net, within 25 um of the pin; the corner-turn SRAM clock pins lead their
+       capture registers by 0.10 to 0.25 ns at slow (clock tree target 0.2 ns).
+     - the path-class reports after the clock tree and routed
+       (``runs/grade.rst``); the layout check; the project's clock report at
+       slow, typical and fast (``signoff-19``)
+   * - GR-4
+     - The one-cycle accumulate was put at about -0.16 ns at placement from
+       release 1.0's figure, and it may not be pipelined; skew between a lane's
+       registers comes out of its slack.
+     - moderate
+     - A 28-bit Kogge-Stone prefix adder named in the RTL
+       (``pcp_prefix_adder``); each lane's operand, product and accumulator
+       clock gates on one leaf of the tree.
+     - the lane accumulate class placed, after the clock tree and routed in
+       the grade's record (``runs/grade.rst``)

@@ -14,6 +14,59 @@ sign-off of the layout of commit ``6fc9540`` (see ``runs/release.rst``), and the
 view check that ``make handoff`` runs on the same layout. All other figures are
 limits or the floorplan's own numbers.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 115 MHz grade of release 1.2 (specification, Release 2.0:
+the 115 MHz grade): the same function, registers and ``ID`` (revision 3), a new
+layout with the core clock at 8.69 ns. Figures of this section come from run
+``signoff-19`` and the view check of the same layout (``runs/grade.rst``).
+
+What changes for the chip:
+
+- Clock: ``clk`` may run at up to 115.07 MHz (8.69 ns); ``cfg_clk`` stays at
+  50 MHz. The port budgets in ns, the insertion delay limit of 2.7 ns and the
+  skew limit of 0.6 ns are those of releases 1.x.
+- Timing models: ``views/dongying_pcp_slow.lib`` and ``_fast.lib`` are the
+  grade's, written from its layout; release 1.2's are in
+  ``views/release_1_2``. From ``scripts/compare_models.py``: the same 174
+  pins and no arc missing; at slow 522 arcs compare, of which 520 changed by
+  more than 0.5 ps, and 116 have tables of other sizes (fast: 544 and 94). The
+  minimum period of ``clk`` (the block's own worst path) falls by 1,136 ps at
+  slow; the other largest changes are at the ports' first and last cells, which
+  the grade's placement put elsewhere: setup of ``s_axis_tvalid`` -1,137 ps
+  and its hold +800 ps at slow, clock to ``scan_out[5]`` +353 ps. The port
+  budgets of this document hold: the view check times the models, as one
+  instance at the port budgets, within 18 ps of the block (``s_axis_tvalid``
+  setup, slow), with a worst input hold slack of +0.316 ns.
+- Masks: all of them. The grade is a new placement and routing; nothing of the
+  1.2 layout is reused beyond the outline, the macro places, the pins and the
+  power grid's plan.
+- Register port: a ``COEF_DATA`` access takes one ``clk`` cycle more inside the
+  core (5 instead of 4); the handshake is unchanged.
+- Throughput: a spectrum takes 316 ``clk`` cycles instead of 304, within the
+  limit of 420; a range sample still takes 10 cycles at 40 taps.
+- Scan: eight chains of 555 and 556 flops (4,443 in all), chain 0 with the two
+  lockup latches; the order is in ``dongying_pcp_scan_chains.txt`` of the
+  hand-off (``build/g20/handoff``) and differs from release 1.2's throughout.
+- Spare cells: 50 groups of release 1.1's mix (20 cells each: the 15 logic
+  cells and flops and 5 tie-low cells), placed with the logic, every input tied
+  low and every output open; none is used. Their places are in the table below
+  (Release 2.0 spare cell groups); release 1.1's table further down is for
+  releases 1.1 and 1.2.
+- Tie cells: 380 in all, against 1,213 in release 1.2: 129 shared ones serve
+  the logic's 958 constant inputs (at most eight each, within 39.4 um), one
+  ties the lockup latches' resets, and 250 tie the spare cells' inputs.
+
+What stays: the cell name ``dongying_pcp``, the footprint (die 2,246.40 x
+1,413.72 um), every signal pin's layer, place and shape and the pin order (the
+``[frozen]`` check of ``signoff-19`` against release 1.2's final DEF), the power
+pins on TopMetal1 and the chip's feed points of the drop analysis, and the
+abstract's blockages (every layer from Metal1 to TopMetal1 over the whole die).
+The grade's abstract ``views/dongying_pcp.lef`` differs from release 1.2's only
+in the pins' antenna figures (``ANTENNA*`` lines): its size, pins, shapes and
+blockages are the same lines.
+
 Release 1.2
 -----------
 
@@ -116,6 +169,14 @@ and every 1.0 cell keeps its place. Unless a figure names a 1.1 run
   flop sits in reset with no clock and the spare clock gate is off. Their names
   begin with ``spare_``; unused spares sit on no scan chain and take no clock,
   and a spare used by a later release joins both.
+
+Release 2.0 spare cell groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: spares_2_0.rst
+
+Release 1.1 spare cell groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: spares.rst
 

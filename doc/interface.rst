@@ -148,7 +148,9 @@ The register port is a four-phase handshake on ``cfg_clk``:
 
 An access takes about two ``cfg_clk`` cycles and three ``clk`` cycles for the
 request, the access itself (longer for a coefficient), and two ``cfg_clk``
-cycles for the acknowledge.
+cycles for the acknowledge. In release 2.0 a ``COEF_DATA`` access takes one
+``clk`` cycle more inside the core (5 instead of 4), since the coefficient word
+is registered before its slot is selected; every other access is unchanged.
 
 Registers
 ---------

@@ -966,3 +966,267 @@ copy. The change runs as make stages in ``build/eco12/layout``:
   clock member. ``make spare_probe`` shows each check failing on a spare wired
   but unfinished. The spare table of the integration notes marks the cells
   that release 1.2 uses.
+
+Release 2.0: the 115 MHz grade
+------------------------------
+
+Why. A chip variant samples the range at a higher rate and needs 11.7% more
+range samples per second at 40 taps than 103 MHz gives. Release 2.0 runs the
+core clock at 115 MHz (8.69 ns, 115.07 MHz, so that a chip clock of exactly
+115 MHz is covered) with release 1.2's function, outline, pins and memories, so
+that the chip takes the macro in 1.2's place without a floorplan change. It is a
+new implementation with all masks new: new synthesis, placement, clock tree and
+routing by the layout stages of release 1.0 (``make``, ``RELEASE=2.0``, the
+default), not by change-order stages. ``ID`` stays at revision 3: the grade is
+the same design, timed faster. Releases 1.0, 1.1 and 1.2 stay as they are and
+are still built by ``make RELEASE=1.0``, ``1.1`` and ``1.2``.
+
+Sources. The grade's RTL is ``grade/rtl`` (named by ``grade/design.json``),
+whole hand-written files that started as the 1.2 sources (the 1.0 RTL with
+both patches) and hold the changes below. The bench is release 1.2's, locked
+(``tb/`` with both bench patches); the grade passes its eleven runs at 8.69 ns
+on the RTL and on the netlists. The constraints are ``constraints/func_2_0.sdc``,
+which sets the core period and reads ``constraints/func.sdc``; the shift
+constraints are those of releases 1.0 and 1.1.
+
+.. list-table:: Targets of the grade against releases 1.x
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.x
+     - Release 2.0
+   * - ``clk``, mode ``func``
+     - 9.71 ns (103 MHz)
+     - 8.69 ns (115 MHz)
+   * - Setup and hold uncertainty
+     - 0.3 and 0.05 ns
+     - the same
+   * - ``cfg_clk``; mode ``shift``
+     - 20 ns; 40 ns on both clocks
+     - the same
+   * - Port budgets
+     - 3.9 ns in, 5.1 ns out (streams); 9 ns each way (register port)
+     - the same in ns: the decimator's and the averager's paths do not
+       shrink with this block's clock
+   * - Insertion delay, skew
+     - at most 2.7 ns, 0.6 ns
+     - the same
+   * - Outline, pins, layers, grid
+     - release 1.0's
+     - the same: die, pin shapes and pin order equal to release 1.2's
+   * - IR drop; cells ceiling
+     - 3%; 66,000
+     - the same
+   * - Throughput, in cycles
+     - 10 per range sample at 40 taps; at most 420 per spectrum
+     - the same (316 per spectrum, see below)
+   * - Window
+     - read in one cycle; placed area at most 1.25 times
+     - the same
+   * - Spare cells
+     - 51 groups (release 1.1)
+     - groups of the same mix, placed again
+
+What bounds the grade: the corner-turn SRAM read. The SRAM's Liberty gives
+7.27 to 7.58 ns from clock to read data at slow. At 8.69 ns the sign-off takes
+0.3 ns of uncertainty, about 0.33 ns of capture setup and the 5% late derate on
+the data path, and it derates the clock network 5% each way, so that the SRAM's
+clock pin, timed late, and the capture flop's, timed early, part by more than
+their nominal skew; reconvergence gives back the derate on the branch that the
+two share. With one capture flop alone on each read-data net and the SRAM clock
+pins early, the budget of the worst read in the trial layout below (routed,
+sign-off's timing at slow) is:
+
+.. list-table:: Corner-turn read at 8.69 ns (trial, SRAM 2 bit 49, slow)
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 8.690
+   * - capture flop's clock, early derate
+     - +1.648
+   * - SRAM clock pin, late derate
+     - -1.665
+   * - reconvergence credit
+     - +0.074
+   * - uncertainty
+     - -0.300
+   * - capture setup
+     - -0.326
+   * - SRAM clock to read data at 6 fF, late derate (7.316 ns nominal)
+     - -7.681
+   * - wire to the capture flop
+     - 0.000
+   * - slack
+     - +0.440
+
+Nominally the SRAM's clock pin led its capture registers by 0.16 to 0.20 ns;
+under the derates the two arrive within 0.02 ns of each other, and the lead is
+what keeps the path from missing by about 0.2 ns. The plan allows up to 0.25 ns
+of lead (review finding GR-3), within the skew limit. 120 MHz (8.33 ns) would
+leave no slack on this path, which no RTL change can shorten; 115 MHz is the
+fastest grade with margin.
+
+Trial. The 1.2 RTL was synthesized at 8.69 ns and taken through the grade's
+flow (scan flops, clock gates, 5% derates, uncertainty, parasitics as sign-off
+extracts them), run ``g20-trial``. Worst setup slack at slow by path class
+(``scripts/path_classes.tcl``; placed on estimates with ideal clocks, routed on
+the flow's extraction):
+
+.. list-table:: Path classes of the 1.2 RTL at 8.69 ns (run g20-trial)
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Placed
+     - Routed
+   * - ``SATURATED`` counter carry
+     - ``u_regs.gen_counter*`` data pins
+     - +1.831
+     - +1.856
+   * - coefficient read for the register port
+     - from the coefficient SRAMs to ``u_coef_mem`` registers
+     - +0.884
+     - +0.615
+   * - coefficient read for the lanes
+     - from the coefficient SRAMs to the lanes' coefficient registers
+     - +1.342
+     - +1.450
+   * - butterfly
+     - ``u_bfly`` registers
+     - +0.466
+     - +0.811
+   * - corner-turn read
+     - from the corner-turn SRAMs
+     - +0.405
+     - +0.440
+   * - lane accumulate (one cycle)
+     - the lanes' accumulators
+     - +0.698
+     - +1.203
+   * - lane product
+     - the lanes' product registers
+     - +0.564
+     - +0.978
+   * - window read (one cycle)
+     - through ``u_window`` to the lanes' sample registers
+     - +3.220
+     - +3.093
+   * - clock-gate enables
+     - every clock gate's ``GATE``
+     - +3.131
+     - +2.398
+   * - whole design
+     - all
+     - +0.405
+     - +0.440
+
+The sign-off's timing check on the trial layout read +0.440 ns of setup and
++0.077 ns of hold. Every class met at 8.69 ns: the plan's figures, scaled from
+releases 1.0 and 1.2 at 9.71 ns, had put four of them below zero. The
+``SATURATED`` carry, which bound release 1.2 as the 1.1 change order's adder,
+is mended by fresh synthesis (+1.831 ns placed). The RTL changes that the plan
+names for the other classes were made all the same, each judged at placement
+against the 1.2 RTL with the same settings; they add margin where the trial
+had least of it outside the corner-turn read.
+
+RTL changes from 1.2. Slack at slow on placement estimates with ideal clocks,
+before (1.2 RTL) and after (the change alone), then with all three changes
+(the frozen grade RTL), each in the grade's flow:
+
+.. list-table:: RTL changes, worst slack of their class (ns)
+   :header-rows: 1
+
+   * - Change
+     - Class
+     - Before
+     - Alone
+     - All three
+     - Routed, final
+   * - coefficient word captured after the read
+     - coefficient read for the register port
+     - +0.885
+     - +1.399
+     - +0.940
+     - +1.184
+   * - butterfly carry-save stage and second hold register
+     - butterfly
+     - +0.466
+     - +1.527
+     - +0.921
+     - +1.393
+   * - prefix adder for the accumulators
+     - lane accumulate
+     - +0.698
+     - +0.750
+     - +0.771
+     - +1.260
+
+- Coefficient read (``pcp_coef_mem``). In the cycle after an SRAM read for the
+  register port, ``read_word`` takes the coefficient bits of both SRAMs (80
+  flops at four lanes, on their own clock gate, with no logic between the SRAM
+  pins and the flops) and a one-hot slot select; one cycle later the selected
+  slot is loaded into ``coef_read_data``. A ``COEF_DATA`` access, read or
+  write, takes 5 ``clk`` cycles from the access to ``reg_done``, not 4; no
+  other register access changes. The new path into ``read_word`` shares the
+  SRAM read-data nets with the lanes' coefficient registers, which is why the
+  class reads less with all three changes than alone.
+- Butterfly (``pcp_bfly``, ``pcp_fft_seq``; review finding GR-1). The twiddle
+  products become radix-4 Booth digits whose partial products, with the
+  rounding constant, pass a carry-save tree to one sum and one carry vector;
+  these are registered (``real_sum``, ``real_carry``, ``imag_sum``,
+  ``imag_carry``, with the ``(a + b + 1) >> 1`` word beside them), and the
+  carry-propagate add follows a cycle later. The twiddle +1 (``k = 0``) is the
+  top Booth digit. The butterfly's results come a cycle later, so a second
+  hold register writes both words two cycles later than in 1.2.
+- Lane accumulate (``pcp_lane``, ``pcp_prefix_adder``; review finding GR-4).
+  The accumulate stays one cycle. Its 28-bit sums come from a Kogge-Stone
+  parallel-prefix adder named in the RTL (generate and propagate, five prefix
+  levels at distances 1 to 16, the sum); synthesis keeps the function and may
+  restructure the gates. Each lane's three clock gates (operand, product,
+  accumulator) hang on one leaf of the clock tree. The change gave +0.05 ns at
+  placement, within the spread of placements (+0.61 to +0.79 ns for this class
+  in runs without the adder).
+
+The grade's RTL was frozen with all three changes: placed worst slack +0.306 ns
+at slow (a reset's recovery path, mended by the clock tree's repair), the two
+one-cycle classes at +0.771 ns (accumulate) and +2.626 ns (window read).
+
+FFT step schedule of the grade. In each of the six stages the engine reads
+pair ``n`` (``n`` = 0 to 15) at step ``2n``, one word of each bank, issues its
+two butterflies at steps ``2n + 4`` and ``2n + 5``, holds the first result at
+``2n + 9`` and the second at ``2n + 10`` (the second hold register), and
+writes both words back at ``2n + 11``. Reads stay on even steps (0 to 30) and
+write-backs on odd steps (11 to 41) of the single-port SRAMs, so the request
+multiplexer never meets a read and a write-back of the engine in one cycle. A
+stage ends at step 41: 32 cycles of reads and a drain of 10, so a spectrum
+takes 6 x (32 + 10) + 64 = 316 cycles (304 in releases 1.x) against the limit
+of 420, and a 64 x 64 frame about 20,200 cycles in the engine. The bench
+measured ``FIGURE spectrum_period_cycles 316``.
+
+Flow of the grade. The layout stages of release 1.0 with settings that are off
+for releases 1.x (``Makefile``, ``RELEASE=2.0``):
+
+- Floorplan: release 1.0's outline, macro places and pin spans by the same
+  query-based script. The pin placer would order the pins by the new
+  netlist's cells, so each pin takes release 1.2's place and shape from
+  ``grade/pins.tcl`` (generated from 1.2's final DEF by
+  ``scripts/pin_places.py``). The SRAM read did not need a macro move.
+- Parasitics: placement, clock tree and routing estimate each corner with the
+  sign-off's capacitance scale (1.12 at slow, 0.88 at fast, resistance
+  nominal), and the routed database is timed on the kit's extraction scaled
+  the same way, one file a corner. Releases 1.x timed every corner on nominal
+  values.
+- Ties and spares: tie cells are shared, at most eight inputs each within about
+  30 um of the tie's planned place (``flow/ties.tcl``), and the spare groups of
+  release 1.1's mix are placed after detailed placement
+  (``flow/eco_spares.tcl``).
+- Clock tree: as release 1.0's, with each SRAM's lead counted against its own
+  capture registers (target 0.2 ns at slow, only delay is added) and each
+  lane's clock gates on one leaf. The stated lead of the corner-turn SRAM clock
+  pins on their capture registers is 0.10 to 0.25 ns at slow, and between 0
+  and 0.25 ns at typical and fast; the project's clock report checks it at each
+  corner, with the clock slew at every sink within 0.15 ns.
+- One capture flop alone on each corner-turn read-data net within 25 um of the
+  pin (review finding GR-3), which the layout check verifies.

@@ -1,6 +1,51 @@
 Dongying-PCP release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 115 MHz grade of release 1.2: the same function, registers,
+outline, pins and memories, with the core clock at 8.69 ns, in a new
+implementation with all masks new (specification, Release 2.0: the 115 MHz
+grade). The figures come from the runs named in ``runs/grade.rst`` and
+``runs/release.rst``.
+
+What changes for the chip:
+
+- Clock: ``clk`` up to 115.07 MHz (8.69 ns); ``cfg_clk``, the port budgets in
+  ns, the insertion delay and skew limits as in releases 1.x.
+- Function at the ports and registers: none; ``ID`` reads revision 3. Inside,
+  a ``COEF_DATA`` access takes one ``clk`` cycle more (5 instead of 4) and a
+  spectrum 316 cycles instead of 304, both within the interface's bounds.
+- Masks: all of them.
+- Timing models: the grade's ``views/dongying_pcp_slow.lib`` and ``_fast.lib``
+  (release 1.2's in ``views/release_1_2``); same 174 pins, no arc missing, the
+  values changed (integration notes, Release 2.0).
+- Abstract: ``views/dongying_pcp.lef``, equal to release 1.2's but for the
+  pins' antenna figures; the die, pins, pin order and outline are release 1.2's
+  (the sign-off's ``frozen`` check).
+- Scan: eight chains of 555 and 556 flops in a new order; the scan-shift
+  constraints are ``constraints/shift.sdc``.
+- Spare cells: 50 new groups of release 1.1's mix, none used (integration
+  notes, Release 2.0 spare cell groups).
+- Power: 19.55 mW on the bench's workload at 8.69 ns (release 1.2: 17.19 mW at
+  9.71 ns); static drop 0.024%.
+- Hand-off: ``make handoff`` builds the grade's views into ``build/g20/handoff``;
+  ``make RELEASE=1.2 handoff`` and the older releases' still build theirs.
+
+Known to be open in release 2.0:
+
+- The kit's density rules were not run, as in releases 1.x (no metal fill).
+- The timing models cannot carry the bound on the reset inputs, as before.
+- Sign-off's ``equiv`` check is a full proof of the layout netlist against the
+  synthesised grade netlist, with ``scan_en`` held at 0. Its ``rtl`` check
+  proves all but 160 of 15,105 compare points: the lanes' product bits rest on
+  20,000 random cycles. The scan path is covered by the scan flush.
+- The starting utilization is 53.82% on release 1.0's outline, which was sized
+  for 53% at release 1.0's RTL freeze; the outline is frozen for the drop-in.
+- The grade's timing models read ``s_axis_tvalid``'s setup 18 ps worse than
+  the block at slow (the view check allows 20 ps).
+
 Release 1.2
 -----------
 

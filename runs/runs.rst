@@ -349,5 +349,59 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 584,191
+   * - ``g20-trial``
+     - release 2.0 trial: the 1.2 RTL at 8.69 ns through the grade's flow to
+       the final stage, then sign-off's timing checks (``runs/grade.rst``)
+     - +0.440 (sign-off +0.440)
+     - 0
+     - +0.191 / +0.045 (sign-off hold +0.077)
+     - 158 edges over adjusted capacity, none over the tracks
+     - 0
+     - 570,166
+   * - ``g20-judge-base``, ``-coef``, ``-fft``, ``-lane``, ``-all``
+     - release 2.0: synthesis and placement of the 1.2 RTL, of each RTL change
+       alone and of all three (``runs/grade.rst``)
+     - +0.404, +0.404, +0.404, +0.023, +0.306 (placed)
+     - 0
+     - not repaired
+     - 
+     - 
+     - 27,370 to 27,729 cells synthesized
+   * - ``g20-1``
+     - release 2.0 layout of the grade's RTL, commit ``358ad1c``; pins moved
+       by the pin placer
+     - +0.397 (sign-off +0.394)
+     - 0
+     - +0.240 / +0.022 (sign-off hold +0.079)
+     - 
+     - 0
+     - 613,333
+   * - ``g20-2``
+     - pins from release 1.2, commit ``c50c644``; view check missed by 3 ps on
+       ``s_axis_tvalid``
+     - +0.460
+     - 0
+     - +0.216 / +0.002
+     - 
+     - 0
+     - 605,503
+   * - ``g20-3``
+     - port buffers held at the pins, commit ``cebd3a9``: the signed-off layout
+       of release 2.0
+     - +0.433
+     - 0
+     - +0.235 / +0.036
+     - 197 edges over adjusted capacity, none over the tracks
+     - 0
+     - 615,379
+   * - ``signoff-19``
+     - whole sign-off of release 2.0 with the lock and ``--record`` on the
+       layout of ``g20-3``, then the own checks
+     - +0.429
+     - 0
+     - +0.227 / +0.082
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 615,379
 
 The records of these runs are in this folder, one file a stage.
