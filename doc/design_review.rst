@@ -315,10 +315,10 @@ test that covers it.
        holds at 2n+9 and 2n+10, write-back at 2n+11, last step 41; 6 x (32 +
        10) + 64 = 316 cycles per spectrum. The specification states the
        schedule (Release 2.0: the 115 MHz grade).
-     - the locked bench's eleven runs on the grade's RTL (``g20-bench``) and
-       its netlist (gate simulation of ``signoff-19``), ``FIGURE
+     - the locked bench's eleven runs on the grade's RTL and its netlist (the
+       bench and gate simulation checks of ``signoff-19``), ``FIGURE
        spectrum_period_cycles 316``; the 1.2 sequencer with the new butterfly
-       fails 10 of the 11 runs
+       fails 10 of the 11 runs (``runs/grade.rst``)
    * - GR-2
      - 8.70 ns is 114.94 MHz: a chip clock of exactly 115 MHz would run 4.3 ps
        faster than the signed-off period, and the rate would rise 11.6%, short
