@@ -312,6 +312,9 @@ def clocks_excerpt(report, run_dir, check_dir, corners):
             raise Missing(f'{shown(path)}: no SRAM clock pin line')
         values = sorted(float(value) for value in srams)
         lines.append(f'SRAM clock pin lines: {len(srams)}, {values[0]:.3f} to {values[-1]:.3f} ns')
+        # release 2.0: each SRAM's lead on its capture registers and the highest clock slew
+        lines += re.findall(r'^SRAM lead .*$', text, re.M)
+        lines += re.findall(r'^clock slew: .*$', text, re.M)
         lines += re.findall(r'^MISS: .*$', text, re.M)
         lines.append(needed_line(text, rf'^clock_report: corner {corner}, \d+ missed$', path, 'clock_report summary'))
     return sources, lines
@@ -324,6 +327,10 @@ def drop_excerpt(report, run_dir):
         raise Missing(f'{shown(report.path)}: check ir has no drop/RAIL item')
     lines = [report.verdict()] + report.items('ir') + report.notes('ir')
     lines.append(report.figures(['ir_drop_pct', 'ir_drop_mv']))
+    # the workload power that feeds the drop analysis
+    lines += report.items('power') + report.notes('power')
+    lines.append(report.figures(['power_mw', 'internal_power_mw', 'switching_power_mw', 'leakage_power_mw',
+                                 'clock_power_mw', 'macro_power_mw', 'workload_ns']))
     sources = [report.path]
     for rail in rails:
         path = run_dir / 'ir' / f'{rail}.log'
