@@ -8,7 +8,10 @@ Release 2.0 is the 115 MHz grade of release 1.2: the same function, registers,
 outline, pins and memories, with the core clock at 8.69 ns, in a new
 implementation with all masks new (specification, Release 2.0: the 115 MHz
 grade). The figures come from the runs named in ``runs/grade.rst`` and
-``runs/release.rst``.
+``runs/release.rst``. The release commit is ``adfc961``: the release run
+``release-2.0`` (``--release``) gave ``SIGNOFF PASS`` with nothing open, and
+``make signoff`` on a clean clone of it (``signoff-20``, 42 minutes) rebuilt
+releases 1.0, 1.1 and 1.2 byte for byte, built release 2.0 and passed.
 
 What changes for the chip:
 

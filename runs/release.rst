@@ -1,6 +1,87 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+The release commit of 2.0 is ``adfc961``: the layout of commit ``cebd3a9``,
+which run ``signoff-19`` signed off and recorded (``runs/grade.rst``), with the
+views, documents, run records and excerpts of release 2.0. Commits between
+them add views, checks' settings, records and documents that build no stage of
+the layout; later commits add the records of the release runs.
+
+release-2.0
+~~~~~~~~~~~
+
+``signoff run signoff/dongying_pcp_2_0.toml --release`` in the project folder
+on the files of commit ``adfc961`` (13 minutes)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  bench        15 of 15 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  placement    3 of 3 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 80 s
+    PASS  antenna      1 of 1 items passed, 83 s
+    PASS  parasitics   3 of 3 items passed, 101 s
+    PASS  electrical   19 of 19 items passed, 103 s
+    PASS  corners      12 of 12 items passed, 104 s
+    PASS  slack        39 of 39 items passed, 105 s
+    PASS  crossings    10 of 10 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 120 s
+    PASS  macros       11 of 11 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 143 s
+    PASS  clocks       16 of 16 items passed, 155 s
+    PASS  constrained  19 of 19 items passed, 155 s
+    PASS  exceptions   3 of 3 items passed, 157 s
+    PASS  sdc          21 of 21 items passed, 158 s
+    PASS  gatesim      22 of 22 items passed, 179 s
+    PASS  mutants      2 of 2 items passed, 187 s
+    PASS  frozen       4 of 4 items passed, 192 s
+    PASS  power        4 of 4 items passed, 234 s
+    PASS  routing      6 of 6 items passed, 457 s
+    PASS  rtl          7 of 7 items passed, 474 s
+    PASS  ir           2 of 2 items passed, 475 s
+    PASS  lvs          11 of 11 items passed, 646 s
+    PASS  drc          3 of 3 items passed, 662 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dongying_pcp_2_0: 32 passed; not applicable: levels, faults
+
+Nothing is open: the configuration lists no pending item, and the record check
+found the 20 figures within 2% of those that ``signoff-19`` wrote to
+``runs/signoff.csv``. The release run leaves out the kit's extra DRC rules, as
+the sign-off command does for a release of over 10,000 cells; ``signoff-19``
+ran them and found nothing.
+
+signoff-20
+~~~~~~~~~~
+
+``make signoff`` on a clean clone of the release commit ``adfc961`` (no
+``build`` folder, no locked limits beside it, an empty ``HOME``), 42 minutes
+(2,515 s). It rebuilt releases 1.0, 1.1 and 1.2 (with the 1.1 change order's
+rounds and the 1.2 change's round of sign-off timing checks), checked the 1.2
+final DEF's hash, built release 2.0 and its hand-off views, ran the whole
+sign-off, the project's own checks, the path reports and the path classes, and
+then the hand-off views of releases 1.2, 1.1 and 1.0 with ``views-equal``. The
+sign-off gave ``SIGNOFF PASS dongying_pcp_2_0: 31 passed; not applicable: lock,
+levels, faults``, with the record check's 20 figures equal to
+``runs/signoff.csv``. The final DEFs of releases 1.0, 1.1, 1.2 and 2.0, the
+grade's abstract, timing models, netlist and scan chain order, the slow models
+of 1.2, 1.1 and 1.0 and the 1.2 chain order were byte for byte those of the
+project folder, and the grade's path classes equal; ``views-equal`` found the
+abstract and the timing models of releases 1.2, 1.1 and 1.0 equal to the
+committed ones (the grade's are checked by the sign-off's ``rebuilt``). The
+grade's GDS differs from the project folder's only in the time stamps of its
+library and cell records (345 records; every other record equal). The own
+checks gave the figures of the README: skew 0.410, 0.304 and 0.241 ns, the
+corner-turn SRAM leads, eight chains of 555 and 556 flops flushed, the layout
+check's 459 and 48 checks.
+
 Release 1.2
 -----------
 

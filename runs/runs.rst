@@ -403,5 +403,25 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 615,379
+   * - ``release-2.0``
+     - ``--release`` on the files of commit ``adfc961``: SIGNOFF PASS, 32
+       checks, nothing open, record equal
+     - +0.429
+     - 0
+     - +0.227 / +0.082
+     - 
+     - 0, LVS clean
+     - 615,379
+   * - ``signoff-20``
+     - ``make signoff`` on a clean clone of ``adfc961`` (42 minutes): releases
+       1.0, 1.1 and 1.2 rebuilt byte for byte and release 2.0 built, SIGNOFF
+       PASS, 31 checks; DEFs, views and chain orders those of the project
+       folder, views of 1.2, 1.1 and 1.0 equal to the committed ones
+     - +0.429
+     - 0
+     - +0.227 / +0.082
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 615,379
 
 The records of these runs are in this folder, one file a stage.
