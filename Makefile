@@ -187,7 +187,7 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha256
 	@cat $(LAYOUT_DIR)/3_place.rpt
 
 $(LAYOUT_DIR)/4_cts.sha256: FORCE | $(LAYOUT_DIR)/3_place.odb
-	$(call stamp,$(LAYOUT_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl $(FUNC_SDC_INPUTS),$(GRADE_SETTINGS))
+	$(call stamp,$(LAYOUT_DIR)/3_place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/sram_capture.tcl $(FUNC_SDC_INPUTS),$(GRADE_SETTINGS))
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha256
 	$(call layout,flow/cts.tcl,$(LAYOUT_DIR)/4_cts.log)

@@ -225,18 +225,7 @@ set register_mean [mean_arrival [concat {*}[dict values $members]]]
 
 # Release 2.0 (CTS_SRAM_LEAD): each SRAM's lead counts against the registers that capture its
 # read data straight from its pins, where it has them, and takes the stated amount.
-proc capture_clock_pins {sram} {
-    set pins {}
-    foreach iterm [$sram getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
-            set clock [[$load getInst] findITerm CLK]
-            if {$clock ne "NULL"} { lappend pins [sta::db_to_sta_pin $clock] }
-        }
-    }
-    lsort -unique $pins
-}
+source flow/sram_capture.tcl
 set grade_lead [expr {[info exists ::env(CTS_SRAM_LEAD)] && $::env(CTS_SRAM_LEAD) ne ""}]
 if {$grade_lead} { set sram_lead $::env(CTS_SRAM_LEAD) }
 
@@ -245,7 +234,7 @@ foreach iterm $sinks {
     if {![[$inst getMaster] isBlock]} continue
     set pin [sta::db_to_sta_pin $iterm]
     set reference_pins {}
-    if {$grade_lead} { set reference_pins [capture_clock_pins $inst] }
+    if {$grade_lead} { set reference_pins [sram_capture_clock_pins $inst] }
     for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
         set reference [expr {[llength $reference_pins] ? [mean_arrival $reference_pins] : $register_mean}]

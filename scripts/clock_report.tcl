@@ -56,6 +56,7 @@ if {$spef ne ""} {
 # counts as any other.
 set block [ord::get_db_block]
 source scripts/spare_cells.tcl
+source flow/sram_capture.tcl
 spare_survey $block
 set flop_names {}
 foreach inst [$block getInsts] {
@@ -154,16 +155,7 @@ if {$sram_lead ne ""} {
     set measured 0
     foreach pin $srams {
         set sram [sta::sta_to_db_inst [get_property $pin instance]]
-        set capture {}
-        foreach iterm [$sram getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
-                set clock [[$load getInst] findITerm CLK]
-                if {$clock ne "NULL"} { lappend capture [sta::db_to_sta_pin $clock] }
-            }
-        }
-        set capture [lsort -unique $capture]
+        set capture [sram_capture_clock_pins $sram]
         if {![llength $capture]} {
             puts "SRAM lead [$sram getName]: no register captures its read data straight from its pins"
             continue
