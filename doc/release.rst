@@ -7,11 +7,36 @@ Release 2.0
 Release 2.0 is the 115 MHz grade of release 1.2: the same function, registers,
 outline, pins and memories, with the core clock at 8.69 ns, in a new
 implementation with all masks new (specification, Release 2.0: the 115 MHz
-grade). The figures come from the runs named in ``runs/grade.rst`` and
-``runs/release.rst``. The release commit is ``adfc961``: the release run
-``release-2.0`` (``--release``) gave ``SIGNOFF PASS`` with nothing open, and
-``make signoff`` on a clean clone of it (``signoff-20``, 42 minutes) rebuilt
-releases 1.0, 1.1 and 1.2 byte for byte, built release 2.0 and passed.
+grade). Its layout is the one that the files of commit ``cebd3a9`` build and
+later commits rebuild unchanged. Run ``signoff-19``, the whole sign-off of that
+layout in the project folder with the lock and ``--record``, gave ``SIGNOFF
+PASS`` with 31 checks passed, among them ``frozen`` (ports, pins, pin order and
+outline against release 1.2's final DEF), ``rebuilt`` (the committed abstract
+and timing models of the grade rebuilt byte for byte) and the kit's extra DRC
+rules. Every one of the project's own checks passed on the same layout. The
+release commit is ``adfc961``: the release run ``release-2.0`` (``--release``,
+project folder) gave ``SIGNOFF PASS`` with 32 checks passed and nothing open,
+and ``make signoff`` on a clean clone of it with an empty ``HOME``
+(``signoff-20``, 42 minutes) rebuilt releases 1.0, 1.1 and 1.2 byte for byte,
+built release 2.0 equal to the project folder's and gave ``SIGNOFF PASS`` with
+the record equal. It also found the views of releases 1.2, 1.1 and 1.0 equal to
+the committed ones. The runs are recorded in Release 2.0 record: the 115 MHz
+grade, and in Release runs. The figures against the targets are in the README
+(Targets), the picture of the layout is ``runs/layout.png`` and the
+excerpts of the reports of ``signoff-19`` are in ``runs/excerpts/``.
+
+The 1.2 RTL met 8.69 ns in a trial layout (+0.440 ns at sign-off), so the grade
+needed no RTL change to close. The plan's three RTL changes were made all the
+same, each judged at placement: the coefficient word captured after its SRAM
+read (the extra ``COEF_DATA`` cycle below), a carry-save butterfly stage with a
+second hold register (316 cycles per spectrum) and a Kogge-Stone adder for the
+lanes' one-cycle accumulate. The flow is release 1.0's with the grade's
+settings. Parasitics are estimated and extracted as the sign-off extracts them
+(the flow's routed slack, +0.433 ns, is 4 ps from the sign-off's). The pins take
+release 1.2's places, each port's buffer is held at its pin, tie cells are
+shared, the spare groups are placed with the logic, the corner-turn SRAM clock
+pins run ahead of their capture registers and each lane's clock gates hang on
+one leaf.
 
 What changes for the chip:
 
@@ -26,7 +51,7 @@ What changes for the chip:
   values changed (integration notes, Release 2.0).
 - Abstract: ``views/dongying_pcp.lef``, equal to release 1.2's but for the
   pins' antenna figures; the die, pins, pin order and outline are release 1.2's
-  (the sign-off's ``frozen`` check).
+  (the sign-off's ``frozen`` check), so the grade is a drop-in for release 1.2.
 - Scan: eight chains of 555 and 556 flops in a new order; the scan-shift
   constraints are ``constraints/shift.sdc``.
 - Spare cells: 50 new groups of release 1.1's mix, none used (integration
@@ -38,14 +63,25 @@ What changes for the chip:
 
 Known to be open in release 2.0:
 
-- The kit's density rules were not run, as in releases 1.x (no metal fill).
-- The timing models cannot carry the bound on the reset inputs, as before.
+- The kit's density rules were not run (``[decks] density`` is off), as in
+  releases 1.x. The block has no metal fill, which is left to the chip. The
+  kit's extra DRC rules ran in ``signoff-19`` and found nothing.
+- The timing models cannot carry the ``set_max_delay`` bound on the reset
+  inputs, as before. The view check lists them apart, and the integration notes
+  give the budget.
 - Sign-off's ``equiv`` check is a full proof of the layout netlist against the
   synthesised grade netlist, with ``scan_en`` held at 0. Its ``rtl`` check
   proves all but 160 of 15,105 compare points: the lanes' product bits rest on
   20,000 random cycles. The scan path is covered by the scan flush.
+- The survivor of release 1.1's second mutant draw still has no test (see
+  Release 1.2). ``make mutant-proof``, which continuous integration runs,
+  proves that the design with it acts as the original. The grade's own mutant
+  draws left no survivor.
 - The starting utilization is 53.82% on release 1.0's outline, which was sized
   for 53% at release 1.0's RTL freeze; the outline is frozen for the drop-in.
+  The layout and utilization checks hold the grade to 53.8 +/- 0.5%.
+- The prefix adder of the lanes' accumulate gained 0.05 ns at placement, within
+  the spread between placements, and synthesis may restructure it.
 - The grade's timing models read ``s_axis_tvalid``'s setup 18 ps worse than
   the block at slow (the view check allows 20 ps).
 
@@ -55,12 +91,67 @@ Release 1.2
 Release 1.2 adds the STATUS saturation flag and ID revision 3 to release 1.1 by
 a metal-only change on the final 1.1 database, through eight of its spare
 cells. No cell is added, removed, moved or resized, and only the masks of
-Metal1, Via1, Metal2, Via2 and Metal3 change; the figures come from the runs
-named in ``runs/metal_fix.rst`` and ``runs/release.rst``. The release commit is
-``34d5710``: the release run ``release-1.2`` (``--release``) gave ``SIGNOFF
-PASS`` with nothing open, and ``make signoff`` on a clean clone of it
-(``signoff-18``) rebuilt releases 1.0, 1.1 and 1.2, passed, and found the views
-of all three equal to the committed ones.
+Metal1, Via1, Metal2, Via2 and Metal3 change. Run ``signoff-16`` signed off the
+layout of commit ``ab3a267``. The release commit is ``34d5710``: the release run
+``release-1.2`` (``--release``) gave ``SIGNOFF PASS`` with nothing open, and
+``make signoff`` on a clean clone of it (``signoff-18``) rebuilt releases 1.0,
+1.1 and 1.2, passed, and found the views of all three equal to the committed
+ones. The runs are recorded in Release 1.2: the metal-only change, and in
+Release runs. The picture of the final layout and the excerpts of the reports
+of ``signoff-16`` are in ``runs/release_1_2/``.
+
+.. list-table:: Figures of release 1.2 (run ``signoff-16``; slow corner unless stated)
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+   * - core clock period 9.71 ns, setup slack
+     - +0.313 ns, on the SATURATED counter's carry chain
+   * - register-port clock period, scan shift
+     - met; shift mode +8.15 ns
+   * - hold slack, every corner
+     - +0.072 ns (fast)
+   * - setup uncertainty, derates, exceptions
+     - as the limit; 22 exceptions
+   * - port budgets
+     - as the limit; views within 6 ps
+   * - clock insertion delay to flops and SRAM clock pins
+     - 1.612 to 1.966 ns
+   * - clock skew
+     - 0.353, 0.237, 0.179 ns (slow, typical, fast)
+   * - modes
+     - eight chains of 513 to 547 flops flushed
+   * - outline and starting utilization
+     - 53.00% (release 1.0's floorplan)
+   * - final utilization
+     - 56.22%
+   * - pins
+     - every pin in its span of the integration notes
+   * - layers
+     - as the limit
+   * - DRC and LVS
+     - 0 markers (the kit's main and extra rules), LVS clean
+   * - electrical
+     - clock slew at most 81 ps (typical)
+   * - static IR drop
+     - 0.030% VDD, 0.039% VSS
+   * - workload power
+     - 17.19 mW at 9.71 ns
+   * - coverage and mutants
+     - 100% and 100%; 30 of 30 and 20 of 20
+   * - window read in one cycle
+     - +4.113 ns
+   * - window area ratio
+     - 1.113
+   * - range period at 40 taps
+     - 10 cycles
+   * - spectrum period
+     - 304 cycles
+   * - cell count
+     - 35,155 placed: 1,020 spare cells, 1,213 tie cells
+
+The limits are those of the README (Targets), with the core clock at 9.71 ns.
+The excerpts carry the names that the README's table gives for release 2.0.
 
 What changed for the chip:
 
@@ -105,8 +196,7 @@ Known to be open in release 1.2:
   design with it acts as the original. The memory's own outputs differ only
   until its result register is first loaded after a reset, before the engine
   reads them; the proof's five jobs decide, and the step from them to the
-  whole design is an argument over how the units are joined
-  (``proofs/README.rst``).
+  whole design is an argument over how the units are joined (Mutant proof).
 
 Release 1.1
 -----------
@@ -114,10 +204,12 @@ Release 1.1
 Release 1.1 adds register SATURATED and spare cells to release 1.0, by an
 engineering change order on the final 1.0 database. The outline, the pins, the
 abstract (LEF) and the place of every 1.0 cell are those of release 1.0; the
-figures come from the runs named in ``runs/eco.rst`` and ``runs/release.rst``.
-The release commit is ``2b0f22f``: the release run ``release-1.1``
-(``--release``) gave ``SIGNOFF PASS`` with nothing open, and ``make signoff`` on
-a clean clone of it (``signoff-14``) rebuilt every result and passed.
+figures come from the runs recorded in Release 1.1: the change order, and in
+Release runs. The release commit is ``2b0f22f``: the release run
+``release-1.1`` (``--release``) gave ``SIGNOFF PASS`` with nothing open, and
+``make signoff`` on a clean clone of it (``signoff-14``) rebuilt every result
+and passed. The picture of the final layout and the excerpts of the reports of
+``signoff-12`` are in ``runs/release_1_1/``.
 
 What changed for the chip:
 
@@ -160,7 +252,10 @@ Release 1.0
 
 Release 1.0 hands the Dongying-PCP hard macro to chip integration. The chip
 places it twice, once for each receive polarization. The figures below come
-from the whole sign-off runs named in ``runs/release.rst``.
+from the whole sign-off runs recorded in Release runs. The release commit is
+``14cbcb5``, the layout of commit ``6fc9540``, which run ``signoff-9`` signed
+off; the picture of that layout and the excerpts of its reports are in
+``runs/release_1_0/``.
 
 Contents of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,5 +303,5 @@ Known to be open in release 1.0
   the same in every run). The scan path is covered by the scan flush
   simulation of the final netlist.
 - Flat synthesis warns about the reset synchronizers' bypass mux (the message
-  is in ``tools/log_excerpts.rst``); the sign-off crossings check passes on the
-  final netlist.
+  is in the tool notes, Log excerpts); the sign-off crossings check passes on
+  the final netlist.

@@ -1,0 +1,140 @@
+Build and flow
+==============
+
+The block is built by make from its own checkout and the installed tools.
+Synthesis is followed by the layout stages (floorplan, power grid, placement,
+clock tree, routing and the last repairs on the routed database), the GDS and
+the hand-off views. Each stage writes its database into the build folder, and a
+stage reruns when the content of its inputs or the grade's settings change. The
+tools and the kit that the build needs, and the test command that continuous
+integration runs, are given in the README (Dongying-PCP, Building and testing).
+Which tool runs each step is listed in the tool notes (Tools).
+
+Releases
+--------
+
+``RELEASE=1.2``, ``1.1`` or ``1.0`` makes the layout stages, the hand-off, the
+sign-off and the own checks judge that release instead of release 2.0. Release
+2.0 and release 1.0 are built by the same layout stages, each from its own
+sources and settings. The layout stages of ``RELEASE=1.2`` and ``1.1`` are
+release 1.0's, and the 1.1 change order and then the 1.2 metal-only change run
+on their final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Final database
+     - Sign-off configuration
+     - Hand-off views
+     - Committed views
+   * - 2.0
+     - ``build/g20/layout``
+     - ``signoff/dongying_pcp_2_0.toml``
+     - ``build/g20/handoff``
+     - ``views/``
+   * - 1.2
+     - ``build/eco12/layout``
+     - ``signoff/dongying_pcp_1_2.toml``
+     - ``build/eco12/handoff``
+     - ``views/release_1_2``
+   * - 1.1
+     - ``build/eco/layout``
+     - ``signoff/dongying_pcp.toml``
+     - ``build/eco/handoff``
+     - ``views/release_1_1``
+   * - 1.0
+     - ``build/layout``
+     - ``signoff/dongying_pcp_1_0.toml``
+     - ``build/handoff``
+     - ``views/release_1_0``
+
+The committed views of release 2.0 are its abstract and its two timing models.
+The final DEFs of releases 1.0, 1.1 and 1.2 hash as ``eco/start.sha256``,
+``eco/1_2/start.sha256`` and ``grade/start.sha256`` record, and the project
+folder rebuilt all three byte for byte after the grade's flow changes. The
+views that ``make handoff`` builds are listed in the integration notes
+(Hand-off views).
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``route``, ``eco``
+     - each stage of release 2.0 under ``build/g20`` (of release 1.0 under
+       ``build/layout`` with ``RELEASE=1.0``)
+   * - ``make path-classes``
+     - worst setup slack at slow of each path class of the release 2.0 plan at
+       placement, clock tree, routing and the final stage
+   * - ``make grade-start``, ``make grade-pins``, ``make grade-spares-table``
+     - release 1.2's final DEF with its hash checked (the grade's ``[frozen]``
+       start), the grade's pin places from it, the grade's spare table
+   * - ``make eco-src``, ``eco-synth``, ``eco-netlist``, ``eco-clock-report``,
+       ``eco-rounds``, ``eco-final``
+     - the change order of release 1.1 under ``build/eco``: patched sources,
+       1.1 netlist, stage 7 with the clock report at every corner, the routing
+       and repair rounds with their sign-off timing checks, stage 9 with the
+       frozen table's and the rewired nets' checks
+   * - ``make eco12-src``, ``eco12-synth``, ``eco12-equiv``, ``eco12-change``,
+       ``eco12-final``
+     - the metal-only change of release 1.2 under ``build/eco12``: patched
+       sources, 1.2 netlist and its equivalence with the 1.2 RTL, stage 10 (the
+       change and its routing), the sign-off timing round, stage 11 with the
+       record and the frozen table's check
+   * - ``make eco-frozen``, ``make eco12-frozen``, ``make spares-table``
+     - writes the ``[frozen]`` tables of the 1.1 and 1.2 sign-offs and the spare
+       table of the integration notes from the changes' records
+   * - ``make spare_probe``
+     - wires one spare unfinished on the final database and shows the layout
+       check, the clock report and the chain tracer fail on it
+   * - ``make gds``, ``make handoff``
+     - GDS, LEF, netlist with and without supply pins, SPEF and Liberty at slow
+       and fast, SDC of each mode and the scan chain order, then the view check
+       (``scripts/check_views.tcl``)
+   * - ``make views``
+     - copies the checked timing models (and for release 2.0 the abstract) into
+       ``views/``, or ``views/release_1_*`` for an older release
+   * - ``make ci``
+     - the test command (README, Building and testing)
+   * - ``make signoff``
+     - the hand-off views, the whole sign-off run, then ``make own_checks`` and
+       ``make path_reports``; for release 2.0 first release 1.2's final DEF, and
+       after it ``make path-classes`` and the hand-off views of releases 1.2, 1.1
+       and 1.0, each compared with its committed copy (``views-equal``)
+   * - ``make path_reports``
+     - the worst hold endpoints at fast by class, the lockup latches' paths at
+       slow and fast, and for release 1.2 the paths through the change's nets
+       in each mode at every corner
+   * - ``make excerpts RUN=... COMMIT=...``
+     - short excerpts of a whole run's reports into ``runs/excerpts/``
+   * - ``make runs/layout.png``
+     - the layout picture of the README, drawn from the final database
+   * - ``make own_checks``
+     - clock insertion and skew at every corner, utilization, the window's area
+       ratio and read path, no TopMetal2, the scan flush, the four-state reset
+       check, the layout check on the final database
+   * - ``make bench-four-state``
+     - every bench run in the four-state simulator
+   * - ``build/eco12/src/tb/run_bench.sh``, ``build/eco/src/tb/run_bench.sh``,
+       ``tb/run_bench.sh``
+     - every bench run of release 1.2, 1.1 or 1.0 in Verilator (release 2.0's
+       runs through ``signoff run signoff/dongying_pcp_2_0.toml --only bench``)
+
+Continuous integration
+----------------------
+
+``make ci`` applies the release 1.1 and 1.2 patches (the bench of release 1.2
+is the grade's too) and runs the lock, design, bench, coverage and mutant
+checks of ``signoff`` on release 2.0 and its four-state reset check. Then it
+runs the grade's synthesis and flow through placement with the floorplan and
+scan checks, the equivalence of the placed netlist with the grade's RTL and
+``signoff run --early`` in both modes. Of the 1.1 change order it runs what
+needs no routed database (the 1.1 synthesis, the equivalence of its netlist
+with the 1.1 RTL and the cones to copy), then the 1.2 synthesis with the
+equivalence of its netlist with the 1.2 RTL, and the proof of the surviving
+mutant of release 1.1. The routed databases, the change orders' stages, the
+hand-off and the whole sign-off run only in ``make signoff``.
