@@ -858,3 +858,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO12_DIR) $(HANDOFF_DIR) $(MUTANT_PROOF_DIR)
 
 FORCE:
+
+# test cases and records of release 2.0.1 (the chip-level trial, power by state, the checks of
+# the grade's RTL changes), each in a file of its own
+include $(sort $(wildcard mk/*.mk))
