@@ -114,6 +114,7 @@ PLACE_TIMING_DRIVEN ?= 1
 
 include tools/tools.mk
 include tools/mutant_proof.mk
+include tools/unit_proof.mk
 PYTHON_EXE ?= python3
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -399,8 +400,8 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 # reset check; the grade's synthesis and flow through placement with its checks, the
 # equivalence of the placed netlist and the early sign-off; of the 1.1 change order what needs
 # no routed database (the 1.1 synthesis, its equivalence with the 1.1 RTL and the cones that it
-# copies); the 1.2 synthesis and its equivalence with the 1.2 RTL; and the proof of the
-# surviving mutant of release 1.1
+# copies); the 1.2 synthesis and its equivalence with the 1.2 RTL; the proof of the surviving
+# mutant of release 1.1; and the three shortest checks of the grade's RTL changes (mk/checks.mk)
 ci: eco12-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	$(MAKE) reset_x
@@ -410,6 +411,7 @@ ci: eco12-src
 	$(MAKE) early
 	$(MAKE) RELEASE=1.2 eco-equiv eco12-equiv
 	$(MAKE) mutant-proof
+	$(MAKE) -j3 check-butterfly check-prefix-adder check-coef-latency
 
 # The survivor of the second mutant draw of release 1.1, read_pending[1] of the corner-turn
 # memory held at 1, proved to act as the original from reset (proofs/README.rst); with
@@ -588,17 +590,22 @@ excerpts:
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
+# the benches of release 1.0's own checks; tests/cases holds the test inputs of later releases
+RELEASE_1_0_TESTS = $(wildcard tests/*.sv tests/*.v)
+
 .PHONY: eco-src
 
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_DIR)/src.sha256: FORCE
-	$(call stamp,$(sort $(wildcard rtl/* tb/* tests/*)) $(ECO_PATCHES) eco/design.json,)
+	$(call stamp,$(sort $(wildcard rtl/* tb/* $(RELEASE_1_0_TESTS))) $(ECO_PATCHES) eco/design.json,)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests $(ECO_SRC)/
+	cp -r rtl tb $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp $(RELEASE_1_0_TESTS) $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
@@ -752,7 +759,7 @@ ECO12_PATCHES := eco/1_2/rtl.patch eco/1_2/bench.patch
 eco12-src: $(ECO12_SRC)/applied
 
 $(ECO12_DIR)/src.sha256: FORCE | $(ECO_SRC)/applied
-	$(call stamp,$(sort $(wildcard rtl/* tb/* tests/*)) $(ECO_PATCHES) eco/design.json $(ECO12_PATCHES) eco/1_2/design.json,)
+	$(call stamp,$(sort $(wildcard rtl/* tb/* $(RELEASE_1_0_TESTS))) $(ECO_PATCHES) eco/design.json $(ECO12_PATCHES) eco/1_2/design.json,)
 
 $(ECO12_SRC)/applied: $(ECO12_DIR)/src.sha256
 	rm -rf $(ECO12_SRC)

@@ -166,25 +166,121 @@ after the clock tree mends. The RTL was frozen at ``g20-judge-all``: worst
 
 The locked bench passed all eleven runs at 8.69 ns on each change alone and on
 all three; the butterfly change measured ``FIGURE spectrum_period_cycles 316``.
-Further checks of each change, outside the locked bench:
+Further checks of each change, outside the locked bench, are make targets
+(``mk/checks.mk``) with their inputs in ``tests/cases/``; ``make grade-checks``
+runs all five (4 minutes 10 s in run ``grade-checks-1``). Each runs on the
+grade's RTL, which must pass, and on a bad input, which must fail: a patch of a
+``grade/rtl`` file applied to a copy in ``build/grade_checks``, or release
+1.2's RTL. Each part prints one line, and the target ends 0 only when every
+part does as it must. The bench-based checks build the locked bench as the
+sign-off bench check builds it (Verilator with the kit's cell and SRAM models,
+``-DFUNCTIONAL``; ``tests/cases/locked_bench/run_bench.sh``), at 8.69 ns.
+Continuous integration runs ``check-butterfly``, ``check-prefix-adder`` and
+``check-coef-latency``. Run times are wall-clock times of one make call each,
+with 4 threads, on a machine that other work shared.
 
-- Butterfly: the new butterfly against the 1.2 butterfly, one cycle later, on
-  4,594,267 inputs (400,000 random with extreme values, then every in-phase
-  difference from -65,535 to 65,535 at each of the 32 twiddles) in the
-  simulator: 0 mismatches; a wrong rounding constant gave 1,004. The 1.2
-  sequencer with the new butterfly fails 10 of the 11 bench runs (spectrum
-  mismatches), as review finding GR-1 says.
-- Prefix adder: Yosys's SAT proof (``sat -prove``) against ``a + b`` at
-  widths 1 to 40 and an induction proof of the new ``pcp_lane`` against 1.2's
-  (223 of 223 points) passed; a prefix adder with one join dropped per level
-  failed all three and 5 of the 11 bench runs.
-- Coefficient word: a variant that loads the word one cycle late fails 2 of the
-  11 bench runs. A ``COEF_DATA`` access takes 5 ``clk`` cycles from the
-  access to ``reg_done`` (4 before), measured by a monitor on the bench's
-  ``settings`` run (166 reads, 280 writes); the ``cfg_req`` to ``cfg_ack``
-  handshake stayed at 8 ``cfg_clk`` edges in that run.
+.. list-table::
+   :header-rows: 1
 
-These checks ran in scratch folders; their scripts are not in the repository.
+   * - Target
+     - Grade's RTL (must pass)
+     - Bad input (must fail)
+     - Run time
+   * - ``check-butterfly``
+     - ``pcp_bfly`` against 1.2's one cycle later, 4,594,272 inputs: 0
+       mismatches
+     - constant row 2^13 + 2 (``rounding_constant.patch``): 1,099 mismatches
+     - 28 to 37 s
+   * - ``check-prefix-adder``
+     - ``pcp_prefix_adder`` against ``a + b``: equivalent at each width from
+       1 to 40; ``pcp_lane`` against 1.2's: equivalent, 158 registers paired,
+       385 compare points
+     - one join dropped per level (``dropped_join.patch``): 38 of 40 widths
+       differ; ``pcp_lane`` differs at 52 points
+     - 50 to 51 s
+   * - ``check-coef-word``
+     - the eleven runs of the locked bench: 11 pass
+     - coefficient word loaded one cycle late (``late_load.patch``): 2 of 11
+       runs fail (``settings``, ``port_resets``)
+     - 68 to 76 s
+   * - ``check-coef-latency``
+     - ``settings`` run: 166 reads and 280 writes of ``COEF_DATA``, each 5
+       ``clk`` cycles from ``reg_valid`` to ``reg_done``; 446 handshakes, each
+       8 ``cfg_clk`` edges from ``cfg_req`` to ``cfg_ack``
+     - release 1.2's RTL: each access 4 cycles (446 of 446 not 5), the
+       handshakes 8 edges
+     - 44 to 47 s
+   * - ``check-bench-mutants``
+     - (the grade's RTL passes the bench in ``check-coef-word``)
+     - dropped join: 5 of 11 runs fail (``workload``, ``types``,
+       ``settings``, ``resets``, ``random``); release 1.2's ``pcp_fft_seq``
+       with the grade's butterfly: 10 of 11 fail (all but ``port_resets``)
+     - 58 to 59 s
+
+What each runs:
+
+- ``check-butterfly``: ``tests/cases/butterfly/bfly_compare_tb.sv`` drives one
+  input a cycle into the grade's ``pcp_bfly`` and into a renamed copy of 1.2's
+  (``pcp_bfly_release_1_2``, made in ``build/grade_checks/butterfly``) and
+  compares each grade result with 1.2's of the same input, one cycle later:
+  400,000 random inputs whose 16-bit parts are ``8000``, ``7fff``, ``0000``,
+  ``ffff`` or ``0001`` in five draws of eight (random twiddle), then every
+  in-phase difference from -65,535 to 65,535 at each of the 32 twiddles with
+  random quadrature parts, 4,594,272 inputs, every result compared. The random
+  inputs come from a fixed xorshift generator in a fixed order, so both
+  simulators draw the same inputs. It runs in the simulator (four states, the
+  kit's cell models), the good and the bad input at once. Verilator gave the
+  same counts (0 and 1,099).
+- ``check-prefix-adder``: the equivalence checker, on each design's reference
+  cut into Yosys's gate cells. Widths: ``prefix_sum.sv`` (the prefix adder at
+  one width) against ``plain_sum.sv`` (``a + b`` wrapping at the width), a copy
+  of each for each width from 1 to 40; 40 of 40 equivalent. Lane: the grade's
+  ``pcp_lane`` (with ``pcp_prefix_adder``) against 1.2's, both with their
+  clock gates as the kit's cells, every register paired by name with 1.2's
+  (158 registers), and every output bit (57) and sequential input (328)
+  compared: equivalent. With the dropped join, widths 3 to 40 differ; at
+  widths 1 and 2 the dropped joins feed no sum bit (at width 1 there is no
+  join, at width 2 the top bit's group generate is not used), so those two are
+  equivalent. The lane differs at 52 points, the first listed being the
+  inputs of ``acc_i`` from bit 2 up (a sum bit from bit 2 up takes the
+  carry that the dropped join at bit 1 loses; 26 bits in each of the two
+  accumulators). A job with no answer fails the check on either input.
+- ``check-coef-word``: the locked bench's eleven runs on the grade's RTL, then
+  on a copy with ``late_load.patch``.
+- ``check-coef-latency``: ``coef_latency_monitor.sv``, bound into
+  ``pcp_cfg_port`` (``coef_latency_bind.sv``), whose ports carry both
+  handshakes of a register access; the locked bench is unchanged and only gains
+  the two files in its build. For each ``COEF_DATA`` access it counts the
+  ``clk`` cycles from the edge that samples ``reg_valid`` to the edge that
+  samples ``reg_done``, and the ``cfg_clk`` edges from the first that samples
+  ``cfg_req`` to the first that samples ``cfg_ack``, and fails unless every
+  access takes 5 cycles and every handshake 8 edges
+  (``+coef_cycles=5 +coef_ack_edges=8``). The bench's own verdict was
+  ``BENCH PASS`` on both RTLs.
+- ``check-bench-mutants``: the locked bench's eleven runs on a copy with
+  ``dropped_join.patch``, and on the grade's RTL with 1.2's ``pcp_fft_seq.sv``.
+
+Differences from the figures first recorded (scratch runs):
+
+- Butterfly inputs: 4,594,272 compared, against 4,594,267 recorded. The scratch
+  bench fed the same 4,594,272 inputs but began to compare at the sixth, so
+  five went unchecked.
+- Wrong rounding constant: 1,099 mismatches, against 1,004 recorded. The 1,004
+  is not repeatable: it was measured on an earlier form of the new butterfly,
+  whose carry-save words kept bits 1 and 0, with inputs from the simulator's
+  own random generator. The same constant (2^13 + 2) is used.
+- Prefix adder: the scratch proof was Yosys's SAT proof (``sat -prove``) at
+  widths 1 to 40; the repository's runs in the project's equivalence checker,
+  at the same widths.
+- Lane: the scratch proof was Yosys's induction proof (``equiv_induct``,
+  clock gates taken as a plain clock), 223 of 223 points, and 52 unproven
+  with the dropped join; the repository's is the equivalence checker's,
+  register by register with the clock gates kept, which counts 385 compare
+  points and 158 paired registers; 52 points differ with the dropped join.
+- Bench runs and the latency counts repeat the recorded figures exactly
+  (2 of 11, 5 of 11, 10 of 11; 166 reads, 280 writes, 5 and 4 cycles, 8
+  edges).
+
 
 Layouts of the grade's RTL (runs g20-1 to g20-3)
 ------------------------------------------------
