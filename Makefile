@@ -7,12 +7,14 @@ SIGNOFF_DIR := $(BUILD)/signoff
 ECO_DIR := $(BUILD)/eco
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
-# The release that the hand-off, sign-off and own checks judge: 2.0 (the 115 MHz grade, a new
-# layout of the 1.2 function by the layout stages below) unless RELEASE=1.2, 1.1 or 1.0 is given.
-# Release 1.0 is built by the same layout stages from the 1.0 sources, release 1.1 by the change
-# order on the final 1.0 database and release 1.2 by the metal-only change on the final 1.1
-# database; each is signed off with its own configuration.
-RELEASE ?= 2.0
+# The release that the hand-off, sign-off and own checks judge: 2.0.1 (release 2.0's layout with
+# its hand-off views revised for chip integration) unless RELEASE=2.0, 1.2, 1.1 or 1.0 is given.
+# Release 2.0 (the 115 MHz grade) is a new layout of the 1.2 function by the layout stages below,
+# release 1.0 is built by the same stages from the 1.0 sources, release 1.1 by the change order
+# on the final 1.0 database and release 1.2 by the metal-only change on the final 1.1 database;
+# each is signed off with its own configuration.
+RELEASE ?= 2.0.1
+GRADE_RELEASES := 2.0 2.0.1
 # the design file, netlist constraints and settings of the layout stages: release 1.0's unless
 # the grade's are given below
 DESIGN_FILE := design.json
@@ -30,7 +32,7 @@ export CLOCK_SRAM_LEAD :=
 export CLOCK_SLEW_LIMIT :=
 export CHECK_SRAM_CAPTURE :=
 export CHECK_START_UTILIZATION :=
-ifeq ($(RELEASE),2.0)
+ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
 GRADE_DIR := $(BUILD)/g20
 SYNTH_DIR := $(GRADE_DIR)/synth
 LAYOUT_DIR := $(GRADE_DIR)/layout
@@ -65,6 +67,13 @@ export CLOCK_SLEW_LIMIT := 0.15
 export CHECK_SRAM_CAPTURE := 25
 # release 1.0's outline with the grade's netlist: 53.8% at the start, not 1.0's 53%
 export CHECK_START_UTILIZATION := 53.8
+# Release 2.0.1: release 2.0's layout and views, with the abstract opened around the pins
+ifeq ($(RELEASE),2.0.1)
+CONFIG := signoff/$(DESIGN)_2_0_1.toml
+HANDOFF_DIR := $(BUILD)/g201/handoff
+SIGNOFF_RUN := $(SIGNOFF_DIR)/full_2_0_1
+CHECK_DIR := $(BUILD)/checks_2_0_1
+endif
 else ifeq ($(RELEASE),1.0)
 CONFIG := signoff/$(DESIGN)_1_0.toml
 FINAL_DIR := $(LAYOUT_DIR)
@@ -102,7 +111,7 @@ RELEASE_DESIGN := eco/1_2/design.json
 RELEASE_TESTS := $(BUILD)/eco12/src/tests
 RELEASE_SRC := eco12-src
 else
-$(error RELEASE is 2.0, 1.2, 1.1 or 1.0)
+$(error RELEASE is 2.0.1, 2.0, 1.2, 1.1 or 1.0)
 endif
 FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
 RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
@@ -127,9 +136,9 @@ SRAM_VIEWS := $(foreach size,1024x64 64x64,$(foreach corner,slow_1p08V_125C fast
 	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl $(SRAM_VIEWS)
 # the grade's settings and the scripts that only its placement reads, in the stages' stamps
-GRADE_SETTINGS := $(if $(filter 2.0,$(RELEASE)), grade $(FLOW_SIGNOFF_RC) $(FLOW_SHARE_TIES) $(FLOW_SPARES) \
+GRADE_SETTINGS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)), grade $(FLOW_SIGNOFF_RC) $(FLOW_SHARE_TIES) $(FLOW_SPARES) \
 	$(CTS_SRAM_LEAD) $(CTS_SHARED_LANE_LEAVES) $(FLOW_HOLD_PORT_BUFFERS))
-GRADE_PLACE_SCRIPTS := $(if $(filter 2.0,$(RELEASE)),flow/ties.tcl flow/eco_spares.tcl)
+GRADE_PLACE_SCRIPTS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),flow/ties.tcl flow/eco_spares.tcl)
 
 export LAYOUT_DIR WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN
 export FLOW_THREADS := $(THREADS)
@@ -243,9 +252,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _slow.s
 	_slow.lib _fast.lib _func.sdc _shift.sdc _scan_chains.txt)
 COMMITTED_VIEWS := $(addprefix $(COMMITTED_VIEW_DIR)/$(DESIGN),_slow.lib _fast.lib)
 # the abstract of release 1.0 stands for releases 1.0 to 1.2, which rebuild it unchanged; the
-# grade has its own
-COMMITTED_LEF := $(if $(filter 2.0,$(RELEASE)),views,views/release_1_2)/$(DESIGN).lef
-COMMITTED_VIEWS += $(if $(filter 2.0,$(RELEASE)),$(COMMITTED_LEF))
+# grade has its own, and release 2.0.1 the revised one, which views/ holds
+COMMITTED_LEF := $(if $(filter 2.0.1,$(RELEASE)),views,$(if $(filter 2.0,$(RELEASE)),views/release_2_0,views/release_1_2))/$(DESIGN).lef
+COMMITTED_VIEWS += $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(COMMITTED_LEF))
 VIEW_NOTE := generated from the final layout by make handoff and committed by make views; do not edit
 VIEW_SETTINGS := VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=$(FINAL_STAGE) LAYOUT_DIR=$(FINAL_DIR)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -254,6 +263,27 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check_views.log
 
+ifeq ($(RELEASE),2.0.1)
+# Release 2.0.1 hands off release 2.0's views unchanged, copied from its hand-off, but for the
+# abstract, which flow/abstract.tcl writes from the final database and 2.0's abstract: the
+# obstructions open around each signal pin and each supply strap.
+GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
+GRADE_ABSTRACT := views/release_2_0/$(DESIGN).lef
+
+.PHONY: grade-handoff
+
+grade-handoff:
+	$(MAKE) RELEASE=2.0 handoff
+
+$(HANDOFF_DIR)/views.sha256: FORCE | grade-handoff
+	$(call stamp,$(FINAL).odb $(filter-out %.lef,$(subst $(HANDOFF_DIR),$(GRADE_HANDOFF_DIR),$(HANDOFF_VIEWS))) \
+		$(GRADE_HANDOFF_DIR)/$(DESIGN).lef $(FLOW_SCRIPTS) flow/abstract.tcl,)
+
+$(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
+	for view in $(filter-out %.lef,$(notdir $(HANDOFF_VIEWS))); do cp $(GRADE_HANDOFF_DIR)/$$view $(HANDOFF_DIR)/$$view; done
+	ABSTRACT_DATABASE=$(FINAL).odb ABSTRACT_BASE=$(GRADE_HANDOFF_DIR)/$(DESIGN).lef ABSTRACT_OUT=$(HANDOFF_DIR)/$(DESIGN).lef \
+		$(call layout,flow/abstract.tcl,$(HANDOFF_DIR)/abstract.log)
+else
 $(HANDOFF_DIR)/views.sha256: FORCE | $(FINAL).gds
 	$(call stamp,$(FINAL).odb $(FINAL).def $(FINAL).gds $(FLOW_SCRIPTS) \
 		flow/views.tcl $(sort $(FUNC_SDC_INPUTS) constraints/shift.sdc $(SHIFT_SDC)),)
@@ -278,6 +308,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 		VIEW=constraints VIEW_SDC="$$sdc" VIEW_MODE=$$mode $(VIEW_SETTINGS) \
 			$(call layout,flow/views.tcl,$(HANDOFF_DIR)/constraints_$$mode.log) || exit 1; \
 	done
+endif
 
 # Each view once as the chip reads it (scripts/check_views.tcl): the abstract against the frozen
 # outline and the pin table of the integration notes, the constraints of each mode on the final
@@ -286,15 +317,19 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 VIEW_CHECKS := abstract:lef constraints:func constraints:shift flat:slow flat:fast model:slow model:fast
 VIEW_CHECK_DIR := $(HANDOFF_DIR)/check
 VIEW_NOTES ?= doc/integration.rst
+# Release 2.0.1's abstract opens around its pins and straps, each opening as the check recomputes
+# it, and keeps release 2.0's pin sections; the others cover each layer whole.
+ABSTRACT_RULE := $(if $(filter 2.0.1,$(RELEASE)),open,whole)
+ABSTRACT_BASE := $(if $(filter 2.0.1,$(RELEASE)),$(GRADE_ABSTRACT))
 
-$(HANDOFF_DIR)/check_views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl $(VIEW_NOTES) $(FUNC_SDC)
+$(HANDOFF_DIR)/check_views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl $(VIEW_NOTES) $(FUNC_SDC) $(ABSTRACT_BASE)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@rm -f $@ $@.new $(VIEW_CHECK_DIR)/*.tcl
 	@status=0; for check in $(VIEW_CHECKS); do \
 		step=$${check%%:*}; arg=$${check#*:}; log=$(VIEW_CHECK_DIR)/$${step}_$$arg.log; \
 		CHECK_STEP=$$step CHECK_ARG=$$arg VIEW_DIR=$(HANDOFF_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) \
-			CHECK_SDC=$(FUNC_SDC) CHECK_NOTES=$(VIEW_NOTES) \
-			$(OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+			CHECK_SDC=$(FUNC_SDC) CHECK_NOTES=$(VIEW_NOTES) CHECK_ABSTRACT_RULE=$(ABSTRACT_RULE) \
+			CHECK_ABSTRACT_BASE=$(ABSTRACT_BASE) $(OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(MISS|check_views|Error)' $$log >> $@.new; \
 		grep -q "^check_views $$step $$arg: pass" $$log || status=1; \
 		grep -q "^check_views $$step $$arg:" $$log || echo "check_views $$step $$arg: no verdict ($$log)" >> $@.new; \
@@ -324,14 +359,17 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # record checks, each view equal to its committed copy
 # for release 2.0 the final DEF of release 1.2 first, which its [frozen] table starts from, and
 # after the sign-off the hand-off views of releases 1.2, 1.1 and 1.0 and the grade's path classes
+# for release 2.0.1 release 2.0's final DEF first, which must be the signed-off one, and after the
+# sign-off the views of release 2.0 too
 signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final) \
-		$(if $(filter 2.0,$(RELEASE)),grade-start)
+		$(if $(filter 2.0,$(RELEASE)),grade-start) $(if $(filter 2.0.1,$(RELEASE)),grade-final)
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
-	$(if $(filter 2.0,$(RELEASE)),$(MAKE) path-classes)
-	$(if $(filter 2.0,$(RELEASE)),$(MAKE) RELEASE=1.2 eco12-final handoff views-equal)
-	$(if $(filter 1.2 2.0,$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
-	$(if $(filter 1.2 2.0,$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
+	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) path-classes)
+	$(if $(filter 2.0.1,$(RELEASE)),$(MAKE) RELEASE=2.0 handoff views-equal)
+	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.2 eco12-final handoff views-equal)
+	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
+	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
 
 # The grade's pins take the places and shapes of release 1.2's (grade/pins.tcl, committed)
 .PHONY: grade-pins
@@ -346,6 +384,18 @@ grade-pins: grade-start scripts/pin_places.py
 grade-start:
 	$(MAKE) RELEASE=1.2 eco12-final
 	sha256sum -c grade/start.sha256 || { echo "MISS: the final 1.2 DEF differs from release 1.2's"; exit 1; }
+
+# Release 2.0.1's [frozen] table starts from release 2.0's final DEF, which must be the one that
+# run signoff-19 signed off (its hash is in grade/final_2_0.sha256); the copy is the start.
+GRADE_FINAL_START := $(BUILD)/g201/start/6_final.def
+
+.PHONY: grade-final
+
+grade-final:
+	$(MAKE) RELEASE=2.0 eco
+	sha256sum -c grade/final_2_0.sha256 || { echo "MISS: the final 2.0 DEF differs from release 2.0's"; exit 1; }
+	@mkdir -p $(dir $(GRADE_FINAL_START))
+	cp $(BUILD)/g20/layout/6_final.def $(GRADE_FINAL_START)
 
 # the built abstract and timing models of the release equal the committed ones
 .PHONY: views-equal
@@ -362,8 +412,8 @@ signoff-timing: $(FINAL).odb
 
 # sign-off of the constraints on the placed design of the layout stages' release (2.0, or 1.0
 # for releases 1.x), in every mode
-EARLY_CONFIG := $(if $(filter 2.0,$(RELEASE)),$(CONFIG),signoff/$(DESIGN)_1_0.toml)
-EARLY_RUN := $(if $(filter 2.0,$(RELEASE)),early_2_0,early)
+EARLY_CONFIG := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(CONFIG),signoff/$(DESIGN)_1_0.toml)
+EARLY_RUN := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),early_2_0,early)
 early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(EARLY_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_DIR)/$(EARLY_RUN)
 
@@ -392,7 +442,7 @@ check_final: $(FINAL).odb
 	done
 
 # the netlist of the first placement, scan chains stitched, against the RTL
-EQUIV_DIR := $(if $(filter 2.0,$(RELEASE)),$(GRADE_DIR)/equiv,$(BUILD)/equiv)
+EQUIV_DIR := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(GRADE_DIR)/equiv,$(BUILD)/equiv)
 equiv: $(LAYOUT_DIR)/3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_FILES),$(LAYOUT_DIR)/3_global_place.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 

@@ -1230,3 +1230,60 @@ for releases 1.x (``Makefile``, ``RELEASE=2.0``):
   corner, with the clock slew at every sink within 0.15 ns.
 - One capture flop alone on each corner-turn read-data net within 25 um of the
   pin (review finding GR-3), which the layout check verifies.
+
+Release 2.0.1: hand-off views for chip integration
+--------------------------------------------------
+
+Why. The chip places the block twice, one instance for each receive
+polarization. The abstract of every release so far put one obstruction over the
+whole outline on each layer from Metal1 to TopMetal1, so each signal pin
+(Metal3 on the west and east edges, Metal4 on the north edge) and each VDD and
+VSS strap on TopMetal1 lay inside an obstruction on its own layer. Routers
+differ in whether they reach a pin under an obstruction of its own layer, and a
+tool that reads an obstruction as metal flags or drops every chip via that
+lands on a strap inside one. The abstract had never been placed and routed at
+the chip's level, and the chip team budgets power by operating state, where the
+integration notes gave one figure for one frame run once.
+
+What. Release 2.0's layout, unchanged: its GDS, netlists, parasitics, timing
+models at slow and fast, constraints of each mode and chain order are handed
+off as they are (``make``, ``RELEASE=2.0.1``, the default, copies them from
+release 2.0's hand-off); no mask changes, and ``ID`` stays at revision 3.
+Release 2.0 stays buildable with ``make RELEASE=2.0`` and keeps its own
+abstract (``views/release_2_0``). Release 2.0.1 adds:
+
+- A revised abstract (``views/dongying_pcp.lef``, written by
+  ``flow/abstract.tcl`` from the final database, where it finds the pins and
+  straps by query, and from release 2.0's abstract). Size, pin names,
+  directions, uses, pin shapes and antenna figures are 2.0's, and its pin
+  sections equal 2.0's line for line. The obstructions still cover each layer
+  from Metal1 to TopMetal1, so that nothing of the chip crosses the block below
+  TopMetal2, but open around each signal pin on its own layer: the opening is
+  the pin grown by the layer's minimum spacing at the pin's run length (the
+  technology LEF's spacing table) on both sides and beyond its inner end, and
+  reaches the outline. On TopMetal1 each VDD and VSS strap opens by
+  TopMetal1's minimum spacing, 1.64 um, on each side, so that a TopVia2 array
+  centred on a strap stays clear of the obstruction; 2.72 um of obstruction is
+  left in each 6 um gap between a VDD and a VSS strap. The project's view check
+  (``scripts/check_views.tcl``) recomputes each opening for release 2.0.1 and
+  holds every other point of each layer covered; release 2.0 keeps its
+  whole-layer rule.
+- A chip-level trial of the abstract, kept as a test (``tests/cases/chip_trial``):
+  a die with two instances of the block, one in its own orientation (R0) and one
+  mirrored about the vertical axis (MY), a routing channel between them, and
+  each signal pin wired to its own pin on the die's edge; the chip grid of the
+  integration notes over both; and the GDS of both blocks merged in for a
+  connectivity check and the kit's DRC over the pin spans and the top layers.
+- Power by unit and by operating state (the integration notes, Power by state),
+  measured by the sign-off's own power check where it can be pointed at a run.
+- A record of release 2.0's repair at global routing, for a later power and
+  area recovery (the run records, Setup repair at global routing in release
+  2.0).
+
+Sign-off. Release 2.0.1 is signed off with the grade's locked limits in its own
+configuration (``signoff/dongying_pcp_2_0_1.toml``), whose ``[[rebuilt]]``
+names the revised abstract and the grade's two timing models and whose
+``[frozen]`` table starts from release 2.0's final DEF, checked against the one
+that run ``signoff-19`` signed off (``grade/final_2_0.sha256``), and keeps every
+item that the check offers: ports, netlist, clock tree, logic, placement, base
+layers, pins, pin order, outline, and every wire and via layer.

@@ -147,6 +147,190 @@ proc port_slack {port direction delay} {
     ns [lindex $worst 0]
 }
 
+# the obstruction rule of the abstract: whole layers (release 2.0 and earlier), or open around
+# each pin and strap (release 2.0.1)
+proc abstract_rule {} {
+    if {![info exists ::env(CHECK_ABSTRACT_RULE)] || $::env(CHECK_ABSTRACT_RULE) eq ""} { return whole }
+    return $::env(CHECK_ABSTRACT_RULE)
+}
+
+proc rect_text {rect} {
+    format "%.3f %.3f %.3f %.3f um" {*}[lmap value $rect { expr {double($value) / $::dbu} }]
+}
+
+# {layer {table lengths rows}} of each spacing table and {layer {plain spacing}} of each single
+# spacing, in database units, from the text of the technology LEF
+proc spacing_rules {path} {
+    set bodies {}
+    set layer ""
+    foreach line [split [read_text $path] \n] {
+        regsub {#.*$} $line {} line
+        if {$layer eq ""} {
+            regexp {^LAYER\s+(\S+)} $line - layer
+        } elseif {[regexp {^END\s+(\S+)} $line - ended] && $ended eq $layer} {
+            set layer ""
+        } else {
+            dict append bodies $layer "$line\n"
+        }
+    }
+    set rules {}
+    dict for {layer body} $bodies {
+        if {[regexp {SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);} $body - table]} {
+            set parts [split [string map {WIDTH \x01} $table] \x01]
+            set lengths [lmap value [lindex $parts 0] { expr {round($value * $::dbu)} }]
+            set rows [lmap row [lrange $parts 1 end] { lmap value $row { expr {round($value * $::dbu)} } }]
+            dict set rules $layer [list table $lengths $rows]
+        } elseif {[regexp -line {^\s*SPACING\s+([\d.]+)\s*;} $body - spacing]} {
+            dict set rules $layer [list plain [expr {round($spacing * $::dbu)}]]
+        }
+    }
+    return $rules
+}
+
+# The spacing of the table's last row whose width is below the shape's and its last column
+# whose run length is below the shape's; the first row and column hold from zero.
+proc spacing_at {rules layer width length} {
+    if {![dict exists $rules $layer]} {
+        miss "no spacing of $layer in the technology LEF"
+        return 0
+    }
+    lassign [dict get $rules $layer] kind values rows
+    if {$kind eq "plain"} { return $values }
+    set column 0
+    for {set index 1} {$index < [llength $values]} {incr index} {
+        if {$length > [lindex $values $index]} { set column $index }
+    }
+    set row [lindex $rows 0]
+    foreach candidate [lrange $rows 1 end] {
+        if {$width > [lindex $candidate 0]} { set row $candidate }
+    }
+    lindex $row [expr {$column + 1}]
+}
+
+# each pin section's text by name and the text before the first pin, of a LEF file
+proc pin_sections {path} {
+    set head {}
+    set sections {}
+    set pin ""
+    foreach line [split [read_text $path] \n] {
+        if {$pin eq ""} {
+            if {[regexp {^\s*PIN\s+(\S+)\s*$} $line - pin]} {
+                set section [list $line]
+            } elseif {![dict size $sections] && ![string match "#*" $line]} {
+                lappend head $line
+            }
+            continue
+        }
+        lappend section $line
+        if {[regexp {^\s*END\s+(\S+)\s*$} $line - ended] && $ended eq $pin} {
+            dict set sections $pin $section
+            set pin ""
+        }
+    }
+    list $head $sections
+}
+
+# the head and the pin sections of two abstracts line for line
+proc compare_pin_sections {path base} {
+    lassign [pin_sections $path] head sections
+    lassign [pin_sections $base] base_head base_sections
+    if {$head ne $base_head} { miss "the lines before the first pin differ from $base" }
+    if {[dict keys $sections] ne [dict keys $base_sections]} { miss "the pins or their order differ from $base" }
+    dict for {name lines} $base_sections {
+        if {![dict exists $sections $name]} {
+            miss "$name of $base is no pin section of the abstract"
+            continue
+        }
+        set other [dict get $sections $name]
+        foreach line $lines other_line $other number [lsearch -all $lines *] {
+            if {$line ne $other_line} {
+                miss "$name differs from $base at its line [expr {$number + 1}]: '[string trim $other_line]', not '[string trim $line]'"
+                break
+            }
+        }
+    }
+    dict size $base_sections
+}
+
+# Release 2.0.1: each layer covered but for the openings, which are free. A signal pin at the
+# outline opens by its layer's spacing at its width along the edge and its run length, and a
+# supply strap by the spacing at its width and length, on each side within the outline.
+proc check_openings {master width height rules} {
+    set outline [odb::newSetFromRect 0 0 $width $height]
+    set openings {}
+    set sizes {}
+    foreach term [$master getMTerms] {
+        set supply [expr {[$term getSigType] in {POWER GROUND}}]
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lassign $rect x0 y0 x1 y1
+                if {$supply} {
+                    set run [expr {max($x1 - $x0, $y1 - $y0)}]
+                    set across [expr {min($x1 - $x0, $y1 - $y0)}]
+                } elseif {$x0 == 0 || $x1 == $width} {
+                    set run [expr {$x1 - $x0}]
+                    set across [expr {$y1 - $y0}]
+                } elseif {$y0 == 0 || $y1 == $height} {
+                    set run [expr {$y1 - $y0}]
+                    set across [expr {$x1 - $x0}]
+                } else {
+                    miss "[$term getName] on $layer does not reach the outline"
+                    continue
+                }
+                set spacing [spacing_at $rules $layer $across $run]
+                set opening [list [expr {max(0, $x0 - $spacing)}] [expr {max(0, $y0 - $spacing)}] \
+                    [expr {min($width, $x1 + $spacing)}] [expr {min($height, $y1 + $spacing)}]]
+                dict lappend openings $layer [list [$term getName] $opening]
+                set kind [expr {$supply ? "straps" : "signal pins"}]
+                lassign $opening x0 y0 x1 y1
+                set size [format "%.2f x %.2f um" [expr {double($x1 - $x0) / $::dbu}] [expr {double($y1 - $y0) / $::dbu}]]
+                dict set sizes $layer $kind [format "%.2f um" [expr {double($spacing) / $::dbu}]] $size 1
+            }
+        }
+    }
+
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        dict lappend obstructions [[$box getTechLayer] getName] [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set report {}
+    foreach layer $::covered_layers {
+        set blocked [expr {[dict exists $obstructions $layer] ? [odb::orSets [dict get $obstructions $layer]] : [odb::newSetFromRect 0 0 0 0]}]
+        set outside [odb::getRectangles [odb::subtractSet $blocked $outline]]
+        if {[llength $outside]} { miss [format "%s is blocked outside the outline over %.2f um2" $layer [area_um2 $outside]] }
+        set free [odb::subtractSet $outline $blocked]
+        set layer_openings [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : {}}]
+        foreach named $layer_openings {
+            lassign $named name opening
+            set shut [odb::getRectangles [odb::andSet $blocked [odb::newSetFromRect {*}$opening]]]
+            if {[llength $shut]} {
+                set first [lindex $shut 0]
+                miss [format "%s: its opening on %s (%s) is blocked over %.4f um2, at %s" $name $layer [rect_text $opening] \
+                    [area_um2 $shut] [rect_text [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]]]]
+            }
+            set free [odb::subtractSet $free [odb::newSetFromRect {*}$opening]]
+        }
+        set open [odb::getRectangles $free]
+        if {[llength $open]} {
+            set first [lindex $open 0]
+            miss [format "%s is open outside the openings over %.4f um2, at %s among others" $layer [area_um2 $open] \
+                [rect_text [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]]]]
+        }
+        set text "$layer [llength $layer_openings] openings"
+        if {[dict exists $sizes $layer]} {
+            dict for {kind spacings} [dict get $sizes $layer] {
+                dict for {spacing shapes} $spacings {
+                    append text " around $kind at $spacing ([join [dict keys $shapes] {, }])"
+                }
+            }
+        }
+        lappend report $text
+    }
+    return $report
+}
+
 switch $step {
     abstract {
         # the abstract against the frozen outline and the notes' pin table
@@ -205,27 +389,44 @@ switch $step {
         foreach name [dict keys $table] { miss "$name of the pin table is no pin of the abstract" }
 
         # the block's layers covered, the chip's free
-        foreach box [$master getObstructions] { dict lappend shapes [[$box getTechLayer] getName] $box }
-        foreach layer $covered_layers {
-            set open [odb::newSetFromRect 0 0 $width $height]
-            if {[dict exists $shapes $layer]} {
-                foreach box [dict get $shapes $layer] {
-                    set open [odb::subtractSet $open [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        set rule [abstract_rule]
+        set covering ""
+        if {$rule eq "whole"} {
+            foreach box [$master getObstructions] { dict lappend shapes [[$box getTechLayer] getName] $box }
+            foreach layer $covered_layers {
+                set open [odb::newSetFromRect 0 0 $width $height]
+                if {[dict exists $shapes $layer]} {
+                    foreach box [dict get $shapes $layer] {
+                        set open [odb::subtractSet $open [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                    }
+                }
+                set rects [odb::getRectangles $open]
+                if {[llength $rects]} {
+                    set first [lindex $rects 0]
+                    miss [format "%s is open over %.2f um2, at %.2f %.2f to %.2f %.2f um among others" $layer [area_um2 $rects] \
+                        {*}[lmap value [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]] { expr {double($value) / $dbu} }]]
                 }
             }
-            set rects [odb::getRectangles $open]
-            if {[llength $rects]} {
-                set first [lindex $rects 0]
-                miss [format "%s is open over %.2f um2, at %.2f %.2f to %.2f %.2f um among others" $layer [area_um2 $rects] \
-                    {*}[lmap value [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]] { expr {double($value) / $dbu} }]]
+        } elseif {$rule eq "open"} {
+            set base [expr {[info exists ::env(CHECK_ABSTRACT_BASE)] ? $::env(CHECK_ABSTRACT_BASE) : ""}]
+            if {![file readable $base]} {
+                miss "no release abstract to compare the pin sections with ($base)"
+                finish "abstract of the open rule without its base"
             }
+            set sections [compare_pin_sections $view_dir/$design.lef $base]
+            set openings [check_openings $master $width $height [spacing_rules $::platform/lef/sg13g2_tech.lef]]
+            puts "check_views abstract $arg: [join $openings {; }]"
+            set covering " (open rule: $sections pin sections against $base, each opening against the spacing table)"
+            foreach box [$master getObstructions] { dict lappend shapes [[$box getTechLayer] getName] $box }
+        } else {
+            miss "unknown abstract rule $rule"
         }
         foreach layer $chip_layers {
             if {[dict exists $shapes $layer]} { miss "[llength [dict get $shapes $layer]] shapes on $layer, which is the chip's" }
         }
-        finish [format "die %.2f x %.2f um, %d signal pins against the pin table, %d supply pins on %s, %s covered, nothing on %s" \
+        finish [format "die %.2f x %.2f um, %d signal pins against the pin table, %d supply pins on %s, %s covered%s, nothing on %s" \
             [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] \
-            $signal_count $supply_count $supply_layer [join $covered_layers ", "] [join $chip_layers " or "]]
+            $signal_count $supply_count $supply_layer [join $covered_layers ", "] $covering [join $chip_layers " or "]]
     }
 
     constraints {

@@ -4,7 +4,13 @@ value, the arcs whose tables have other sizes (not compared), and the pins or ar
 file has. With the two abstracts, also the footprint: the die size and each pin's layer and
 shapes, which must be equal.
 
-usage: compare_models.py OLD.lib NEW.lib [OLD.lef NEW.lef]
+With --same-layout, for two releases of one layout whose hand-off differs only in the abstract's
+obstructions (2.0.1 and 2.0): every arc and table value equal, each pin section of the abstracts
+(direction, use, antenna figures, shapes) equal line for line, and per layer the obstructions'
+difference: the area blocked in each abstract and the openings of the new one, by the pins that
+they hold.
+
+usage: compare_models.py [--same-layout] OLD.lib NEW.lib [OLD.lef NEW.lef]
 """
 
 import re
@@ -107,11 +113,132 @@ def compare_abstracts(old_path, new_path):
     return old_size == new_size and not differing
 
 
+def pin_sections(path):
+    """Each pin section's lines by pin name, in file order."""
+    with open(path) as stream:
+        text = stream.read()
+    return {match.group(1): match.group(0).splitlines()
+            for match in re.finditer(r'^\s*PIN\s+(\S+)\s*$.*?^\s*END\s+\1\s*$', text, re.M | re.S)}
+
+
+def compare_pin_sections(old_path, new_path):
+    old, new = pin_sections(old_path), pin_sections(new_path)
+    differing = sorted(pin for pin in set(old) | set(new) if old.get(pin) != new.get(pin))
+    antenna = sum(1 for lines in old.values() for line in lines if 'ANTENNA' in line)
+    print(f'pin sections: {len(old)} in the old abstract, {len(new)} in the new, in the same order: '
+          f'{list(old) == list(new)}; with directions, uses and {antenna} antenna lines, pins whose '
+          f'sections differ: {differing or "none"}')
+    return list(old) == list(new) and not differing
+
+
+def obstructions(path):
+    """The outline and each layer's obstruction rectangles and pin shapes, in nanometres."""
+    with open(path) as stream:
+        text = stream.read()
+    size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', text, re.M)
+    outline = (0, 0, round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000))
+    blocked = {}
+    shapes = {}
+    pin = None
+    layer = None
+    for line in text.splitlines():
+        found = re.match(r'\s*(PIN|OBS|LAYER|RECT|END)\b\s*(.*?)\s*;?\s*$', line)
+        if not found:
+            continue
+        word, rest = found.groups()
+        if word == 'PIN':
+            pin = rest
+        elif word == 'OBS':
+            pin = 'OBS'
+        elif word == 'END' and (rest == pin or (pin == 'OBS' and not rest)):
+            pin = None
+        elif word == 'LAYER':
+            layer = rest.split()[0]
+        elif word == 'RECT' and pin:
+            rect = tuple(round(float(value) * 1000) for value in rest.split())
+            if pin == 'OBS':
+                blocked.setdefault(layer, []).append(rect)
+            else:
+                shapes.setdefault(layer, []).append((pin, rect))
+    return outline, blocked, shapes
+
+
+def free_parts(outline, rects):
+    """The outline less the rectangles, as columns: (x0, x1, [(y0, y1), ...]) per strip."""
+    x0, y0, x1, y1 = outline
+    cuts = sorted({x0, x1} | {min(max(x, x0), x1) for rect in rects for x in (rect[0], rect[2])})
+    columns = []
+    for low, high in zip(cuts, cuts[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= low and rect[2] >= high)
+        parts = []
+        bottom = y0
+        for start, end in spans:
+            if start > bottom:
+                parts.append((bottom, min(start, y1)))
+            bottom = max(bottom, end)
+        if bottom < y1:
+            parts.append((bottom, y1))
+        columns.append((low, high, parts))
+    return columns
+
+
+def openings(columns):
+    """The free parts joined where they touch along a strip's side: lists of rectangles."""
+    pieces = [(low, part[0], high, part[1]) for low, high, parts in columns for part in parts]
+    group = list(range(len(pieces)))
+
+    def root(index):
+        while group[index] != index:
+            group[index] = group[group[index]]
+            index = group[index]
+        return index
+
+    for first, a in enumerate(pieces):
+        for second, b in enumerate(pieces):
+            if a[2] == b[0] and min(a[3], b[3]) > max(a[1], b[1]):
+                group[root(first)] = root(second)
+    joined = {}
+    for index, piece in enumerate(pieces):
+        joined.setdefault(root(index), []).append(piece)
+    return list(joined.values())
+
+
+def compare_obstructions(old_path, new_path):
+    """Per layer: the area blocked before and after, and the new abstract's openings by what
+    they hold (signal pins, supply straps or no pin)."""
+    outline, old_blocked, _ = obstructions(old_path)
+    _, new_blocked, shapes = obstructions(new_path)
+    total = (outline[2] - outline[0]) * (outline[3] - outline[1])
+    supplies = {'VDD', 'VSS'}
+    for layer in list(dict.fromkeys(list(old_blocked) + list(new_blocked))):
+        areas = []
+        found = []
+        for blocked in (old_blocked.get(layer, []), new_blocked.get(layer, [])):
+            columns = free_parts(outline, blocked)
+            areas.append((total - sum((high - low) * (end - start) for low, high, parts in columns
+                                      for start, end in parts)) / 1e6)
+            found.append(openings(columns))
+        kinds = {}
+        for opening in found[1]:
+            held = {pin for pin, rect in shapes.get(layer, [])
+                    if any(rect[0] >= a[0] and rect[2] <= a[2] and rect[1] >= a[1] and rect[3] <= a[3] for a in opening)}
+            kind = ('supply straps' if held <= supplies else 'signal pins') if held else 'no pin'
+            kinds[kind] = kinds.get(kind, 0) + 1
+        held_text = ', '.join(f'{count} openings around {kind}' for kind, count in sorted(kinds.items())) or 'no openings'
+        print(f'{layer}: {held_text} ({len(found[0])} in the old), blocked area {areas[0]:.2f} -> {areas[1]:.2f} um2 '
+              f'({areas[1] - areas[0]:+.2f} um2)')
+
+
 def main():
-    if len(sys.argv) not in (3, 5):
+    arguments = [argument for argument in sys.argv[1:] if argument != '--same-layout']
+    same_layout = len(arguments) < len(sys.argv) - 1
+    if len(arguments) not in (2, 4) or (same_layout and len(arguments) != 4):
         sys.exit(__doc__)
-    footprint_equal = compare_abstracts(sys.argv[3], sys.argv[4]) if len(sys.argv) == 5 else True
-    old, new = read_model(sys.argv[1]), read_model(sys.argv[2])
+    footprint_equal = compare_abstracts(arguments[2], arguments[3]) if len(arguments) == 4 else True
+    if same_layout:
+        footprint_equal = compare_pin_sections(arguments[2], arguments[3]) and footprint_equal
+        compare_obstructions(arguments[2], arguments[3])
+    old, new = read_model(arguments[0]), read_model(arguments[1])
     only_old = sorted(set(old) - set(new))
     only_new = sorted(set(new) - set(old))
     rows = []
@@ -151,6 +278,12 @@ def main():
     if only_old or only_new or unmatched or not footprint_equal:
         print('compare_models: the models or abstracts differ in pins, arcs or footprint')
         return 1
+    if same_layout:
+        changed = sum(1 for row in rows if row[2] != 0.0)
+        unequal = changed + len(resized)
+        print(f'compare_models: same layout: {len(rows) - changed} arcs equal in every table value, {unequal} not')
+        if unequal:
+            return 1
     return 0
 
 
