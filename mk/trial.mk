@@ -1,0 +1,53 @@
+# Chip-level trial of the block's abstract (tests/cases/chip_trial): two instances on a trial die,
+# routed by the router, the chip's TopMetal2 grid over both, and the checks by query of the routed
+# database. Each abstract gets its own folder under build/trial with route.def (with the die's
+# pins), route.odb, route.log, feeds.tsv (one line per strap crossing) and summary.txt.
+#   make trial        release 2.0.1's abstract: routing clean, no open net, every TopVia2 feed
+#   make trial-probe  release 2.0's abstract, which must fail the TopVia2 count; the shifted-pin
+#                     copies, routed for the connectivity check of the merged GDS; the open-net
+#                     check seen to fail
+.PHONY: trial trial-probe
+
+TRIAL_DIR := $(BUILD)/trial
+TRIAL_CASE := tests/cases/chip_trial
+# pinned, so that the route repeats
+TRIAL_THREADS := 4
+TRIAL_LEF_2_0_1 ?= views/dongying_pcp.lef
+TRIAL_LEF_2_0 := views/release_2_0/dongying_pcp.lef
+# one west pin moved by one pitch: onto its neighbour s_axis_tdata[9], and into a free place
+TRIAL_SHIFT_PIN := s_axis_tdata[0]
+TRIAL_SCRIPTS := $(addprefix $(TRIAL_CASE)/,route.tcl floorplan.tcl top.tcl checks.tcl)
+
+# $(call trial_route,NAME,ABSTRACT,EXPECT): route.tcl ends with 1 on a miss, and a run that
+# writes no verdict fails as well
+define trial_route
+	@mkdir -p $(TRIAL_DIR)/$(1)
+	@rm -f $(TRIAL_DIR)/$(1)/summary.txt $(TRIAL_DIR)/$(1)/route.def
+	@test -s $(2) || { echo "MISS: no abstract $(2)"; exit 1; }
+	@echo "trial $(1): $(2)"
+	@TRIAL_LEF=$(2) TRIAL_DIR=$(TRIAL_DIR)/$(1) TRIAL_THREADS=$(TRIAL_THREADS) TRIAL_EXPECT=$(3) \
+		$(call layout,$(TRIAL_CASE)/route.tcl,$(TRIAL_DIR)/$(1)/route.log); \
+		status=$$?; \
+		grep -s -v '^  ' $(TRIAL_DIR)/$(1)/summary.txt | sed 's/^/  /'; \
+		grep -qs '^verdict' $(TRIAL_DIR)/$(1)/summary.txt || { echo "MISS: trial $(1) wrote no verdict"; exit 1; }; \
+		exit $$status
+endef
+
+# $(call trial_shift,NAME,DISTANCE_UM)
+define trial_shift
+	@mkdir -p $(TRIAL_DIR)/$(1)
+	$(PYTHON_EXE) $(TRIAL_CASE)/shift_pin.py $(TRIAL_LEF_2_0_1) '$(TRIAL_SHIFT_PIN)' $(2) $(TRIAL_DIR)/$(1)/dongying_pcp.lef
+	$(call trial_route,$(1),$(TRIAL_DIR)/$(1)/dongying_pcp.lef,routed)
+endef
+
+trial trial-probe: THREADS = $(TRIAL_THREADS)
+
+trial:
+	$(call trial_route,r201,$(TRIAL_LEF_2_0_1),clean)
+
+trial-probe:
+	$(call trial_route,r20,$(TRIAL_LEF_2_0),feed_miss)
+	@TRIAL_DIR=$(TRIAL_DIR)/r20 $(call layout,$(TRIAL_CASE)/open_probe.tcl,$(TRIAL_DIR)/r20/open_probe.log); \
+		status=$$?; grep '^open probe' $(TRIAL_DIR)/r20/open_probe.log | sed 's/^/  /'; exit $$status
+	$(call trial_shift,shifted,0.84)
+	$(call trial_shift,shifted_gap,-0.84)
