@@ -1,0 +1,82 @@
+# The GDS half of the chip-level trial (tests/cases/chip_trial): the routed trial DEF of one
+# abstract (build/trial/NAME/route.def, from make trial or make trial-probe) streamed to GDS with
+# release 2.0's block GDS at both instances and the kit's SRAM cells emptied, then checked.
+#   make trial-gds           the merged GDS of TRIAL_NAME (r201 unless given: r20, shifted, shifted_gap)
+#   make trial-connectivity  the block's pin labels on their pin shapes, then each die pin's net on
+#                            the same-named block pin of its instance and on no other block pin
+#   make trial-drc           the kit's deck as the sign-off runs it, over bands along each
+#                            instance's pin spans and over the whole die on TopMetal1, TopVia2 and
+#                            TopMetal2 (no density rules)
+#   make trial-gds-probe     the connectivity check seen to fail on both shifted-pin trials, and the
+#                            DRC run seen to fail on a copy of the r201 GDS with two spacing faults
+.PHONY: trial-gds trial-connectivity trial-drc trial-gds-probe
+
+TRIAL_NAME ?= r201
+TRIAL_GDS_CASE := tests/cases/chip_trial
+TRIAL_GDS_ROUTES := $(BUILD)/trial
+TRIAL_GDS_DIR := $(BUILD)/trial_gds
+TRIAL_GDS_BLOCK := $(BUILD)/g20/layout/6_final.gds
+# only the block's size is read from the abstract, the same in every abstract of 2.0 and 2.0.1
+TRIAL_GDS_LEF := views/dongying_pcp.lef
+TRIAL_GDS_THREADS := 4
+
+# the scripts import their neighbours; no byte code beside them in the repository
+trial-gds trial-connectivity trial-drc trial-gds-probe: export PYTHONDONTWRITEBYTECODE := 1
+
+# $(call trial_merge,NAME)
+define trial_merge
+	@test -s $(TRIAL_GDS_ROUTES)/$(1)/route.def || \
+		{ echo "MISS: no $(TRIAL_GDS_ROUTES)/$(1)/route.def (make trial, make trial-probe)"; exit 1; }
+	@mkdir -p $(TRIAL_GDS_DIR)/$(1)
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/merge.py $(TRIAL_GDS_ROUTES)/$(1)/route.def $(TRIAL_GDS_BLOCK) \
+		$(TRIAL_GDS_LEF) $(TRIAL_GDS_DIR)/$(1)/merged.gds > $(TRIAL_GDS_DIR)/$(1)/merge.log 2>&1; \
+		status=$$?; sed 's/^/  /' $(TRIAL_GDS_DIR)/$(1)/merge.log; exit $$status
+endef
+
+# $(call trial_connect,NAME): the check's own exit status
+define trial_connect
+	$(PYTHON_EXE) $(TRIAL_GDS_CASE)/connectivity.py $(TRIAL_GDS_DIR)/$(1)/merged.gds \
+		$(TRIAL_GDS_ROUTES)/$(1)/route.def > $(TRIAL_GDS_DIR)/$(1)/connectivity.log 2>&1
+endef
+
+trial-gds:
+	$(call trial_merge,$(TRIAL_NAME))
+
+trial-connectivity: trial-gds
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/connectivity.py --block $(TRIAL_GDS_BLOCK) \
+		> $(TRIAL_GDS_DIR)/block_pins.log 2>&1; status=$$?; sed 's/^/  /' $(TRIAL_GDS_DIR)/block_pins.log; exit $$status
+	@$(call trial_connect,$(TRIAL_NAME)); status=$$?; \
+		sed 's/^/  /' $(TRIAL_GDS_DIR)/$(TRIAL_NAME)/connectivity.log; exit $$status
+
+trial-drc: trial-gds
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/drc_regions.py $(TRIAL_GDS_DIR)/$(TRIAL_NAME)/merged.gds \
+		$(TRIAL_GDS_ROUTES)/$(TRIAL_NAME)/route.def $(TRIAL_GDS_DIR)/$(TRIAL_NAME)/drc \
+		--threads $(TRIAL_GDS_THREADS) > $(TRIAL_GDS_DIR)/$(TRIAL_NAME)/drc.log 2>&1; status=$$?; \
+		grep -v 'in the halo only$$' $(TRIAL_GDS_DIR)/$(TRIAL_NAME)/drc.log | sed 's/^/  /'; exit $$status
+
+# each probe passes only when its check fails with the fault's own miss
+trial-gds-probe:
+	$(call trial_merge,shifted)
+	@$(call trial_connect,shifted) && { echo "MISS: the connectivity check passed the shifted pin"; exit 1; }; \
+		sed 's/^/  /' $(TRIAL_GDS_DIR)/shifted/connectivity.log; \
+		grep -q 'shares its net with die pin' $(TRIAL_GDS_DIR)/shifted/connectivity.log || \
+			{ echo "MISS: no merged nets reported on the shifted pin"; exit 1; }
+	@echo "probe shifted: the connectivity check fails, two nets merged on each instance"
+	$(call trial_merge,shifted_gap)
+	@$(call trial_connect,shifted_gap) && { echo "MISS: the connectivity check passed the pin shifted into a gap"; exit 1; }; \
+		sed 's/^/  /' $(TRIAL_GDS_DIR)/shifted_gap/connectivity.log; \
+		grep -q 'is reached by no die pin' $(TRIAL_GDS_DIR)/shifted_gap/connectivity.log || \
+			{ echo "MISS: no unreached block pin reported on the pin shifted into a gap"; exit 1; }
+	@echo "probe shifted_gap: the connectivity check fails, the block pin left open"
+	$(call trial_merge,r201)
+	@mkdir -p $(TRIAL_GDS_DIR)/drc_fault
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/drc_fault.py $(TRIAL_GDS_DIR)/r201/merged.gds $(TRIAL_GDS_ROUTES)/r201/route.def \
+		$(TRIAL_GDS_DIR)/drc_fault/merged.gds | sed 's/^/  /'
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/drc_regions.py $(TRIAL_GDS_DIR)/drc_fault/merged.gds \
+		$(TRIAL_GDS_ROUTES)/r201/route.def $(TRIAL_GDS_DIR)/drc_fault/drc --threads $(TRIAL_GDS_THREADS) \
+		> $(TRIAL_GDS_DIR)/drc_fault/drc.log 2>&1 && { echo "MISS: the DRC run passed the faults"; exit 1; }; \
+		grep -v 'in the halo only$$' $(TRIAL_GDS_DIR)/drc_fault/drc.log | sed 's/^/  /'; \
+		grep -q 'MISS bands back M3' $(TRIAL_GDS_DIR)/drc_fault/drc.log && \
+		grep -q 'MISS top_metals back TM2' $(TRIAL_GDS_DIR)/drc_fault/drc.log || \
+			{ echo "MISS: the DRC run did not mark both faults"; exit 1; }
+	@echo "probe drc: the run fails on the Metal3 fault in a band and the TopMetal2 fault on the die"

@@ -1,0 +1,438 @@
+Chip-level trial of the abstract (run trial-1)
+==============================================
+
+The trial of release 2.0.1's hand-off views at the chip's level (specification,
+Release 2.0.1; review HV-1, HV-2, HV-5): the block's abstract placed twice on a
+trial die, routed by the router, the chip's TopMetal2 grid over both
+instances, and the checks by query of the routed database. Its top, floorplan
+and scripts are test inputs in ``tests/cases/chip_trial``; ``make trial`` and
+``make trial-probe`` (``mk/trial.mk``) run them, with the thread count pinned
+at 4, and write ``build/trial/<abstract>/`` (``route.def`` with the die's
+pins, ``route.odb``, ``route.log``, ``feeds.tsv`` with one line per strap
+crossing, and ``summary.txt``). Two runs of each gave the same DEF byte for
+byte.
+
+Abstracts tried: release 2.0.1's (``views/dongying_pcp.lef``, as
+``flow/abstract.tcl`` wrote it), release 2.0's
+(``views/release_2_0/dongying_pcp.lef``) and two shifted-pin copies of 2.0.1's.
+Run ``trial-1`` is ``make trial trial-probe`` followed by ``make trial-gds
+trial-connectivity trial-drc trial-gds-probe`` on the committed files.
+
+Set-up
+------
+
+- Read: the kit's technology LEF (``sg13g2_tech.lef`` of the kit's standard
+  cells, whose TopMetal2 spacing table holds TM2.bR) and the abstract under
+  test. No standard cell is placed; the router needs none.
+- Top: generated at run time from the abstract (``top.tcl``): instances
+  ``u_r0`` and ``u_my`` of ``dongying_pcp``, and for each of the 174 signal
+  pins of each a net to a die pin of its own, ``r0_<pin>`` or ``my_<pin>`` with
+  the bus bit flattened (``s_axis_tdata[3]`` becomes ``r0_s_axis_tdata_3``):
+  348 signal nets and die pins. The supply pins join ``VDD`` and ``VSS``.
+- Floorplan (``floorplan.tcl``), sized from the abstract's pin counts (34 west,
+  43 east and 97 north pins) and the routing pitch: each wire that must run
+  along a margin or the channel gets one track on each of the two layers of
+  that direction (Metal2 and Metal4 vertical at 0.48 um, Metal3 and Metal5
+  horizontal at 0.42 um), so that at most half of them is used. Both
+  instances' east pins face the channel.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Item
+       - Wires
+       - Size (um)
+     * - channel between the instances
+       - 86 (both instances' east pins), vertical tracks
+       - 41.28
+     * - south margin
+       - 86 (the channel's wires, along the south edge), horizontal tracks
+       - 36.12
+     * - north margin
+       - 97 (one instance's north pins), horizontal tracks
+       - 40.74
+     * - west and east margins
+       - 34 (one instance's west pins), vertical tracks
+       - 16.32 each
+     * - die
+       -
+       - 4,566.72 x 1,490.58
+     * - ``u_r0``
+       - R0, lower-left corner at
+       - (16.32, 36.12)
+     * - ``u_my``
+       - MY (mirrored about the vertical axis), lower-left corner at
+       - (2,304.00, 36.12)
+
+  The sizes are whole numbers of tracks, so the blocks' pins stay on the die's
+  tracks in both orientations.
+- Die pins: placed by the router's pin placement on Metal3 (west and east
+  edges) and Metal4 (north and south edges). Signals route on Metal2 to
+  Metal5; TopMetal1 is left to the blocks' straps and TopMetal2 to the chip's
+  grid.
+- Chip grid: horizontal TopMetal2 straps across the die, 10 um wide, VDD at
+  y = 61.34 + 200 k um and VSS at y = 161.34 + 200 k um in the blocks'
+  coordinates (k = 0 to 6; both instances stand at one height), 14 straps in
+  all; the grid's generator joins TopMetal1 to TopMetal2 at each crossing of a
+  block strap of the same net. 10 um is over TM2.a's 2 um, wide enough for five
+  rows of cuts, and under the 35 um above which metal needs slits; as the straps
+  are wider than 5 um they keep TM2.bR's 5 um over their whole run, and VDD and
+  VSS lie 100 um apart (a 90 um gap). At each crossing the generator drew one
+  array of 5 x 2 TopVia2 cuts (10 cuts), whose TopMetal1 metal is 4.00 x
+  10.00 um, as wide as the block's strap.
+- Checks, by query of the routed database (``checks.tcl``):
+
+  - Router findings: warnings and errors of the pin placement, the grid,
+    global and detailed routing, and among them those on pin access; the
+    detailed router's violation count.
+  - Open nets: each signal net's wire, die pin and block pin as shapes, joined
+    where two shapes of one layer touch and through each via; a net is open
+    unless all its pins end in one group. Seen to fail (``make trial-probe``,
+    on the routed 2.0 trial): one net's wire removed was reported as the one
+    open net; ``u_r0`` moved north by one Metal3 track (0.42 um) after routing
+    gave 77 open nets, all those of its west and east pins.
+  - Die pins placed on the die's edge.
+  - TopVia2 count: for each instance, net, block strap (the net's TopMetal1
+    pin shapes, placed with the instance) and chip strap that cross, the
+    TopVia2 arrays whose cuts lie in the crossing. A crossing has a valid feed
+    when it holds an array whose TopMetal1 metal lies within the block's strap
+    and at least 1.64 um (TopMetal1's spacing) from every TopMetal1
+    obstruction of the abstract, with no obstruction of the abstract on TopVia2
+    or TopMetal2 under it. Counted against the 315 feed points per net of the
+    sign-off's drop analysis (45 straps x 7 chip straps); a count that finds
+    other than 315 crossings per net fails, as it cannot judge.
+
+Results
+-------
+
+.. list-table:: Routing (figures of the routed database; wire length and vias
+   of the signal nets)
+   :header-rows: 1
+
+   * - Abstract
+     - Wire length (um)
+     - Vias
+     - Violations
+     - Pin-access findings
+     - Open nets
+     - Routing time (global + detailed, s)
+   * - 2.0.1 (``r201``)
+     - 52,326.2
+     - 282
+     - 0
+     - 0
+     - 0
+     - 0.1 + 0.1
+   * - 2.0 (``r20``)
+     - 52,310.8
+     - 266
+     - 0
+     - 0
+     - 0
+     - 0.1 + 0.1
+   * - 2.0.1, ``s_axis_tdata[0]`` moved 0.84 um north onto ``s_axis_tdata[9]``
+       (``shifted``)
+     - 52,326.2
+     - 282
+     - 2 (shorts)
+     - 0
+     - 0
+     - 0.1 + 11.3
+   * - 2.0.1, ``s_axis_tdata[0]`` moved 0.84 um south to a free place
+       (``shifted_gap``)
+     - 52,326.2
+     - 282
+     - 0
+     - 0
+     - 0
+     - 0.1 + 0.1
+
+.. list-table:: TopVia2 count per instance and net (of 315 feed points each)
+   :header-rows: 1
+
+   * - Abstract
+     - Instance
+     - Net
+     - Crossings found
+     - With a valid feed
+     - Missing
+   * - 2.0.1
+     - ``u_r0``
+     - VDD / VSS
+     - 315 / 315
+     - 315 / 315
+     - 0 / 0
+   * - 2.0.1
+     - ``u_my``
+     - VDD / VSS
+     - 315 / 315
+     - 315 / 315
+     - 0 / 0
+   * - 2.0
+     - ``u_r0``
+     - VDD / VSS
+     - 315 / 315
+     - 0 / 0
+     - 315 / 315
+   * - 2.0
+     - ``u_my``
+     - VDD / VSS
+     - 315 / 315
+     - 0 / 0
+     - 315 / 315
+
+On 2.0's abstract every array was drawn (630 per instance, 10 cuts each), but
+each lies inside the abstract's whole-layer TopMetal1 obstruction, so no
+crossing has a valid feed: ``make trial-probe`` requires this count to find
+missing feeds, and it found 1,260.
+
+What the router did on 2.0's abstract (a fact about this router, not evidence
+about the abstract): with every signal pin inside an obstruction of its own
+layer, it reported no pin-access warning or error, routed all 348 nets with no
+violation, and the open-net check found every net joined to its block pin. The
+grid's generator drew all 1,260 TopVia2 arrays over the TopMetal1 obstruction
+without a warning and reported no failed via. The router therefore does not
+tell a whole-layer abstract from an opened one; the TopVia2 count does.
+
+The TopVia2 count also fails where one strap's opening is too narrow: on a
+scratch copy of 2.0.1's abstract with the TopMetal1 obstruction east of the
+first VDD strap moved 0.01 um closer to it, it found 308 valid feeds of 315 on
+VDD for each instance (the 7 crossings of that strap missing), and the trial's
+script, run as ``make trial`` runs it, ended with 1.
+
+The place of the instances did not change the router's verdict on 2.0's
+abstract in four scratch runs with both instances moved off their places (by
+0.10 um in x and in y; 0.24 um in x and 0.21 um in y; 0.21 um in y only; 0.24 um
+in x only): each routed all nets with no violation, no pin-access finding and
+no open net. Five places are a small sample.
+
+Shifted-pin probes (review HV-1), made by ``tests/cases/chip_trial/shift_pin.py``
+from 2.0.1's abstract (the pin and its opening moved along the edge, the old
+opening covered again; every other line as it was); their DEFs are for the
+connectivity check of the merged GDS, which must fail on them:
+
+- ``shifted``: ``s_axis_tdata[0]`` moved 0.84 um north, onto the place of
+  ``s_axis_tdata[9]``. With both pins in one place in the abstract, the router
+  reported a short between ``r0_s_axis_tdata_0`` and ``r0_s_axis_tdata_9`` (and
+  the same for ``u_my``) after 30 rounds: 2 violations left, no open net.
+- ``shifted_gap``: the same pin moved 0.84 um south, to a place with no pin.
+  The router routed it clean (no violation, no open net at the abstract's pin):
+  only a check against the block's real layout can find it.
+
+Run times: each trial route took under a second of routing (``shifted``: 11 s
+of detailed routing, spent on the short it cannot mend); ``make trial`` took
+0.5 s and ``make trial-probe`` 12 s, with 4 threads.
+
+The routed DEFs for the merged GDS: ``build/trial/r201/route.def``,
+``build/trial/r20/route.def``, ``build/trial/shifted/route.def`` and
+``build/trial/shifted_gap/route.def`` (with the copies' abstracts beside them).
+
+The GDS half
+------------
+
+Each routed trial DEF is streamed to GDS with the kit's layer map and release
+2.0's block GDS (``build/g20/layout/6_final.gds``) at both instances, with the
+kit's SRAM cells kept and emptied. Scripts: ``tests/cases/chip_trial/merge.py``,
+``connectivity.py``, ``drc_regions.py``, ``drc_fault.py`` with
+``kit_layers.py`` and ``trial_def.py``; make rules in ``mk/trial_gds.mk``;
+outputs in ``build/trial_gds/NAME``. KLayout's Python module for the merge and
+the extraction, ``klayout -b`` for the kit's deck. Four threads.
+
+Merge (``make trial-gds``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DEF is read with the kit's technology LEF and standard-cell LEF and the
+block's abstract (its size only: it places the GDS), every cell taken from a
+layout. The two SRAM cells (``RM_IHPSG13_1P_1024x64_c2_bm_bist``,
+``RM_IHPSG13_1P_64x64_c2_bm_bist``, six places in the block) are kept with
+their contents and subcells removed; the block's own shapes over and beside
+them stay. The script checks each instance's transformation against the DEF's
+place and orientation (R0 at 16.32, 36.12; MY as m90 at 4,550.40, 36.12, box
+2,304.00 to 4,550.40), that no other cell is empty, and that each of the 350 die
+pins (348 signal, VDD, VSS) has its label and pin shape. 88 cells; 2.4 to 3.2 s
+per trial.
+
+A relative LEF path is taken by the DEF reader from the DEF's folder; on the
+first ``make`` run the block's abstract was not found, the MY instance landed
+2,246.40 um off, and the placement check stopped the merge. The script now
+passes absolute paths.
+
+Connectivity (``make trial-connectivity``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets are extracted from the merged GDS alone (Metal1 to TopMetal2 and their
+cuts, layer numbers from the kit's map at run time). Each die pin is probed at
+its label on its pin shape, each block pin of each instance likewise, and each
+of the block's 90 TopMetal1 strap pins at its centre. The DEF's nets say which
+block pin each die pin is meant for; the die pin's name must carry that block
+pin's name. A miss is: a die pin's net without its own block pin, with another
+block pin or strap of either instance, or shared with another die pin; a block
+pin reached by no die pin meant for it; a supply net on a signal pin.
+
+The block's shapes below TopMetal1 are taken in a 5 um band inside each
+instance's outline, all die shapes whole, the block's TopMetal1 whole; a die
+shape below TopMetal1 deeper in an instance than the band is a miss (none was
+found). The argument is in the script. The ``--whole`` option takes every block
+shape, for comparison.
+
+First the block GDS alone (``connectivity.py --block``): 174 signal pin labels
+each on one pin shape of its metal, every pin shape labelled once and covered by
+its metal's drawing (west Metal3 34, east Metal3 43, north Metal4 97), 90
+TopMetal1 strap pins covered by TopMetal1, labels VDD and VSS; 0 misses,
+12.5 s.
+
+.. list-table:: Connectivity of the merged GDS, 5 um band
+   :header-rows: 1
+
+   * - Trial
+     - Die pins checked
+     - Block pins reached by their own die pin
+     - Misses
+     - Exit
+     - Time
+   * - ``r201``
+     - 348
+     - 348 of 348
+     - 0
+     - 0
+     - 10.9 s
+   * - ``r20``
+     - 348
+     - 348 of 348
+     - 0
+     - 0
+     - 10.4 s
+   * - ``shifted``
+     - 348
+     - 346 of 348
+     - 10
+     - 1
+     - 9.9 s
+   * - ``shifted_gap``
+     - 348
+     - 346 of 348
+     - 4
+     - 1
+     - 10.8 s
+
+On ``shifted`` each instance shows the merge of HV-1: ``r0_s_axis_tdata_0``
+does not reach ``u_r0/s_axis_tdata[0]``, reaches ``u_r0/s_axis_tdata[9]`` and
+shares its net with die pin ``r0_s_axis_tdata_9``, and ``u_r0/s_axis_tdata[0]``
+is reached by no die pin (the same four lines and the reverse share for
+``u_my``). On ``shifted_gap`` the die wire ends in the gap:
+``s_axis_tdata[0]`` of each instance is left open (4 misses). On every trial
+the supply die pins reach all 45 VDD and all 45 VSS straps of each instance and
+no signal pin. ``r20`` passes: the router reached every pin under 2.0's
+whole-layer obstructions, a fact about this router.
+
+With every block shape (``--whole``: 1.36 million Metal1 shapes per instance
+and so on) the results are the same: ``r201`` 0 misses (extraction 145 s, 2 min
+28 s in all, about 2.2 GB), ``shifted`` the same 10 misses (2 min 43 s). The
+band's guard was seen to fail on a hand-drawn trial DEF (two instances, straight
+wires, outside the repository) with one extra Metal3 wire reaching 10 um into
+``u_r0``: one miss, "die shapes on Metal3 reach 5.0 um into u_r0, beyond the
+band", exit 1.
+
+DRC (``make trial-drc``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's deck (``ihp-sg13g2.drc`` and the extra rules
+``rule_decks/sg13g2_maximal.drc`` of ``$PDK_ROOT``), run with ``klayout -b`` and
+the sign-off's options (``run_mode``, ``no_recommended=false``, ``thr``,
+``threads``, ``top_cell``), in the sign-off's parts, one thread each, four at
+once (the sign-off splits the extra rules six ways and runs its FEOL and BEOL
+parts through a tiling wrapper of its own; here the kit's two deck files run
+directly): the FEOL tables flat (activ, activfiller, cont, contbar, gatpoly,
+gatpolyfiller, latchup, npnsubstratetie, psd, pwellblock, schottkydiode,
+thickgateox; the names are read from the kit's FEOL rule files), the well
+tables deep (nwell, nbulay), the BEOL with pin, grid, angle and forbidden rules
+flat, and the extra rules flat. The density rules were not run. The SRAM cells
+are empty (HV-5).
+
+Bands: each instance's west, east and north pin span (from the block's pin
+shapes: west y 887.78 to 1,213.90, east y 372.02 to 525.94, north x 999.26 to
+1,247.14 in block coordinates), grown by 20 um along the edge, 20 um out into
+the die and 20 um into the block: six bands. The merged GDS is cut, flat, to
+the union of the bands grown by a 30 um halo and clipped to the die (155,528
+um2 in 5 pieces: the two east bands meet across the channel); a marker counts
+when it touches a band. The cut takes 1,540 um2 over each instance's upper
+coefficient SRAM (``RM_IHPSG13_1P_64x64_c2_bm_bist``, east edge at block
+x 993.28), whose cell is empty, so nothing of the SRAM is cut.
+
+Top metals: the whole die, from a GDS of the merged layout's layers 126, 133
+and 134 only (TopMetal1, TopVia2, TopMetal2 with their pin and label datatypes);
+the BEOL and extra parts only (it has no FEOL layer).
+
+.. list-table:: DRC markers touching the regions
+   :header-rows: 1
+
+   * - Trial
+     - Region
+     - FEOL (41 rules)
+     - Wells (9)
+     - BEOL (542)
+     - Extra (292)
+     - Time
+   * - ``r201``
+     - bands
+     - 0
+     - 0
+     - 0
+     - 0
+     - cut 5 s; parts 9, 17, 17 and 106 s, four at once
+   * - ``r201``
+     - top metals
+     - not run
+     - not run
+     - 0
+     - 0
+     - parts 10 and 9 s, at once
+   * - ``r20``
+     - bands
+     - 0
+     - 0
+     - 0
+     - 0
+     - parts 10, 18, 18 and 106 s
+   * - ``r20``
+     - top metals
+     - not run
+     - not run
+     - 0
+     - 0
+     - parts 9 and 7 s
+
+Rule counts are the rules each part logged as run. The whole ``make trial-drc``
+took 2 min 7 s (r201) and 2 min 5 s (r20) with the merge and both regions. On ``r20`` the top
+metals show no marker: the GDS has no obstructions, so the chip vias that 2.0's
+abstract puts inside its TopMetal1 obstruction (HV-2, the routing half's count)
+are clean metal here. Markers wholly in the halo, not
+counted: 954 (FEOL), 882 (BEOL) and 2,942 (extra) on both trials, all of them
+within 12 um of the cut's edge, where the cut leaves shapes open; they are
+listed per rule in ``drc.log``.
+
+The run is seen to fail (``make trial-gds-probe``): a copy of the r201 GDS with
+a Metal3 wire 0.1 um beside the die wire of ``u_my``'s lowest west pin and a
+TopMetal2 wire 1 um above the lowest chip strap gives M3.b 1 marker in the bands
+and TM2.b 1 and TM2.bR 1 on the whole die; exit 1.
+
+Time estimate: the sign-off's DRC check of one block took 1,459 s in its record
+(run ``signoff-19``); a whole-die run of all layers, two blocks plus the die's
+wiring, is estimated at about twice that, some 50 minutes, with the sign-off's
+parallel parts. The bands and the top metals take about 2 minutes.
+
+Probe (``make trial-gds-probe``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Passes when each check fails with its fault's own miss: the connectivity check
+on ``shifted`` (two nets merged on each instance, exit 1) and on
+``shifted_gap`` (block pin open on each instance, exit 1), and the DRC run on
+the faulty copy (both faults marked, exit 1). 2 min 28 s.
+
+Not done
+~~~~~~~~
+
+- The density rules (not part of the sign-off's deck run either).
+- DRC of the whole die on all layers (estimated above, not run).
+- The TopVia2 count per crossing is the routing half's (``feeds.tsv``); the
+  connectivity check shows only that each strap is reached.
