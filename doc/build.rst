@@ -13,10 +13,12 @@ Which tool runs each step is listed in the tool notes (Tools).
 Releases
 --------
 
-``RELEASE=1.2``, ``1.1`` or ``1.0`` makes the layout stages, the hand-off, the
-sign-off and the own checks judge that release instead of release 2.0. Release
-2.0 and release 1.0 are built by the same layout stages, each from its own
-sources and settings. The layout stages of ``RELEASE=1.2`` and ``1.1`` are
+``RELEASE=2.0``, ``1.2``, ``1.1`` or ``1.0`` makes the layout stages, the
+hand-off, the sign-off and the own checks judge that release instead of release
+2.0.1, the default. Release 2.0.1 is release 2.0's layout: its layout stages are
+2.0's, and its hand-off copies 2.0's views but for the abstract, which
+``flow/abstract.tcl`` writes. Release 2.0 and release 1.0 are built by the same
+layout stages, each from its own sources and settings. The layout stages of ``RELEASE=1.2`` and ``1.1`` are
 release 1.0's, and the 1.1 change order and then the 1.2 metal-only change run
 on their final databases.
 
@@ -28,11 +30,16 @@ on their final databases.
      - Sign-off configuration
      - Hand-off views
      - Committed views
+   * - 2.0.1
+     - ``build/g20/layout`` (release 2.0's)
+     - ``signoff/dongying_pcp_2_0_1.toml``
+     - ``build/g201/handoff``
+     - ``views/``
    * - 2.0
      - ``build/g20/layout``
      - ``signoff/dongying_pcp_2_0.toml``
      - ``build/g20/handoff``
-     - ``views/``
+     - ``views/`` (models), ``views/release_2_0`` (abstract)
    * - 1.2
      - ``build/eco12/layout``
      - ``signoff/dongying_pcp_1_2.toml``
@@ -49,9 +56,11 @@ on their final databases.
      - ``build/handoff``
      - ``views/release_1_0``
 
-The committed views of release 2.0 are its abstract and its two timing models.
-The final DEFs of releases 1.0, 1.1 and 1.2 hash as ``eco/start.sha256``,
-``eco/1_2/start.sha256`` and ``grade/start.sha256`` record, and the project
+The committed views of release 2.0.1 are its abstract and the grade's two timing
+models, which release 2.0 shares; release 2.0's own abstract stands in
+``views/release_2_0``. The final DEFs of releases 1.0, 1.1, 1.2 and 2.0 hash as
+``eco/start.sha256``, ``eco/1_2/start.sha256``, ``grade/start.sha256`` and
+``grade/final_2_0.sha256`` record, and the project
 folder rebuilt all three byte for byte after the grade's flow changes. The
 views that ``make handoff`` builds are listed in the integration notes
 (Hand-off views).
@@ -96,15 +105,46 @@ Make targets
        and fast, SDC of each mode and the scan chain order, then the view check
        (``scripts/check_views.tcl``)
    * - ``make views``
-     - copies the checked timing models (and for release 2.0 the abstract) into
-       ``views/``, or ``views/release_1_*`` for an older release
+     - copies the checked timing models and abstract of release 2.0.1 into
+       ``views/`` (release 2.0's abstract into ``views/release_2_0``), or the
+       models into ``views/release_1_*`` for an older release
+   * - ``make grade-final``, ``make compare-views``, ``make abstract-probe``
+     - release 2.0's final DEF with its hash checked, copied as the start of
+       release 2.0.1's ``[frozen]`` table; release 2.0.1's views against 2.0's
+       (``scripts/compare_models.py --same-layout``); the view check's open rule
+       on the abstract and on a copy with one opening too narrow, which must
+       fail
+   * - ``make trial``, ``trial-probe``, ``trial-gds``, ``trial-connectivity``,
+       ``trial-drc``, ``trial-gds-probe``
+     - the chip-level trial (``tests/cases/chip_trial``, run records, Chip-level
+       trial of the abstract): two instances routed on a trial die with the
+       chip's grid and the TopVia2 count; release 2.0's abstract and the
+       shifted-pin copies; the merged GDS, its connectivity check and the kit's
+       DRC over the pin spans and the top metals, each seen to fail on its
+       fault
+   * - ``make power-units``, ``power-bench``, ``power-monitor``,
+       ``power-states``, ``power-tables``
+     - power by unit and by operating state (``tests/cases/power``,
+       ``signoff/dongying_pcp_2_0_1_power.toml``; run records, Power by unit and
+       by state); ``make -j2``, about 20 minutes
+   * - ``make grade-checks`` (``check-butterfly``, ``check-prefix-adder``,
+       ``check-coef-word``, ``check-coef-latency``, ``check-bench-mutants``)
+     - the checks of release 2.0's RTL changes, each on its bad input too
+       (``tests/cases``; run records, Release 2.0 record)
+   * - ``make repair-study``
+     - the record of release 2.0's repair at global routing, on a copy of its
+       clock-tree database (run records, Setup repair at global routing in
+       release 2.0)
    * - ``make ci``
      - the test command (README, Building and testing)
    * - ``make signoff``
      - the hand-off views, the whole sign-off run, then ``make own_checks`` and
-       ``make path_reports``; for release 2.0 first release 1.2's final DEF, and
-       after it ``make path-classes`` and the hand-off views of releases 1.2, 1.1
-       and 1.0, each compared with its committed copy (``views-equal``)
+       ``make path_reports``; for release 2.0.1 first release 2.0's final DEF
+       (``grade-final``), and after it ``make path-classes``, ``compare-views``,
+       ``abstract-probe``, the chip-level trial with its probes and the hand-off
+       views of releases 2.0, 1.2, 1.1 and 1.0, each compared with its committed
+       copy (``views-equal``); for release 2.0 first release 1.2's final DEF, and
+       after it the views of 1.2, 1.1 and 1.0
    * - ``make path_reports``
      - the worst hold endpoints at fast by class, the lockup latches' paths at
        slow and fast, and for release 1.2 the paths through the change's nets
@@ -129,12 +169,14 @@ Continuous integration
 
 ``make ci`` applies the release 1.1 and 1.2 patches (the bench of release 1.2
 is the grade's too) and runs the lock, design, bench, coverage and mutant
-checks of ``signoff`` on release 2.0 and its four-state reset check. Then it
+checks of ``signoff`` on release 2.0.1 (the grade's design and bench) and its
+four-state reset check. Then it
 runs the grade's synthesis and flow through placement with the floorplan and
 scan checks, the equivalence of the placed netlist with the grade's RTL and
 ``signoff run --early`` in both modes. Of the 1.1 change order it runs what
 needs no routed database (the 1.1 synthesis, the equivalence of its netlist
 with the 1.1 RTL and the cones to copy), then the 1.2 synthesis with the
-equivalence of its netlist with the 1.2 RTL, and the proof of the surviving
-mutant of release 1.1. The routed databases, the change orders' stages, the
+equivalence of its netlist with the 1.2 RTL, the proof of the surviving
+mutant of release 1.1, and three checks of the grade's RTL changes
+(``check-butterfly``, ``check-prefix-adder``, ``check-coef-latency``). The routed databases, the change orders' stages, the
 hand-off and the whole sign-off run only in ``make signoff``.

@@ -349,3 +349,93 @@ test that covers it.
        clock gates on one leaf of the tree.
      - the lane accumulate class placed, after the clock tree and routed in
        the grade's record (``runs/grade.rst``)
+
+Review of the release 2.0.1 plan
+--------------------------------
+
+The plan of release 2.0.1 (specification, Release 2.0.1: hand-off views for
+chip integration) was read against the whole design, in ordinary operation, at
+limits, errors and orientation changes, and against the budgets. Each finding
+has its fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HV-1
+     - The chip-level trial cannot fail on the abstract fault that it is meant
+       to catch. A router that takes OpenROAD's commands may reach an edge pin
+       under an obstruction; DRC of the merged GDS never reads the abstract;
+       and an abstract with one west pin shifted by one pitch (0.84 um) lands
+       the chip wire on the neighbouring real pin, merging two nets with no
+       spacing error. The project's own view check fails any uncovered area,
+       so the revised abstract would also fail ``make handoff`` as it stood.
+     - serious
+     - The view check takes the 2.0.1 rule: each opening exactly the pin grown
+       by the spacing at its run length, reaching the outline; all else
+       covered; pin sections equal to 2.0's. The trial adds a connectivity
+       check of the merged GDS: each die pin's net on the same-named block pin
+       of both instances and no other. The router's result on 2.0's abstract
+       is recorded as a fact about the router.
+     - the view check of ``signoff-21``'s layout (``make handoff``) and
+       ``make abstract-probe`` (a copy with one opening 0.01 um too narrow
+       fails with a miss naming the pin); the trial's connectivity check on
+       2.0.1 and on the shifted-pin copies (run ``trial-1``,
+       ``runs/chip_trial.rst``)
+   * - HV-2
+     - TopMetal1 straps opened with no margin, and a connectivity check proves
+       one via per strap. A TopVia2 array centred on a 4 um strap whose
+       obstruction touches its edges lies closer to the obstruction than
+       TopMetal1's 1.64 um spacing, so a tool that reads obstructions as metal
+       flags or drops every chip via (630 crossings per instance); a grid check
+       passes with one via per strap, while the block's drop (0.024%) assumes
+       all 315 feed points per net.
+     - serious
+     - Each strap opens by 1.64 um on each side (2.72 um of obstruction left in
+       each 6 um gap); the trial counts TopVia2 at each crossing against the
+       315 feed points per net for both instances.
+     - the trial's TopVia2 count: 315 of 315 per net in both instances on
+       2.0.1, 0 of 315 on 2.0's abstract (run ``trial-1``)
+   * - HV-3
+     - The workload power is one frame run in series, not the chip's steady
+       state: 61% pulse compression, 30% FFT, 9% configuring and idle, never
+       the lanes and the butterfly together. Back to back, the FFT of frame n
+       runs inside the compression of frame n+1, so a budget from 19.55 mW
+       under-states two instances at full rate.
+     - serious
+     - Continuous states of three frames back to back, over whole frames in
+       steady state, at 40 taps and at 1 tap; 19.55 mW kept as the one-frame
+       figure with its phase split; the budget from the largest continuous
+       state, per instance and for two.
+     - the sign-off's power check on each state in its variant configuration
+       (``make power-states``, run ``power-states-1``,
+       ``runs/power_2_0_1.rst``); the integration notes (Release 2.0.1, Power
+       by state)
+   * - HV-4
+     - Power by unit cannot be read from the flat netlist, and a script that
+       recomputes the sign-off's power and matches it within 1% copies and
+       audits the sign-off's check. Only the window keeps its hierarchy, and
+       the repair cells have no unit's name.
+     - serious
+     - Group the sign-off's own per-instance output of the workload run (its
+       total is the sign-off's); give unnamed cells to the unit whose
+       registers or SRAM pins their output cone reaches, with a shared row,
+       stated as an estimate; other states by the sign-off's power check in a
+       variant configuration.
+     - ``make power-units`` on ``signoff-21``'s listing (the unit table of
+       ``runs/power_2_0_1.rst``; it fails on a listing cut short)
+   * - HV-5
+     - DRC of the merged trial GDS checks inside the kit's SRAMs, which the
+       sign-off treats as black boxes; a band along the north pin span clips
+       the upper coefficient SRAM; a whole-die run costs about an hour per
+       block copy.
+     - moderate
+     - DRC as the sign-off runs it, with the SRAM cells emptied, over bands
+       along the three pin spans of each instance and over the whole die for
+       TopMetal1, TopVia2 and TopMetal2 only; the run says which.
+     - the trial's DRC runs (run ``trial-1``, ``runs/chip_trial.rst``)

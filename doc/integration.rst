@@ -14,6 +14,157 @@ sign-off of the layout of commit ``6fc9540`` (see ``runs/release.rst``), and the
 view check that ``make handoff`` runs on the same layout. All other figures are
 limits or the floorplan's own numbers.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 hands off release 2.0's layout with its views revised for chip
+integration (specification, Release 2.0.1: hand-off views for chip
+integration). The GDS, the netlists, the parasitics, the timing models at slow
+and fast, the SDC of each mode and the chain order are release 2.0's, copied
+from its hand-off; no mask changes, and ``ID`` stays at revision 3. Only the
+abstract is new. Figures of this section come from run ``signoff-21``, the
+view check of the same layout and the chip-level trial (``runs/chip_trial.rst``).
+
+Abstract. ``views/dongying_pcp.lef`` has release 2.0's size, pins, directions,
+uses, pin shapes and antenna figures (its pin sections equal 2.0's line for
+line). Its obstructions cover Metal1 to TopMetal1, so nothing of the chip may
+cross the block below TopMetal2, and open as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Blocked
+     - Openings
+   * - Metal1, Metal2, Metal5
+     - the whole outline
+     - none
+   * - Metal3
+     - the outline but for the openings
+     - 77, one round each west and east signal pin: the pin (0.72 x 0.2 um)
+       grown by 0.21 um (the spacing table at the pin's width and run length)
+       on both sides and beyond its inner end, 0.93 x 0.62 um, reaching the
+       outline
+   * - Metal4
+     - the outline but for the openings
+     - 97, one round each north signal pin, 0.62 x 0.93 um, the same rule
+   * - TopMetal1
+     - the outline but for the openings: 2.72 um in each 6 um gap between a
+       VDD and a VSS strap, 42.72 um between pairs
+     - 90, one round each VDD and VSS strap, the strap grown by 1.64 um
+       (TopMetal1's spacing) on each side and beyond each end, 7.28 um wide
+   * - TopVia2, TopMetal2
+     - nothing
+     - the chip's
+
+A TopVia2 array centred on a strap therefore stays clear of the obstruction.
+``make compare-views`` finds release 2.0.1's models equal to 2.0's in all 638
+arcs at slow and at fast, the footprint and the 176 pin sections equal, and
+names the difference of the obstructions layer by layer.
+
+Earlier abstracts. Releases 1.0, 1.1, 1.2 (``views/release_1_2``) and 2.0
+(``views/release_2_0``) cover each layer from Metal1 to TopMetal1 whole: every
+signal pin and every supply strap of theirs lies inside an obstruction of its
+own layer. A router that reads an obstruction as metal, or a check that flags a
+via on a pin inside one, finds every chip wire and TopVia2 at those pins in
+conflict; use the release 2.0.1 abstract with the 2.0 layout.
+
+Chip-level trial (``make trial``, ``tests/cases/chip_trial``). Two instances of
+the block on a trial die of 4,566.72 x 1,490.58 um, ``u_r0`` in its own
+orientation (R0) and ``u_my`` mirrored about the vertical axis (MY), side by
+side with a 41.28 um routing channel between them into which both instances'
+east pins face; each of the 348 signal pins wired to its own die pin, which the
+router placed; the chip grid of this document (Power) over both, with 10 um
+TopMetal2 straps. Results on each abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Routing
+     - TopVia2 feeds with the strap clear of the obstruction
+   * - release 2.0.1
+     - no pin-access finding, no violation, no open net
+     - 315 of 315 per net, VDD and VSS, in both instances
+   * - release 2.0
+     - the same: this router reaches pins under an obstruction of their own
+       layer without a finding (a fact about this router, not evidence that
+       the abstract serves)
+     - 0 of 315: every array lies inside the whole-layer TopMetal1
+       obstruction
+
+With both block GDS merged in (the kit's SRAM cells emptied), a connectivity
+check of the merged GDS found each of the 348 die pins' nets on the block pin of
+its name in its own instance and on no other, and the supplies on all 45 straps
+of each net in each instance. The same check fails on an abstract with one west
+pin shifted by one pitch (0.84 um): onto its neighbour two nets merge, and into
+a free place the block pin is left open; the router alone did not show the
+second. The kit's DRC deck, run with the sign-off's options, found no marker in
+bands along each instance's three pin spans or over the whole die on TopMetal1,
+TopVia2 and TopMetal2; the density rules and a whole-die run on all layers were
+not run.
+
+Orientations. R0 and MY were tried, and only these two are allowed. Other
+orientations (R180, MX and the rotations) were not tried.
+
+Power by state. The figures below are the sign-off's power check on the final netlist with
+extracted parasitics, at the typical corner (1.20 V, 25 C) with ``clk`` at
+8.69 ns and ``cfg_clk`` at 20 ns. Each state is a simulated run that checks
+every spectrum against the reference model, and each figure is the average
+over the stated window (run ``power-states-1``; run records, Power by unit and
+by state).
+
+.. list-table:: Power by state, typical corner
+   :header-rows: 1
+
+   * - State
+     - Window
+     - One instance (mW)
+     - Two instances (mW)
+   * - continuous operation, 40 taps
+     - three whole frames (122,880 cycles) in steady state
+     - 32.99
+     - 65.98
+   * - continuous operation, 1 tap
+     - three whole frames (60,682 cycles) in steady state
+     - 24.37
+     - 48.74
+   * - one frame run once (the bench's workload)
+     - 67,137 cycles, of which 61% pulse compression and 30% FFT
+     - 19.55
+     - 39.10
+   * - idle: clocks running, configured, no samples
+     - 20,000 cycles
+     - 3.03
+     - 6.06
+   * - reset held, clocks running
+     - 20,000 cycles
+     - 3.01
+     - 6.02
+
+In continuous operation the FFT of each frame runs while the next frame is
+compressed. At 40 taps the sequencer sets the frame period (40,960 cycles);
+at 1 tap, the fewest that TAPS allows, the FFT engine and the corner turn set
+it (about 20,230 cycles). The one-frame workload runs its phases in turn:
+configuration at 3.15 mW, pulse compression at 26.18 mW, the FFT at 23.18 mW
+and the register reads after the last spectrum at 3.04 mW.
+
+The chip should budget the 40-tap continuous state. Over the two parts of one
+frame period, the part in which the previous frame's FFT still runs (46.21 mW)
+and the part after it (26.27 mW), the same state averages 36.14 mW, because
+the power check understates the SRAMs over a window in which they are used
+only part of the time. The budget is therefore 36.1 mW for one instance and
+72.3 mW for the chip's two. At the fast corner (1.32 V, -40 C) the project's
+own run of the same three frames gives 40.60 mW for one instance and
+81.20 mW for two, and the one-frame workload 24.11 mW.
+
+By unit, on the one-frame workload (an estimate that groups the power check's
+per-instance figures, with the flattened logic given to the unit whose
+registers it feeds), the four lanes and their sum take 26% of the 19.55 mW,
+the coefficient memory with its two SRAMs 19%, the clock tree 18%, the
+corner-turn memory with its four SRAMs 12%, the FFT sequencer, butterfly and
+output 10% and the repair buffers 9%.
+
 Release 2.0
 -----------
 
@@ -246,8 +397,10 @@ Power
 
 The supply pins are the block's TopMetal1 straps. They run north to south over
 the core's height (y 11 to 1,403 um), 4 um wide, in VDD and VSS pairs 6 um
-apart. The LEF marks them as the only pins on TopMetal1; everything else on
-Metal1 to Metal5 and TopMetal1 is blocked over the whole outline, and nothing is
+apart. The LEF marks them as the only pins on TopMetal1. In release 2.0.1's
+abstract every other point of Metal1 to Metal5 and TopMetal1 is blocked but
+for the openings round the signal pins and straps (Release 2.0.1); the earlier
+releases' abstracts block those layers over the whole outline. Nothing is
 drawn or blocked on TopVia2 or TopMetal2.
 
 .. list-table::
@@ -476,14 +629,18 @@ without fill (run ``signoff-9``).
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.2 from the committed files into
-``build/eco12/handoff`` and checks them (``scripts/check_views.tcl``);
-``make RELEASE=1.1 handoff`` and ``make RELEASE=1.0 handoff`` build those of
-releases 1.1 and 1.0 into ``build/eco/handoff`` and ``build/handoff``. The LEF,
-the same for all three releases, and the two Liberty models are also committed
-in ``views/`` (``make views``; the models of releases 1.1 and 1.0 in
-``views/release_1_1`` and ``views/release_1_0``), and every whole sign-off run
-finds them equal to freshly built ones.
+``make handoff`` builds every view of release 2.0.1 from the committed files
+into ``build/g201/handoff`` and checks them (``scripts/check_views.tcl``): it
+copies release 2.0's views from ``build/g20/handoff`` (``make RELEASE=2.0
+handoff``) and writes the revised abstract. ``make RELEASE=1.2 handoff``,
+``RELEASE=1.1`` and ``RELEASE=1.0`` build those of the older releases into
+``build/eco12/handoff``, ``build/eco/handoff`` and ``build/handoff``. Release
+2.0.1's abstract and the grade's two Liberty models are committed in ``views/``
+(``make views``), release 2.0's abstract in ``views/release_2_0``, release 1.2's
+abstract (the same for releases 1.0 to 1.2) and models in ``views/release_1_2``,
+and the models of releases 1.1 and 1.0 in ``views/release_1_1`` and
+``views/release_1_0``; every whole sign-off run and ``make signoff`` find them
+equal to freshly built ones.
 
 .. list-table::
    :header-rows: 1

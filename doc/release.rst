@@ -1,6 +1,73 @@
 Dongying-PCP release notes
 ==========================
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 hands off release 2.0's layout with its views revised for chip
+integration (specification, Release 2.0.1: hand-off views for chip
+integration). The GDS, the netlists, the parasitics, the timing models at slow
+and fast, the SDC of each mode and the chain order are release 2.0's; no mask
+changes, and ``ID`` stays at revision 3. The grade's locked limits and the
+locked bench stand as they are.
+
+What changes for the chip:
+
+- Abstract: ``views/dongying_pcp.lef`` opens its obstructions round each signal
+  pin on its own layer (the pin grown by 0.21 um, the spacing at its run
+  length, on both sides and beyond its inner end, reaching the outline) and
+  round each VDD and VSS strap on TopMetal1 (1.64 um on each side). Size, pins,
+  shapes and antenna figures are 2.0's line for line, and nothing of the chip
+  may cross the block below TopMetal2. Release 2.0's abstract is in
+  ``views/release_2_0``. The integration notes (Release 2.0.1) give the
+  openings, the orientations allowed (R0 and MY, the two tried), the
+  chip-level trial's result on each abstract and power by operating state.
+- Everything else: unchanged from release 2.0. ``make compare-views`` finds
+  the models equal to 2.0's in all 638 arcs at slow and at fast.
+
+Checks of this release:
+
+- Run ``signoff-21``, the whole sign-off of release 2.0.1 with the lock and
+  ``--record`` (files of commit ``fc4aaf9``), passed 30 checks with release
+  2.0's figures (setup +0.429 ns, hold +0.082 ns, 19.55 mW, drop 0.024%, DRC
+  with the extra rules and LVS clean, ``rebuilt`` on the revised abstract and
+  the grade's models). Its ``frozen`` check stopped: "frozen.start is the final
+  layout itself". The table starts from release 2.0's final DEF, as planned,
+  and release 2.0.1 hands that layout off unchanged, so the check cannot judge
+  it. The item stands open in ``signoff/pending`` with a ``tool:`` reason, and
+  ``make grade-final`` stands in: the final DEF hashes as the one that
+  ``signoff-19`` signed off (``grade/final_2_0.sha256``).
+- The project's own checks on the same layout passed with release 2.0's
+  figures (clock report at three corners, utilization and window, no
+  TopMetal2, scan flush, reset check, layout check), and so did the view check
+  with the abstract's open rule. ``make abstract-probe`` shows that rule
+  failing on a copy with one opening 0.01 um too narrow.
+- The chip-level trial (run ``trial-1``, run records, Chip-level trial of the
+  abstract) and power by state (run ``power-states-1``, run records, Power by
+  unit and by state).
+- The checks of release 2.0's RTL changes that had run in scratch folders are
+  make targets now (``make grade-checks``, run ``grade-checks-1``), three of
+  them in continuous integration; release 2.0's repair at global routing is
+  explained in the run records (Setup repair at global routing in release 2.0,
+  run ``repair-study-1``).
+
+Known to be open in release 2.0.1:
+
+- ``frozen``, as above: a ``tool:`` row, so that the sign-off of release 2.0.1
+  ends ``SIGNOFF OPEN``, not ``SIGNOFF PASS``.
+- The workload's power check gives an SRAM's power over a window in which the
+  SRAM is used part of the time lower than the sum of windows in which its
+  use is steady: the one-frame workload's four phases add up to 23.24 mW
+  against the run's 19.55 mW, and the 40-tap continuous state to 36.14 mW over
+  the two parts of a period against 32.99 mW over three frames. The budget is
+  taken from the larger figure.
+- As in release 2.0: the kit's density rules were not run (no metal fill in the
+  block), the timing models cannot carry the reset inputs' bound, and the
+  mutant proof's last step is an argument over how the units are joined.
+- The chip-level trial ran no DRC over the whole die on all layers (estimated
+  at about 50 minutes), no density rules and no chip-level antenna check, and
+  tried only R0 and MY.
+
 Release 2.0
 -----------
 

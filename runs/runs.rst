@@ -423,5 +423,58 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 615,379
+   * - ``grade-checks-1``
+     - ``make grade-checks`` (release 2.0's RTL changes against their bad
+       inputs, ``runs/grade.rst``): all five pass, 4 min 10 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``repair-study-1``
+     - ``make repair-study`` on a copy of release 2.0's clock-tree database
+       (``runs/repair_2_0.rst``): global routes byte for byte as 2.0's; before
+       repair -0.145 ns (lane product), routed without repair +0.418
+     - -0.145 (global route, before repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff-21``
+     - whole sign-off of release 2.0.1 with the lock and ``--record`` on the
+       files of commit ``fc4aaf9`` (release 2.0's layout, the revised
+       abstract): 30 checks passed; ``frozen`` stopped, its start being the
+       final layout itself (then a ``tool:`` row); own checks all pass
+     - +0.429
+     - 0
+     - +0.227 / +0.082
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 615,379
+   * - ``trial-1``
+     - chip-level trial of the abstracts (``runs/chip_trial.rst``): 2.0.1
+       routed clean, 315 of 315 TopVia2 feeds per net and instance,
+       connectivity 348 of 348, no DRC marker in the bands and top metals;
+       2.0's abstract 0 valid feeds; shifted-pin copies fail the connectivity
+       check
+     - 
+     - 
+     - 
+     - 
+     - 0 (trial die)
+     - 
+   * - ``power-states-1``
+     - the sign-off's power check on each operating state
+       (``runs/power_2_0_1.rst``): one frame 19.55 mW, continuous 40 taps
+       32.99 mW (36.14 over the two parts of a period), 1 tap 24.37, idle
+       3.03, reset 3.01 (typical)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The records of these runs are in this folder, one file a stage.
