@@ -51,3 +51,8 @@ trial-probe:
 		status=$$?; grep '^open probe' $(TRIAL_DIR)/r20/open_probe.log | sed 's/^/  /'; exit $$status
 	$(call trial_shift,shifted,0.84)
 	$(call trial_shift,shifted_gap,-0.84)
+
+# the picture of the routed trial on release 2.0.1's abstract that the run record shows
+runs/chip_trial.png: $(TRIAL_DIR)/r201/route.def $(TRIAL_CASE)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEF=$(TRIAL_LEF_2_0_1) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+		openroad -no_init -exit $(TRIAL_CASE)/picture.tcl > $(TRIAL_DIR)/r201/picture.log 2>&1

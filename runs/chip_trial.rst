@@ -18,6 +18,15 @@ Abstracts tried: release 2.0.1's (``views/dongying_pcp.lef``, as
 Run ``trial-1`` is ``make trial trial-probe`` followed by ``make trial-gds
 trial-connectivity trial-drc trial-gds-probe`` on the committed files.
 
+.. image:: chip_trial.png
+   :alt: the routed trial die of run trial-1
+
+The picture (``make runs/chip_trial.png``, from run ``trial-1`` on release
+2.0.1's abstract) shows the trial die: ``u_r0`` on the left in R0, ``u_my`` on
+the right mirrored (MY), the channel between them, the 14 horizontal TopMetal2
+straps of the chip grid, the blocks' TopMetal1 straps, and the die's pins on
+the west, east, north and south edges.
+
 Set-up
 ------
 
