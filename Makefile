@@ -359,11 +359,12 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # record checks, each view equal to its committed copy
 # for release 2.0 the final DEF of release 1.2 first, which its [frozen] table starts from, and
 # after the sign-off the hand-off views of releases 1.2, 1.1 and 1.0 and the grade's path classes
-# for release 2.0.1 release 2.0's final DEF first, which must be the signed-off one, and after the
+# for release 2.0.1 release 2.0's final DEF first, which must be the signed-off one, and the 1.2
+# bench that the grade's design file names (eco12-src), and after the
 # sign-off the comparison of its views with release 2.0's, the abstract's probe, the chip-level
 # trial with its probes, and the views of release 2.0 too
 signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final) \
-		$(if $(filter 2.0,$(RELEASE)),grade-start) $(if $(filter 2.0.1,$(RELEASE)),grade-final)
+		$(if $(filter 2.0,$(RELEASE)),grade-start) $(if $(filter 2.0.1,$(RELEASE)),grade-final $(RELEASE_SRC))
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
 	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) path-classes)
