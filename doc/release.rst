@@ -51,6 +51,21 @@ Checks of this release:
   explained in the run records (Setup repair at global routing in release 2.0,
   run ``repair-study-1``).
 
+Release runs. The release commit is ``380717f``. The release run
+``release-2.0.1`` (``--release``, project folder, 12 minutes) gave ``SIGNOFF
+FAIL`` with 31 checks passed and the record equal: the release bars let no item
+stay open, and ``frozen`` stands open with its ``tool:`` row. ``make signoff``
+on a clean clone of it with an empty ``HOME`` (``signoff-22``, 52 minutes)
+rebuilt releases 1.0, 1.1, 1.2 and 2.0 byte for byte (each final DEF equal to
+the project folder's), built release 2.0.1's views equal to the project
+folder's, and gave ``SIGNOFF OPEN`` with 30 checks passed, only ``frozen``
+open and the record equal; the own checks, the views' comparison, the
+abstract's probe and the chip-level trial with its probes passed, and the views
+of releases 2.0, 1.2, 1.1 and 1.0 equalled the committed ones. Release 2.0.1 is
+therefore handed off with that one item open, not signed off as ``SIGNOFF
+PASS``. Continuous integration took 5 minutes 4 s on a clean clone with the
+three checks of the grade's RTL changes added.
+
 Known to be open in release 2.0.1:
 
 - ``frozen``, as above: a ``tool:`` row, so that the sign-off of release 2.0.1

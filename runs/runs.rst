@@ -476,5 +476,29 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 
      - 
+   * - ``release-2.0.1``
+     - ``--release`` on the files of commit ``380717f``: ``SIGNOFF FAIL``, 31
+       checks passed, record equal (20 figures); only ``frozen`` failed, with
+       its ``tool:`` row, since the release bars let nothing stay open
+     - +0.429
+     - 0
+     - +0.227 / +0.082
+     - 
+     - 0, LVS clean
+     - 615,379
+   * - ``signoff-22``
+     - ``make signoff`` on a clean clone of ``380717f`` with an empty ``HOME``
+       (52 minutes): releases 1.0, 1.1, 1.2 and 2.0 rebuilt byte for byte
+       (each final DEF equal to the project folder's), release 2.0.1's views
+       equal to the project folder's; ``SIGNOFF OPEN`` with 30 checks passed
+       and only ``frozen`` open (its ``tool:`` row), record equal; the own
+       checks, ``compare-views``, ``abstract-probe``, the trial and its probes
+       passed; views of 2.0, 1.2, 1.1 and 1.0 equal to the committed ones
+     - +0.429
+     - 0
+     - +0.227 / +0.082
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 615,379
 
 The records of these runs are in this folder, one file a stage.
