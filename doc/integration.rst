@@ -54,8 +54,9 @@ Power by state. The figures below are the sign-off's power check on release
 2.1's final netlist with extracted parasitics, at the typical corner (1.20 V,
 25 C) with ``clk`` at 8.69 ns and ``cfg_clk`` at 20 ns, beside release 2.0.1's.
 Each state is a simulated run that checks every spectrum against the reference
-model, and each figure is the average over the stated window (run
-``power-states-2``, and run ``signoff-23`` for one frame; run records, Power by
+model, and each figure is the average over the stated window (runs
+``power-states-2`` and, for the 1-tap state over the two parts of a period,
+``power-states-3``, and run ``signoff-23`` for one frame; run records, Power by
 unit and by state of release 2.1).
 
 .. list-table:: Power by state, typical corner
@@ -76,6 +77,11 @@ unit and by state of release 2.1).
      - 32.99
      - 23.49
      - 46.98
+   * - continuous operation, 1 tap, over the two parts of a frame period
+     - one frame period (20,224 cycles) in steady state, two windows
+     - not run
+     - 24.68
+     - 49.36
    * - continuous operation, 1 tap
      - three whole frames (60,682 cycles) in steady state
      - 24.37
@@ -103,14 +109,11 @@ the FFT at 21.84 mW and the register reads after the last spectrum at
 2.73 mW; weighted by their lengths the phases give 17.29 mW, above the
 whole-run figure, for the reason below.
 
-Budget. The chip should budget the largest continuous state over the two parts
-of one frame period, as for release 2.0.1: at 40 taps the part in which the
+Over the two parts of one frame period, at 40 taps the part in which the
 previous frame's FFT still runs (36.13 mW) and the part after it (17.22 mW)
-average 26.58 mW. The budget is therefore 26.6 mW for one instance and
-53.2 mW for the chip's two (release 2.0.1: 36.1 and 72.3 mW). At the fast
-corner (1.32 V, -40 C) the project's own run of the same three frames gives
-29.03 mW for one instance and 58.06 mW for two, and the one-frame workload
-19.43 mW.
+average 26.58 mW. At 1 tap the previous frame's FFT runs through nearly the
+whole period: the part in which it runs (19,925 cycles, 24.36 mW) and the part
+after it (299 cycles, 46.22 mW) average 24.68 mW.
 
 SRAMs used part of the time. For an SRAM used only part of a window, the power
 check's figure is a lower bound: over a window in which its enable pins change,
@@ -136,18 +139,54 @@ the own estimate:
    * - continuous operation, 40 taps, three whole frames
      - 2.19
      - 9.34
-   * - continuous operation, 1 tap
+   * - continuous operation, 1 tap, over the two parts of a frame period
+     - 10.08
+     - 18.90
+   * - continuous operation, 1 tap, three whole frames
      - 7.85
      - 18.90
    * - one frame run once
      - 1.50
      - 5.70
 
-With the own estimate in place of the check's SRAM figures, the 40-tap state
-over the two parts of a period comes to 30.8 mW (61.6 mW for two), the 1-tap
-state to 33.7 mW (67.4 mW for two) and one frame to 20.0 mW (own estimate). On
-this estimate the 1-tap state is the largest continuous state; it was not
-measured over the two parts of its period.
+With the own estimate in place of the check's SRAM figures, one frame comes to
+20.0 mW (own estimate).
+
+Budget. The chip should budget the largest continuous state over the two parts
+of one frame period, as for release 2.0.1, and since the power check's SRAM
+figure is a lower bound, on two bases: the check's figure, and the check's
+figure with the own SRAM estimate in place of its SRAM figures.
+
+.. list-table:: Budget: continuous states over the two parts of a frame period (typical corner, mW)
+   :header-rows: 1
+
+   * - State
+     - Power check, one instance
+     - Power check, two instances
+     - With the own SRAM estimate, one instance
+     - With the own SRAM estimate, two instances
+   * - continuous operation, 40 taps
+     - 26.58
+     - 53.16
+     - 30.78
+     - 61.56
+   * - continuous operation, 1 tap
+     - 24.68
+     - 49.36
+     - 33.60
+     - 67.21
+
+The 1-tap continuous state with the own SRAM estimate sets the budget: it is
+the largest state on either basis. The chip's planning figure is 33.6 mW for
+one instance and 67.2 mW for two (the project's own estimate, not the
+sign-off's figure). On the power check alone the 40-tap state is the larger,
+26.6 mW for one instance and 53.2 mW for two; earlier editions of these notes
+gave that figure as the budget (release 2.0.1: 36.1 and 72.3 mW, on the check
+alone). Over three whole frames the 1-tap state with the own SRAM estimate is
+33.7 mW (67.4 mW for two). At the fast corner (1.32 V, -40 C) the project's
+own run of the 40-tap state over the same three frames gives 29.03 mW for one
+instance and 58.06 mW for two on the power check, and the one-frame workload
+19.43 mW; the 1-tap state was not run at the fast corner.
 
 By unit, on the one-frame workload (an estimate that groups the power check's
 per-instance figures, with the flattened logic given to the unit whose

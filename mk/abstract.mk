@@ -76,9 +76,11 @@ compare-views: handoff
 #                                 fail and name that pin
 .PHONY: compare-views-2-1 compare-views-2-1-probe
 
-COMPARE_2_1_DIR := $(BUILD)/g21/handoff
-# the views that the comparison reads; the view check is make RELEASE=2.1 handoff's
-COMPARE_2_1_VIEWS := $(addprefix $(COMPARE_2_1_DIR)/$(DESIGN),_slow.lib _fast.lib .lef)
+# the views that the comparison reads, from the hand-off; the view check is make RELEASE=2.1
+# handoff's. The comparison writes into a folder of its own.
+COMPARE_2_1_HANDOFF := $(BUILD)/g21/handoff
+COMPARE_2_1_VIEWS := $(addprefix $(COMPARE_2_1_HANDOFF)/$(DESIGN),_slow.lib _fast.lib .lef)
+COMPARE_2_1_DIR := $(BUILD)/g21/compare_2_0_1
 COMPARE_2_0_1_MODELS := views/release_2_0
 COMPARE_2_0_1_LEF := views/release_2_0_1/$(DESIGN).lef
 COMPARE_PROBE_DIR := $(COMPARE_2_1_DIR)/compare_probe
@@ -93,8 +95,9 @@ endef
 
 compare-views-2-1:
 	$(MAKE) RELEASE=2.1 $(COMPARE_2_1_VIEWS)
+	@mkdir -p $(COMPARE_2_1_DIR)
 	@status=0; for corner in slow fast; do \
-		$(call compare_2_1,$$corner,$(COMPARE_2_1_DIR)/$(DESIGN)_$$corner.lib,$(COMPARE_2_1_DIR)/$(DESIGN).lef,$(COMPARE_2_1_DIR)/compare_2_0_1_$$corner.txt) \
+		$(call compare_2_1,$$corner,$(COMPARE_2_1_HANDOFF)/$(DESIGN)_$$corner.lib,$(COMPARE_2_1_HANDOFF)/$(DESIGN).lef,$(COMPARE_2_1_DIR)/compare_2_0_1_$$corner.txt) \
 			|| status=1; \
 		echo "== $$corner"; grep -E '$(COMPARE_LINES)' $(COMPARE_2_1_DIR)/compare_2_0_1_$$corner.txt; \
 		echo "named: $$(grep -c "^  changed: " $(COMPARE_2_1_DIR)/compare_2_0_1_$$corner.txt) arcs with a table changed by more than 0.5 ps, $$(grep -c '^  other table sizes: ' \
@@ -106,16 +109,16 @@ compare-views-2-1-probe:
 	$(MAKE) RELEASE=2.1 $(COMPARE_2_1_VIEWS)
 	@rm -rf $(COMPARE_PROBE_DIR)
 	@mkdir -p $(COMPARE_PROBE_DIR)
-	$(PYTHON_EXE) $(TRIAL_CASE)/shift_pin.py $(COMPARE_2_1_DIR)/$(DESIGN).lef '$(COMPARE_FAULT_PIN)' 0.84 $(COMPARE_PROBE_DIR)/$(DESIGN).lef
-	sed 's/^\( *pin("\)$(COMPARE_FAULT_MODEL_PIN)")/\1$(COMPARE_FAULT_MODEL_PIN)_renamed")/' $(COMPARE_2_1_DIR)/$(DESIGN)_slow.lib \
+	$(PYTHON_EXE) $(TRIAL_CASE)/shift_pin.py $(COMPARE_2_1_HANDOFF)/$(DESIGN).lef '$(COMPARE_FAULT_PIN)' 0.84 $(COMPARE_PROBE_DIR)/$(DESIGN).lef
+	sed 's/^\( *pin("\)$(COMPARE_FAULT_MODEL_PIN)")/\1$(COMPARE_FAULT_MODEL_PIN)_renamed")/' $(COMPARE_2_1_HANDOFF)/$(DESIGN)_slow.lib \
 		> $(COMPARE_PROBE_DIR)/$(DESIGN)_slow.lib
 	@status=0; \
-	$(call compare_2_1,slow,$(COMPARE_2_1_DIR)/$(DESIGN)_slow.lib,$(COMPARE_PROBE_DIR)/$(DESIGN).lef,$(COMPARE_PROBE_DIR)/moved_pin.txt); \
+	$(call compare_2_1,slow,$(COMPARE_2_1_HANDOFF)/$(DESIGN)_slow.lib,$(COMPARE_PROBE_DIR)/$(DESIGN).lef,$(COMPARE_PROBE_DIR)/moved_pin.txt); \
 		code=$$?; grep -E '^(footprint|compare_models: the)' $(COMPARE_PROBE_DIR)/moved_pin.txt | sed 's/^/moved pin: /'; \
 	if [ $$code -ne 0 ] && grep -qF "pins with other layers or shapes: ['$(COMPARE_FAULT_PIN)']" $(COMPARE_PROBE_DIR)/moved_pin.txt; then \
 		echo "compare-views-2-1-probe: the abstract with $(COMPARE_FAULT_PIN) moved 0.84 um fails, as it must, naming the pin alone"; \
 	else echo "compare-views-2-1-probe: MISS: the abstract with a moved pin does not fail on $(COMPARE_FAULT_PIN) alone (exit $$code)"; status=1; fi; \
-	$(call compare_2_1,slow,$(COMPARE_PROBE_DIR)/$(DESIGN)_slow.lib,$(COMPARE_2_1_DIR)/$(DESIGN).lef,$(COMPARE_PROBE_DIR)/renamed_pin.txt); \
+	$(call compare_2_1,slow,$(COMPARE_PROBE_DIR)/$(DESIGN)_slow.lib,$(COMPARE_2_1_HANDOFF)/$(DESIGN).lef,$(COMPARE_PROBE_DIR)/renamed_pin.txt); \
 		code=$$?; grep -E '^(pins:|compare_models: the)' $(COMPARE_PROBE_DIR)/renamed_pin.txt | sed 's/^/renamed pin: /'; \
 	if [ $$code -ne 0 ] && grep -qF "only in the old: ['$(COMPARE_FAULT_MODEL_PIN)']; only in the new: ['$(COMPARE_FAULT_MODEL_PIN)_renamed']" \
 			$(COMPARE_PROBE_DIR)/renamed_pin.txt; then \

@@ -1,5 +1,6 @@
 # Power by unit and by operating state, from the sign-off's own power check, of release 2.0.1
-# (release 2.0's layout) or, with RELEASE=2.1, of release 2.1 in folders and runs of its own.
+# (release 2.0's layout) or, with RELEASE=2.1 or 3.0, of that release in folders and runs of its
+# own.
 #   power-units    the per-instance power of a sign-off power run grouped by unit (POWER_RECORD,
 #                  default signoff-19's record of release 2.0, or 2.1's whole sign-off run); the
 #                  script must fail on a copy of the listing cut short
@@ -16,13 +17,16 @@
 
 POWER_CASES := tests/cases/power
 POWER_CORES ?= 2
-ifeq ($(RELEASE),2.1)
-POWER_DIR := $(BUILD)/power_2_1
-POWER_RUNS := $(SIGNOFF_DIR)/power_2_1
-POWER_RECORD ?= $(SIGNOFF_DIR)/full_2_1
-POWER_NETLIST ?= $(BUILD)/g21/handoff/dongying_pcp.v
-POWER_CONFIG ?= signoff/$(DESIGN)_2_1_power.toml
-POWER_LAYOUT := $(BUILD)/g21/layout/6_final.def
+# release 3.0 is release 2.1's RTL and bench on its own layout
+ifneq ($(filter 2.1 3.0,$(RELEASE)),)
+POWER_RELEASE := $(subst .,_,$(RELEASE))
+POWER_GRADE_DIR := $(BUILD)/g$(subst .,,$(RELEASE))
+POWER_DIR := $(BUILD)/power_$(POWER_RELEASE)
+POWER_RUNS := $(SIGNOFF_DIR)/power_$(POWER_RELEASE)
+POWER_RECORD ?= $(SIGNOFF_DIR)/full_$(POWER_RELEASE)
+POWER_NETLIST ?= $(POWER_GRADE_DIR)/handoff/dongying_pcp.v
+POWER_CONFIG ?= signoff/$(DESIGN)_$(POWER_RELEASE)_power.toml
+POWER_LAYOUT := $(POWER_GRADE_DIR)/layout/6_final.def
 POWER_BENCH_DESIGN := $(POWER_CASES)/design_2_1.json
 POWER_GRADE_DESIGN := grade/2_1/design.json
 POWER_FAULT_COPY = cp -r grade/rtl $(POWER_BENCH_DIR)/fault/grade/ && mkdir -p $(POWER_BENCH_DIR)/fault/grade/2_1 && \
@@ -113,7 +117,7 @@ $(POWER_MONITOR_LOG): $(POWER_CASES)/phase_monitor.sv $(POWER_GRADE_DESIGN) | ec
 # runs of the state bench, windowed at the FIGURE times that it prints.
 POWER_FRAME_STATES := frame_configure frame_compression frame_fft frame_tail frame_fast
 POWER_BENCH_STATES := continuous_40 continuous_40_compression_fft continuous_40_compression continuous_1 \
-	idle reset continuous_40_fast
+	idle reset continuous_40_fast continuous_1_compression_fft continuous_1_compression
 POWER_STATES := $(POWER_FRAME_STATES) $(POWER_BENCH_STATES)
 
 POWER_FROM_frame_compression := first_input_ns
@@ -129,6 +133,9 @@ POWER_ARGS_continuous_40_compression_fft := $(POWER_ARGS_continuous_40) -D from=
 POWER_ARGS_continuous_40_compression := $(POWER_ARGS_continuous_40) -D from=period_output_end_ns -D to=period_end_ns
 POWER_ARGS_continuous_40_fast := $(POWER_ARGS_continuous_40) -D corner=fast_1p32V_m40C
 POWER_ARGS_continuous_1 := -D workload=state=continuous,taps=1,seed=1
+POWER_ARGS_continuous_1_compression_fft := $(POWER_ARGS_continuous_1) -D from=period_start_ns \
+	-D to=period_output_end_ns
+POWER_ARGS_continuous_1_compression := $(POWER_ARGS_continuous_1) -D from=period_output_end_ns -D to=period_end_ns
 POWER_ARGS_idle := -D workload=state=idle,seed=1 -D from=idle_start_ns -D to=idle_end_ns
 POWER_ARGS_reset := -D workload=state=reset,seed=1 -D from=reset_start_ns -D to=reset_end_ns
 
@@ -178,11 +185,14 @@ power-tables: power-units power-states
 POWER_SRAM_DIR := $(POWER_DIR)/sram
 POWER_SRAM_LIBS := $(addprefix $(SRAM_LIB_DIR)/RM_IHPSG13_1P_,64x64_c2_bm_bist_typ_1p20V_25C.lib \
 	1024x64_c2_bm_bist_typ_1p20V_25C.lib)
-POWER_SRAM_WINDOWS := continuous_40 continuous_40_compression_fft continuous_40_compression continuous_1 idle reset
+POWER_SRAM_WINDOWS := continuous_40 continuous_40_compression_fft continuous_40_compression continuous_1 \
+	continuous_1_compression_fft continuous_1_compression idle reset
 POWER_SRAM_RUN_continuous_40 := +state=continuous +taps=40 +seed=1
 POWER_SRAM_RUN_continuous_40_compression_fft := $(POWER_SRAM_RUN_continuous_40)
 POWER_SRAM_RUN_continuous_40_compression := $(POWER_SRAM_RUN_continuous_40)
 POWER_SRAM_RUN_continuous_1 := +state=continuous +taps=1 +seed=1
+POWER_SRAM_RUN_continuous_1_compression_fft := $(POWER_SRAM_RUN_continuous_1)
+POWER_SRAM_RUN_continuous_1_compression := $(POWER_SRAM_RUN_continuous_1)
 POWER_SRAM_RUN_idle := +state=idle +seed=1
 POWER_SRAM_RUN_reset := +state=reset +seed=1
 POWER_SRAM_FROM_continuous_40 := steady_start_ns
@@ -193,6 +203,10 @@ POWER_SRAM_FROM_continuous_40_compression := period_output_end_ns
 POWER_SRAM_TO_continuous_40_compression := period_end_ns
 POWER_SRAM_FROM_continuous_1 := steady_start_ns
 POWER_SRAM_TO_continuous_1 := steady_end_ns
+POWER_SRAM_FROM_continuous_1_compression_fft := period_start_ns
+POWER_SRAM_TO_continuous_1_compression_fft := period_output_end_ns
+POWER_SRAM_FROM_continuous_1_compression := period_output_end_ns
+POWER_SRAM_TO_continuous_1_compression := period_end_ns
 POWER_SRAM_FROM_idle := idle_start_ns
 POWER_SRAM_TO_idle := idle_end_ns
 POWER_SRAM_FROM_reset := reset_start_ns
@@ -201,7 +215,11 @@ POWER_SRAM_STATES := frame=$(POWER_SRAM_DIR)/frame.log continuous_40=$(POWER_SRA
 	continuous_40_compression_fft=$(POWER_SRAM_DIR)/continuous_40_compression_fft.log \
 	continuous_40_compression=$(POWER_SRAM_DIR)/continuous_40_compression.log \
 	continuous_40_period=$(POWER_SRAM_DIR)/continuous_40_compression_fft.log+$(POWER_SRAM_DIR)/continuous_40_compression.log \
-	continuous_1=$(POWER_SRAM_DIR)/continuous_1.log idle=$(POWER_SRAM_DIR)/idle.log reset=$(POWER_SRAM_DIR)/reset.log
+	continuous_1=$(POWER_SRAM_DIR)/continuous_1.log \
+	continuous_1_compression_fft=$(POWER_SRAM_DIR)/continuous_1_compression_fft.log \
+	continuous_1_compression=$(POWER_SRAM_DIR)/continuous_1_compression.log \
+	continuous_1_period=$(POWER_SRAM_DIR)/continuous_1_compression_fft.log+$(POWER_SRAM_DIR)/continuous_1_compression.log \
+	idle=$(POWER_SRAM_DIR)/idle.log reset=$(POWER_SRAM_DIR)/reset.log
 power_sram_estimate = python3 scripts/sram_energy.py --liberty $(1) --period-ns $(POWER_PERIOD_NS) --instances 6 \
 	--out $(2) $(3)
 

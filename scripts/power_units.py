@@ -22,6 +22,11 @@ A second table splits the repair buffers by the unit that their cones reach, by 
 script fails on a line of the power listing that it cannot read, on an instance that the
 netlist and the listing do not both hold, and when its total differs from the report's
 power_mw or its internal, switching and leakage totals from the report's.
+
+With --states, the two parts of a continuous state's period (STATE_compression_fft and
+STATE_compression, consecutive windows of one run) give one more row, over the period: their
+energies and lengths added up. Parts of other runs or corners, or windows that do not meet,
+fail.
 """
 
 import json
@@ -196,6 +201,8 @@ STATE_NAMES = {
     'continuous_40_compression_fft': 'continuous, 40 taps: FFT running',
     'continuous_40_compression': 'continuous, 40 taps: FFT done',
     'continuous_1': 'continuous, 1 tap',
+    'continuous_1_compression_fft': 'continuous, 1 tap: FFT running',
+    'continuous_1_compression': 'continuous, 1 tap: FFT done',
     'idle': 'idle',
     'reset': 'reset held',
     'continuous_40_fast': 'continuous, 40 taps, fast corner',
@@ -211,6 +218,7 @@ def states(out_path, entries):
              '   * - State', '     - Run', '     - Window (ns)', '     - Cycles', '     - Corner',
              '     - One instance (mW)', '     - Two instances (mW)', '     - Energy in the window (nJ)']
     continuous = []
+    parts = {}
     for entry in entries:
         key, _, folder = entry.partition('=')
         if not folder:
@@ -253,10 +261,36 @@ def states(out_path, entries):
                   f'     - {figures["workload_energy_nj"]:,.0f}']
         if re.match(r'continuous_\d+$', key):
             continuous.append((power, STATE_NAMES.get(key, key)))
+        if re.match(r'continuous_\d+_compression(_fft)?$', key):
+            parts[key] = (total.group(1), total.group(3), start, end, figures['workload_ns'], cycles,
+                          figures['workload_energy_nj'])
+
+    # a period over its two parts: the energies and lengths of the two windows added up
+    periods = []
+    for key in sorted(parts):
+        match = re.match(r'(continuous_\d+)_compression_fft$', key)
+        if not match or f'{match.group(1)}_compression' not in parts:
+            continue
+        first, second = parts[key], parts[f'{match.group(1)}_compression']
+        if first[:2] != second[:2] or abs(first[3] - second[2]) > 0.001:
+            fail(f'{match.group(1)}: the two parts of the period are not one run and corner or not consecutive '
+                 f'({first[3]} and {second[2]} ns)')
+        energy = first[6] + second[6]
+        power = energy / (first[4] + second[4]) * 1000
+        base = STATE_NAMES.get(match.group(1), match.group(1))
+        name = base + ', over the two parts of a period'
+        periods.append((power, base))
+        lines += [f'   * - {name}', f'     - ``{first[0]}``', f'     - {first[2]:,.0f} to {second[3]:,.0f}, two windows',
+                  f'     - {first[5] + second[5]:,}', f'     - {first[1]}', f'     - {power:.2f}',
+                  f'     - {2 * power:.2f}', f'     - {energy:,.0f}']
     if continuous:
         power, name = max(continuous)
         lines += ['', f'The largest continuous state is {name}: {power:.2f} mW for one instance and '
                   f'{2 * power:.2f} mW for two.']
+    if periods:
+        power, name = max(periods)
+        lines += ['', f'The largest continuous state over the two parts of a period is {name}: {power:.2f} mW '
+                  f'for one instance and {2 * power:.2f} mW for two.']
     with open(out_path, 'w') as stream:
         stream.write('\n'.join(lines) + '\n')
     print(f'power_units: {len(entries)} states; wrote {out_path}')

@@ -30,7 +30,10 @@ STATES = {
     'continuous_40_compression_fft': 'continuous, 40 taps, part 1: compression and FFT',
     'continuous_40_compression': 'continuous, 40 taps, part 2: compression only',
     'continuous_40_period': 'continuous, 40 taps, one period over its two parts',
-    'continuous_1': 'continuous, 1 tap',
+    'continuous_1': 'continuous, 1 tap, three frames',
+    'continuous_1_compression_fft': 'continuous, 1 tap, part 1: compression and FFT',
+    'continuous_1_compression': 'continuous, 1 tap, part 2: compression only',
+    'continuous_1_period': 'continuous, 1 tap, one period over its two parts',
     'idle': 'idle',
     'reset': 'reset held',
 }
