@@ -16,7 +16,9 @@ ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 # on the final 1.0 database and release 1.2 by the metal-only change on the final 1.1 database;
 # each is signed off with its own configuration.
 RELEASE ?= 2.1
-GRADE_RELEASES := 2.0 2.0.1 2.1
+GRADE_RELEASES := 2.0 2.0.1 2.1 3.0
+# the releases with the coefficient bank: 2.1, and 3.0, 2.1's netlist on a compact outline
+BANK_RELEASES := 2.1 3.0
 # the design file, netlist constraints and settings of the layout stages: release 1.0's unless
 # the grade's are given below
 DESIGN_FILE := design.json
@@ -49,6 +51,12 @@ export FLOW_PIN_ROWS := 2
 export FLOW_ROUTE_SETUP_MARGIN :=
 export FLOW_SPARE_TARGET :=
 export FLOW_PORT_CELLS_AT_PINS := 0
+export FLOW_COMPACT := 0
+export FLOW_SPARE_COUNT :=
+export FLOW_SPARE_LIMIT :=
+export FLOW_SPARE_REACH :=
+export FLOW_CHANNEL_ROWS :=
+export FLOW_COLUMN_SHIFT :=
 export CLOCK_SRAM_LEAD :=
 export CLOCK_SLEW_LIMIT :=
 export CHECK_SRAM_CAPTURE :=
@@ -95,8 +103,9 @@ HANDOFF_DIR := $(BUILD)/g201/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full_2_0_1
 CHECK_DIR := $(BUILD)/checks_2_0_1
 endif
-# Release 2.1: the grade with the coefficient bank, a new layout with the power recovery settings
-ifeq ($(RELEASE),2.1)
+# Release 2.1: the grade with the coefficient bank, a new layout with the power recovery settings;
+# release 3.0 starts from the same settings
+ifneq ($(filter $(BANK_RELEASES),$(RELEASE)),)
 GRADE_DIR := $(BUILD)/g21
 SYNTH_DIR := $(GRADE_DIR)/synth
 LAYOUT_DIR := $(GRADE_DIR)/layout
@@ -107,7 +116,7 @@ HANDOFF_DIR := $(GRADE_DIR)/handoff
 SIGNOFF_RUN := $(SIGNOFF_DIR)/full_2_1
 CHECK_DIR := $(BUILD)/checks_2_1
 RELEASE_DESIGN := grade/2_1/design.json
-COMMITTED_VIEW_DIR := views
+COMMITTED_VIEW_DIR := views/release_2_1
 # the coefficient bank's slices under the coefficient SRAMs, at this placement density
 export FLOW_BANK_DENSITY := 0.6
 # power recovery: the cells behind the clock gates sized down after the builder to this slew
@@ -147,6 +156,33 @@ export FLOW_PORT_CELLS_AT_PINS := 1
 # release 1.0's outline with 2.1's netlist, the bank included: 56.0% at the start
 export CHECK_START_UTILIZATION := 56.0
 endif
+# Release 3.0: release 2.1's netlist on a compact outline for the chip's revised slot, with a
+# floorplan of its own (flow/floorplan.tcl, FLOW_COMPACT), in folders of its own
+ifeq ($(RELEASE),3.0)
+GRADE_DIR := $(BUILD)/g30
+SYNTH_DIR := $(GRADE_DIR)/synth
+LAYOUT_DIR := $(GRADE_DIR)/layout
+CONFIG := signoff/$(DESIGN)_3_0.toml
+FINAL_DIR := $(LAYOUT_DIR)
+HANDOFF_DIR := $(GRADE_DIR)/handoff
+SIGNOFF_RUN := $(SIGNOFF_DIR)/full_3_0
+CHECK_DIR := $(BUILD)/checks_3_0
+COMMITTED_VIEW_DIR := views
+export FLOW_COMPACT := 1
+# the channel between the corner-turn rows in rows of 3.78 um, and the corner-turn columns'
+# shift east of the middle (um), which widens the west strip for the window
+export FLOW_CHANNEL_ROWS := 50
+export FLOW_COLUMN_SHIFT := 100.0
+# release 2.1's 61 spare groups, centres planned within 136 um of every cell so that each cell is
+# within 140 um of a group's centre once placed (review finding CD-4)
+export FLOW_SPARE_COUNT := 61
+export FLOW_SPARE_TARGET := 136
+export FLOW_SPARE_LIMIT := 140
+# a group's cells within 60 um of its target (50 um in release 2.1)
+export FLOW_SPARE_REACH := 60
+# 70% at the start, the outline's sizing (review finding CD-3)
+export CHECK_START_UTILIZATION := 70.0
+endif
 else ifeq ($(RELEASE),1.0)
 CONFIG := signoff/$(DESIGN)_1_0.toml
 FINAL_DIR := $(LAYOUT_DIR)
@@ -184,7 +220,7 @@ RELEASE_DESIGN := eco/1_2/design.json
 RELEASE_TESTS := $(BUILD)/eco12/src/tests
 RELEASE_SRC := eco12-src
 else
-$(error RELEASE is 2.1, 2.0.1, 2.0, 1.2, 1.1 or 1.0)
+$(error RELEASE is 3.0, 2.1, 2.0.1, 2.0, 1.2, 1.1 or 1.0)
 endif
 FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
 RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
@@ -210,11 +246,12 @@ SRAM_VIEWS := $(foreach size,1024x64 64x64,$(foreach corner,slow_1p08V_125C fast
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl $(SRAM_VIEWS)
 # the grade's settings and the scripts that only its placement reads, in the stages' stamps
 GRADE_SETTINGS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)), grade $(FLOW_SIGNOFF_RC) $(FLOW_SHARE_TIES) $(FLOW_SPARES) \
-	$(CTS_SRAM_LEAD) $(CTS_SHARED_LANE_LEAVES) $(FLOW_HOLD_PORT_BUFFERS))$(if $(filter 2.1,$(RELEASE)), $(FLOW_BANK_DENSITY) \
+	$(CTS_SRAM_LEAD) $(CTS_SHARED_LANE_LEAVES) $(FLOW_HOLD_PORT_BUFFERS))$(if $(filter $(BANK_RELEASES),$(RELEASE)), $(FLOW_BANK_DENSITY) \
 	$(CTS_SINK_SLEW) $(CTS_LEAF_CAP_SHARE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_SPARE_TARGET) $(FLOW_PORT_CELLS_AT_PINS) \
 	$(CTS_BRANCH_OPTIONS_ONLY) $(CTS_SRAM_PIN_BUFFER) $(CTS_GATED_LANES) $(FLOW_CLOCK_SKEW) $(FLOW_CLOCK_SLEW) $(FLOW_PIN_ROWS) \
 	$(CTS_ROOT_BESIDE_GATE) $(FLOW_CLOCK_LEAD) $(FLOW_WINDOW_JOIN) $(CTS_HOLD_CAPTURE) $(FLOW_SCAN_RESET_BOUND) \
-	$(FLOW_ECO_ROUNDS))
+	$(FLOW_ECO_ROUNDS))$(if $(filter 3.0,$(RELEASE)), compact $(FLOW_COMPACT) \
+	$(FLOW_SPARE_COUNT) $(FLOW_SPARE_LIMIT) $(FLOW_SPARE_REACH) $(FLOW_CHANNEL_ROWS) $(FLOW_COLUMN_SHIFT))
 GRADE_PLACE_SCRIPTS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),flow/ties.tcl flow/eco_spares.tcl)
 
 export LAYOUT_DIR WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN
@@ -334,7 +371,7 @@ COMMITTED_VIEWS := $(addprefix $(COMMITTED_VIEW_DIR)/$(DESIGN),_slow.lib _fast.l
 # the abstract of release 1.0 stands for releases 1.0 to 1.2, which rebuild it unchanged; the
 # grade has its own, release 2.0.1 the revised one (views/release_2_0_1) and release 2.1 its own
 # in views/
-COMMITTED_LEF := $(if $(filter 2.1,$(RELEASE)),views,$(if $(filter 2.0.1,$(RELEASE)),views/release_2_0_1,$(if $(filter 2.0,$(RELEASE)),views/release_2_0,views/release_1_2)))/$(DESIGN).lef
+COMMITTED_LEF := $(if $(filter 3.0,$(RELEASE)),views,$(if $(filter 2.1,$(RELEASE)),views/release_2_1,$(if $(filter 2.0.1,$(RELEASE)),views/release_2_0_1,$(if $(filter 2.0,$(RELEASE)),views/release_2_0,views/release_1_2))))/$(DESIGN).lef
 COMMITTED_VIEWS += $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(COMMITTED_LEF))
 VIEW_NOTE := generated from the final layout by make handoff and committed by make views; do not edit
 VIEW_SETTINGS := VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=$(FINAL_STAGE) LAYOUT_DIR=$(FINAL_DIR)
@@ -367,7 +404,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 else
 $(HANDOFF_DIR)/views.sha256: FORCE | $(FINAL).gds
 	$(call stamp,$(FINAL).odb $(FINAL).def $(FINAL).gds $(FLOW_SCRIPTS) \
-		flow/views.tcl $(if $(filter 2.1,$(RELEASE)),flow/abstract.tcl) $(sort $(FUNC_SDC_INPUTS) constraints/shift.sdc $(SHIFT_SDC)),)
+		flow/views.tcl $(if $(filter $(BANK_RELEASES),$(RELEASE)),flow/abstract.tcl) $(sort $(FUNC_SDC_INPUTS) constraints/shift.sdc $(SHIFT_SDC)),)
 
 # Release 2.1 opens its abstract as release 2.0.1 does: the whole-layer abstract that the abstract
 # writer makes stays in $(HANDOFF_DIR)/whole, and flow/abstract.tcl writes the hand-off's from it.
@@ -384,7 +421,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/views.sha256
 	VIEW=netlist $(VIEW_SETTINGS) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/netlist.log)
 	VIEW=abstract $(VIEW_SETTINGS) $(call layout,flow/views.tcl,$(HANDOFF_DIR)/abstract.log)
 	sed -i -e '1i # $(VIEW_NOTE)' -e '/^# generated-by: /d' $(HANDOFF_DIR)/$(DESIGN).lef
-	$(if $(filter 2.1,$(RELEASE)),$(open_abstract))
+	$(if $(filter $(BANK_RELEASES),$(RELEASE)),$(open_abstract))
 	{ $(if $(filter-out constraints/func.sdc,$(FUNC_SDC)),grep -v '^source ' $(FUNC_SDC);) grep -v set_driving_cell constraints/func.sdc; } \
 		> $(HANDOFF_DIR)/timing_model.sdc
 	for corner in slow fast; do \
@@ -408,10 +445,13 @@ endif
 VIEW_CHECKS := abstract:lef constraints:func constraints:shift flat:slow flat:fast model:slow model:fast
 VIEW_CHECK_DIR := $(HANDOFF_DIR)/check
 VIEW_NOTES ?= doc/integration.rst
+# the notes' section with the release's pin table, and release 3.0's outline (um)
+VIEW_NOTES_SECTION := $(if $(filter 3.0,$(RELEASE)),Outline and pins,Outline and pins of releases 1.0 to 2.1)
+VIEW_DIE := $(if $(filter 3.0,$(RELEASE)),2009.76 1266.30)
 # Release 2.0.1's abstract opens around its pins and straps, each opening as the check recomputes
 # it, and keeps release 2.0's pin sections; the others cover each layer whole.
-ABSTRACT_RULE := $(if $(filter 2.0.1 2.1,$(RELEASE)),open,whole)
-ABSTRACT_BASE := $(if $(filter 2.0.1,$(RELEASE)),$(GRADE_ABSTRACT),$(if $(filter 2.1,$(RELEASE)),$(HANDOFF_DIR)/whole/$(DESIGN).lef))
+ABSTRACT_RULE := $(if $(filter 2.0.1 $(BANK_RELEASES),$(RELEASE)),open,whole)
+ABSTRACT_BASE := $(if $(filter 2.0.1,$(RELEASE)),$(GRADE_ABSTRACT),$(if $(filter $(BANK_RELEASES),$(RELEASE)),$(HANDOFF_DIR)/whole/$(DESIGN).lef))
 
 $(HANDOFF_DIR)/check_views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl $(VIEW_NOTES) $(FUNC_SDC) $(ABSTRACT_BASE)
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -419,7 +459,8 @@ $(HANDOFF_DIR)/check_views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl $(VIEW_
 	@status=0; for check in $(VIEW_CHECKS); do \
 		step=$${check%%:*}; arg=$${check#*:}; log=$(VIEW_CHECK_DIR)/$${step}_$$arg.log; \
 		CHECK_STEP=$$step CHECK_ARG=$$arg VIEW_DIR=$(HANDOFF_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) \
-			CHECK_SDC=$(FUNC_SDC) CHECK_NOTES=$(VIEW_NOTES) CHECK_ABSTRACT_RULE=$(ABSTRACT_RULE) \
+			CHECK_SDC=$(FUNC_SDC) CHECK_NOTES=$(VIEW_NOTES) CHECK_NOTES_SECTION='$(VIEW_NOTES_SECTION)' \
+			CHECK_DIE='$(VIEW_DIE)' CHECK_ABSTRACT_RULE=$(ABSTRACT_RULE) \
 			CHECK_ABSTRACT_BASE=$(ABSTRACT_BASE) $(OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
 		grep -E '^(MISS|check_views|Error)' $$log >> $@.new; \
 		grep -q "^check_views $$step $$arg: pass" $$log || status=1; \
@@ -479,6 +520,24 @@ signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RE
 	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
 	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
 
+# Release 3.0's floorplan table (doc/floorplan_3_0.rst, committed): each region and free part of
+# the compact floorplan at the start, placed and final, against release 2.1's final layout. The
+# script must fail on a copy of the floorplan without its regions.
+.PHONY: floorplan-table
+
+FLOORPLAN_TABLE_INPUTS := $(BUILD)/g21/layout/6_final.def $(BUILD)/g30/layout/1_floorplan.def \
+	$(BUILD)/g30/layout/3_place.def $(BUILD)/g30/layout/6_final.def
+
+floorplan-table: scripts/floorplan_table.py
+	@for input in $(FLOORPLAN_TABLE_INPUTS); do test -s $$input || { echo "MISS: no $$input"; exit 1; }; done
+	@mkdir -p $(BUILD)/g30/floorplan_probe
+	@sed '/^REGIONS/,/^END REGIONS/d' $(BUILD)/g30/layout/1_floorplan.def > $(BUILD)/g30/floorplan_probe/no_regions.def
+	@if python3 scripts/floorplan_table.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(word 1,$(FLOORPLAN_TABLE_INPUTS)) \
+		$(BUILD)/g30/floorplan_probe/no_regions.def $(wordlist 3,4,$(FLOORPLAN_TABLE_INPUTS)) \
+		$(BUILD)/g30/floorplan_probe/table.rst; then echo "floorplan-table: FAIL, a floorplan without regions was taken"; exit 1; \
+	else echo "floorplan-table: a floorplan without regions fails, as it must"; fi
+	python3 scripts/floorplan_table.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(FLOORPLAN_TABLE_INPUTS) doc/floorplan_3_0.rst
+
 # The grade's pins take the places and shapes of release 1.2's (grade/pins.tcl, committed)
 .PHONY: grade-pins
 
@@ -517,7 +576,7 @@ signoff-timing: $(FINAL).odb
 # sign-off of the constraints on the placed design of the layout stages' release (2.0, or 1.0
 # for releases 1.x), in every mode
 EARLY_CONFIG := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(CONFIG),signoff/$(DESIGN)_1_0.toml)
-EARLY_RUN := $(if $(filter 2.1,$(RELEASE)),early_2_1,$(if $(filter $(GRADE_RELEASES),$(RELEASE)),early_2_0,early))
+EARLY_RUN := $(if $(filter 3.0,$(RELEASE)),early_3_0,$(if $(filter 2.1,$(RELEASE)),early_2_1,$(if $(filter $(GRADE_RELEASES),$(RELEASE)),early_2_0,early)))
 early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(EARLY_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_DIR)/$(EARLY_RUN)
 

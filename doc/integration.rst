@@ -516,6 +516,65 @@ Release 1.1 spare cell groups
 Outline and pins
 ----------------
 
+Release 3.0's outline and pin spans. Releases 1.0 to 2.1 have the outline and
+spans of the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - macro outline (die)
+     - 2,009.76 x 1,266.30 um, 2.54 mm2
+   * - core
+     - 1,989.60 x 1,243.62 um, 1.6 to 1, 10.08 um in from the west and
+       east edges and 11.34 um from the south and north edges
+   * - signal layers
+     - Metal1 to Metal5
+   * - supply pins
+     - TopMetal1
+   * - free for the chip over the macro
+     - TopMetal2
+
+Pins stand on three edges, in release 2.1's order along each edge. The spans
+below are fixed by the floorplan and are given from the lower-left corner of
+the outline; every pin shape lies wholly within its span. The pin positions
+inside each span come from the layout, and the LEF is the reference for them.
+The view check reads this table and checks every pin of the LEF against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span (um)
+     - Layer
+   * - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``
+     - west
+     - y 546.76 to 1,165.36
+     - Metal3
+   * - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser[7:0]``, ``m_axis_tready``
+     - east
+     - y 357.80 to 526.76
+     - Metal3
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
+       ``cfg_ack``, ``cfg_rdata[31:0]``
+     - north
+     - x 880.12 to 995.12
+     - Metal4
+   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - north, at the middle
+     - x 995.12 to 1,015.12
+     - Metal4
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - x 1,015.12 to 1,130.12
+     - Metal4
+
+Outline and pins of releases 1.0 to 2.1
+---------------------------------------
+
 .. list-table::
    :header-rows: 1
 

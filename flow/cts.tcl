@@ -18,9 +18,17 @@ set gap_right 1e9
 set channel_bottom 0.0
 set channel_top 1e9
 set band_bottom 0.0
+set columns_left 1e9
+foreach inst $corner_turn {
+    set columns_left [expr {min($columns_left, [[$inst getBBox] xMin] * $to_um)}]
+}
+# the columns by their places: release 3.0's stand east of the core's middle
+set columns_right 0.0
+foreach inst $corner_turn { set columns_right [expr {max($columns_right, [[$inst getBBox] xMax] * $to_um)}] }
+set columns_middle [expr {($columns_left + $columns_right) / 2}]
 foreach inst $corner_turn {
     set box [$inst getBBox]
-    if {[$box xMax] * $to_um < $middle} {
+    if {[$box xMax] * $to_um < $columns_middle} {
         set gap_left [expr {max($gap_left, [$box xMax] * $to_um)}]
     } else {
         set gap_right [expr {min($gap_right, [$box xMin] * $to_um)}]
@@ -90,13 +98,17 @@ set west [add_clock_buffer clock_west sg13g2_buf_16 $trunk [expr {$gap_x - 10.0}
 set east [add_clock_buffer clock_east sg13g2_buf_16 $trunk [expr {$gap_x + 10.0}] $channel_y]
 
 # Each sink of clk moves to the branch of its place: the north band (lanes, window, coefficient
-# SRAMs and registers), else the west or east half of the channel with its two SRAMs.
+# SRAMs and registers), else the west or east half of the channel with its two SRAMs. Release 3.0
+# (FLOW_COMPACT): the west strip beside the upper corner-turn row, where the window stands, joins
+# the north band's branch, the shortest from the root; on the channel's west branch the window
+# would be about 2,000 um of clock path from the root (review finding CD-6).
+set compact [expr {[info exists ::env(FLOW_COMPACT)] && $::env(FLOW_COMPACT)}]
 set counts [dict create [$north getName] 0 [$west getName] 0 [$east getName] 0]
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] - x y
     set x [expr {$x * $to_um}]
     set y [expr {$y * $to_um}]
-    if {$y > $band_bottom} {
+    if {$y > $band_bottom || ($compact && $x < $columns_left && $y > $channel_top)} {
         set branch $north
     } elseif {$x < $gap_x} {
         set branch $west

@@ -231,6 +231,21 @@ for {set round 0} {$round < $eco_rounds && [eco_misses]} {incr round} {
         if {$larger ne "" && [lsearch -exact $changed $inst] < 0} {
             replace_cell [$inst getName] $larger
             lappend changed $inst
+        } elseif {$larger eq "" && [lsearch -exact $changed $inst] < 0 && ![[$inst getMaster] isBlock]} {
+            # A logic cell, which has no larger size here, gets a buffer beside it that drives the
+            # wire (release 3.0: a NOR2 drove 1,300 um to a repair buffer at its far loads).
+            set output ""
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
+            }
+            if {$output eq ""} continue
+            set buffer [insert_buffer -net [$output getName] -buffer_cell sg13g2_buf_4 \
+                -buffer_name limit_buffer -net_name limit]
+            set buffer [$block findInst [get_full_name $buffer]]
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend changed $inst $buffer
         }
     }
     foreach inst [setup_path_drivers] {

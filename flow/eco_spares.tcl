@@ -179,7 +179,7 @@ proc spare_update_distances {distances cells x y} {
 # Group centres: a regular grid at about PITCH over the core, each point moved to the nearest
 # valid place within half a pitch or dropped, and then a centre added where cells are still
 # further than TARGET from every centre, at the middle of those cells.
-proc spare_centres {cells pitch target} {
+proc spare_centres {cells pitch target {group_count ""}} {
     set block [ord::get_db_block]
     set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
     set core [$block getCoreArea]
@@ -269,6 +269,27 @@ proc spare_centres {cells pitch target} {
     set distances [lrepeat [llength $cells] 1e9]
     foreach centre $centres { set distances [spare_update_distances $distances $cells {*}$centre] }
 
+    # A given count of groups: while there are fewer, one more at the valid place nearest the cell
+    # farthest from every centre
+    if {$group_count ne ""} {
+        if {[llength $centres] > $group_count} {
+            error "spares: [llength $centres] group centres are needed within $target um, over the count of $group_count"
+        }
+        while {[llength $centres] < $group_count} {
+            set worst 0
+            set index 0
+            foreach distance $distances {
+                if {$distance > [lindex $distances $worst]} { set worst $index }
+                incr index
+            }
+            lassign [lindex $cells $worst] worst_x worst_y
+            set found [spare_nearest_valid $worst_x $worst_y $target]
+            if {$found eq ""} { error "spares: no valid group centre within $target um of the cell at $worst_x $worst_y" }
+            lappend centres $found
+            set distances [spare_update_distances $distances $cells {*}$found]
+        }
+    }
+
     # south to north, then west to east, rounded to the site grid and a row origin
     set sorted [lsort -real -index 0 $centres]
     set sorted [lsort -real -index 1 [lmap centre $sorted {
@@ -296,7 +317,7 @@ proc spare_inst_centre {inst to_um} {
 # The block is open, every cell in it placed; fillers are removed and put back. PITCH is the grid of group
 # centres (um), TARGET the distance that fill-in centres reach, LIMIT the largest distance that
 # passes. Returns the spare instances.
-proc place_spare_groups {{listing ""} {pitch 200.0} {target 150.0} {limit 160.0}} {
+proc place_spare_groups {{listing ""} {pitch 200.0} {target 150.0} {limit 160.0} {group_count ""}} {
     if {$listing eq ""} { set listing $::layout_dir/spares.txt }
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -354,7 +375,7 @@ proc place_spare_groups {{listing ""} {pitch 200.0} {target 150.0} {limit 160.0}
     }]]
 
     # the plan, measured from the centres before any cell is made
-    lassign [spare_centres $cells $pitch $target] centres planned
+    lassign [spare_centres $cells $pitch $target $group_count] centres planned
     puts [format "spares: %d group centres at a pitch of %.0f um, planned largest distance %.1f um" \
         [llength $centres] $pitch $planned]
     if {$planned > $limit} { error [format "spares: planned largest distance %.1f um is over %.0f um" $planned $limit] }
@@ -474,6 +495,7 @@ proc place_spare_groups {{listing ""} {pitch 200.0} {target 150.0} {limit 160.0}
     set kinds [dict create]
     set tie_cells 0
     set displacement 0.0
+    set farthest ""
     set file [open $listing w]
     puts $file "# spare cell groups: group, centre (um), cells as name cell x y (um, lower left)"
     foreach item $groups {
@@ -485,7 +507,11 @@ proc place_spare_groups {{listing ""} {pitch 200.0} {target 150.0} {limit 160.0}
             lassign [spare_inst_centre $inst $to_um] cx cy
             set sum_x [expr {$sum_x + $cx}]
             set sum_y [expr {$sum_y + $cy}]
-            set displacement [expr {max($displacement, hypot($cx - [lindex $target 0], $cy - [lindex $target 1]))}]
+            set moved [expr {hypot($cx - [lindex $target 0], $cy - [lindex $target 1])}]
+            if {$moved > $displacement} {
+                set displacement $moved
+                set farthest [$inst getName]
+            }
             lassign [$inst getLocation] lx ly
             set cell [[$inst getMaster] getName]
             lappend entries [format "%s %s %.2f %.2f" [$inst getName] $cell [expr {$lx * $to_um}] [expr {$ly * $to_um}]]
@@ -506,7 +532,8 @@ proc place_spare_groups {{listing ""} {pitch 200.0} {target 150.0} {limit 160.0}
     puts [format "spares: cells at most %.1f um from their group's target" $displacement]
     puts $summary
     if {$displacement > $::spare_reach} {
-        error [format "spares: the placer took a spare %.1f um from its group's target, over %.0f um" $displacement $::spare_reach]
+        error [format "spares: the placer took a spare %.1f um from its group's target, over %.0f um (%s)" $displacement \
+            $::spare_reach $farthest]
     }
     if {$largest > $limit} { error [format "spares: largest distance %.1f um is over %.0f um" $largest $limit] }
     return $spares

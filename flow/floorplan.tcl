@@ -22,6 +22,19 @@ set row_height 3.78
 set site_width 0.48
 set margin_x [expr {$site_width * 21}]
 set margin_y [expr {$row_height * 3}]
+# Release 3.0 (FLOW_COMPACT): the compact derivative's core of 4,145 sites by 329 rows (1.6 to 1),
+# sized for 70% starting utilization of release 2.1's netlist, with release 1.0's margins. The
+# channel between the corner-turn rows is sized from the FFT engine's placed area in release 2.1
+# (159,319 um2 after layout, 0.58 of a 45-row channel), the rows gained going to the north band.
+# The coefficient SRAMs stand one each side of the north-middle strip against the north edge,
+# pins south, each over the two lanes whose bits it holds and their bank slices; the window takes
+# the west strip beside the upper corner-turn row and the band's west end.
+set compact [expr {[info exists ::env(FLOW_COMPACT)] && $::env(FLOW_COMPACT)}]
+if {$compact} {
+    set core_width [expr {4145 * $site_width}]
+    set core_height [expr {329 * $row_height}]
+    set channel [expr {$::env(FLOW_CHANNEL_ROWS) * $row_height}]
+}
 
 # the starting utilization of the scan-inserted netlist: every flop counted as its scan twin
 set cell_area 0.0
@@ -82,9 +95,15 @@ proc on_grid {value pitch origin} {
     expr {$origin + $pitch * round(($value - $origin) / $pitch)}
 }
 
-# corner turn: columns either side of the gap, lower row mirrored (pins up), upper row pins down
-set west [on_grid [expr {$middle - $column_gap / 2 - $sram_width}] $site_width $core_left]
-set east [on_grid [expr {$middle + $column_gap / 2}] $site_width $core_left]
+# corner turn: columns either side of the gap, lower row mirrored (pins up), upper row pins down.
+# Release 3.0: the columns stand FLOW_COLUMN_SHIFT um east of the middle, so that the west strip
+# takes the window as one rectangle; the east strip keeps room for the output logic.
+set column_shift 0.0
+if {$compact} {
+    set column_shift $::env(FLOW_COLUMN_SHIFT)
+}
+set west [on_grid [expr {$middle - $column_gap / 2 - $sram_width + $column_shift}] $site_width $core_left]
+set east [on_grid [expr {$middle + $column_gap / 2 + $column_shift}] $site_width $core_left]
 set lower $core_bottom
 set upper [on_grid [expr {$core_bottom + $sram_height + $channel}] $row_height $core_bottom]
 set corner_turn_top [expr {$upper + $sram_height}]
@@ -94,25 +113,47 @@ foreach inst $corner_turn x [list $west $west $east $east] y [list $lower $upper
 }
 
 # coefficient SRAMs: north-west, face to face, east edge at the free strip
-set coefficient_x [on_grid [expr {$middle - $strip / 2 - $sram_width}] $site_width $core_left]
-set coefficient_upper [on_grid [expr {$core_top - $coefficient_height}] $row_height $core_bottom]
-if {$coefficient_upper + $coefficient_height > $core_top} {
-    set coefficient_upper [expr {$coefficient_upper - $row_height}]
-}
-set coefficient_lower [on_grid [expr {$coefficient_upper - $coefficient_channel - $coefficient_height}] \
-    $row_height $core_bottom]
-place_macro -macro_name [[lindex $coefficient 0] getName] -location [list $coefficient_x $coefficient_upper] \
-    -orientation R0 -exact
-# Release 2.1 (FLOW_BANK_DENSITY): the lower SRAM faces its pins south, to the bank and the
-# lanes that it serves, so that only the upper SRAM's pins share the channel between them.
-set coefficient_lower_orientation MX
-if {[info exists ::env(FLOW_BANK_DENSITY)] && $::env(FLOW_BANK_DENSITY) ne ""} {
-    set coefficient_lower_orientation R0
-}
-place_macro -macro_name [[lindex $coefficient 1] getName] -location [list $coefficient_x $coefficient_lower] \
-    -orientation $coefficient_lower_orientation -exact
-if {$coefficient_x < $core_left || $coefficient_lower < $corner_turn_top + $halo} {
-    error "floorplan: the coefficient SRAMs do not fit the north-west corner"
+if {$compact} {
+    # Release 3.0: one each side of the strip against the north edge, pins south; the first holds
+    # the lower lanes' bits, the second the upper lanes'
+    set coefficient_y [on_grid [expr {$core_top - $coefficient_height}] $row_height $core_bottom]
+    if {$coefficient_y + $coefficient_height > $core_top} {
+        set coefficient_y [expr {$coefficient_y - $row_height}]
+    }
+    set coefficient_west [on_grid [expr {$middle - $strip / 2 - $sram_width}] $site_width $core_left]
+    set coefficient_east [on_grid [expr {$middle + $strip / 2}] $site_width $core_left]
+    foreach inst $coefficient x [list $coefficient_west $coefficient_east] {
+        place_macro -macro_name [$inst getName] -location [list $x $coefficient_y] -orientation R0 -exact
+    }
+    if {$coefficient_west < $core_left || $coefficient_east + $sram_width > $core_right
+            || $coefficient_y < $corner_turn_top + $halo} {
+        error "floorplan: the coefficient SRAMs do not fit the north band"
+    }
+    # names that the window, pins and slices below share with release 2.1's arrangement
+    set coefficient_x $coefficient_west
+    set coefficient_lower $coefficient_y
+    set coefficient_upper $coefficient_y
+} else {
+    set coefficient_x [on_grid [expr {$middle - $strip / 2 - $sram_width}] $site_width $core_left]
+    set coefficient_upper [on_grid [expr {$core_top - $coefficient_height}] $row_height $core_bottom]
+    if {$coefficient_upper + $coefficient_height > $core_top} {
+        set coefficient_upper [expr {$coefficient_upper - $row_height}]
+    }
+    set coefficient_lower [on_grid [expr {$coefficient_upper - $coefficient_channel - $coefficient_height}] \
+        $row_height $core_bottom]
+    place_macro -macro_name [[lindex $coefficient 0] getName] -location [list $coefficient_x $coefficient_upper] \
+        -orientation R0 -exact
+    # Release 2.1 (FLOW_BANK_DENSITY): the lower SRAM faces its pins south, to the bank and the
+    # lanes that it serves, so that only the upper SRAM's pins share the channel between them.
+    set coefficient_lower_orientation MX
+    if {[info exists ::env(FLOW_BANK_DENSITY)] && $::env(FLOW_BANK_DENSITY) ne ""} {
+        set coefficient_lower_orientation R0
+    }
+    place_macro -macro_name [[lindex $coefficient 1] getName] -location [list $coefficient_x $coefficient_lower] \
+        -orientation $coefficient_lower_orientation -exact
+    if {$coefficient_x < $core_left || $coefficient_lower < $corner_turn_top + $halo} {
+        error "floorplan: the coefficient SRAMs do not fit the north-west corner"
+    }
 }
 foreach inst [concat $corner_turn $coefficient] { $inst setPlacementStatus FIRM }
 
@@ -139,12 +180,23 @@ if {[info exists ::env(FLOW_BANK_DENSITY)] && $::env(FLOW_BANK_DENSITY) ne ""} {
     set pin_rows [expr {$::env(FLOW_PIN_ROWS) * $row_height}]
     set window_top [expr {$window_top - $pin_rows}]
 }
+# Release 3.0: the window reaches down the west strip to the upper corner-turn row's foot
+# Release 3.0: the window stands in the west strip, down to about the upper corner-turn row's foot
+if {$compact} {
+    set window_bottom $upper
+}
+# Release 3.0: the north spans centre on the Metal4 track nearest the middle, which falls between
+# two tracks on this outline, so that release 2.1's pins keep their places within their spans
+set pin_middle $middle
+if {$compact} {
+    set pin_middle [expr {0.48 * round($middle / 0.48)}]
+}
 set pin_regions [list \
     {s_axis_*} left [expr {$window_bottom + 10}] [expr {$window_top - 10}] \
     {m_axis_*} right [expr {$core_bottom + $sram_height + 10}] [expr {$upper - 10}] \
-    {clk cfg_clk rst_n cfg_rst_n} top [expr {$middle - 10}] [expr {$middle + 10}] \
-    {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} top [expr {$middle - $strip / 2 + 5}] [expr {$middle - 10}] \
-    {scan_*} top [expr {$middle + 10}] [expr {$middle + $strip / 2 - 5}]]
+    {clk cfg_clk rst_n cfg_rst_n} top [expr {$pin_middle - 10}] [expr {$pin_middle + 10}] \
+    {cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} top [expr {$pin_middle - $strip / 2 + 5}] [expr {$pin_middle - 10}] \
+    {scan_*} top [expr {$pin_middle + 10}] [expr {$pin_middle + $strip / 2 - 5}]]
 # the spans of the integration notes; pin centres keep 0.5 um inside them, so that the pins,
 # 0.2 um wide, lie wholly within
 foreach {patterns edge low high} $pin_regions {
@@ -153,7 +205,100 @@ foreach {patterns edge low high} $pin_regions {
 }
 # Release 2.0 (FLOW_PIN_PLACES) takes each pin's place and shape from release 1.2's, within the
 # same spans: the placer would otherwise order them by the new netlist's cells.
-if {[info exists ::env(FLOW_PIN_PLACES)] && $::env(FLOW_PIN_PLACES) ne ""} {
+if {$compact} {
+    # Release 3.0 keeps release 2.1's pins in their order along each edge, each edge's row of pins
+    # moved into its new span: the north row by the shift of the middle, the west row centred in
+    # its span, the east row into its span, closed up where the span is shorter. Each pin keeps
+    # its layer, shape and distance from its edge, on the layer's track grid, at least its old
+    # least distance from its neighbour.
+    set die_width [expr {$core_right + $margin_x}]
+    set die_height [expr {$core_top + $margin_y}]
+    set edge_rows [dict create]
+    set source [open $::env(FLOW_PIN_PLACES)]
+    foreach line [split [read $source] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+                $line -> name layer x y width height]} {
+            error "floorplan: unread pin place: $line"
+        }
+        dict lappend edge_rows $layer [list $name $x $y $width $height]
+    }
+    close $source
+    set north {}
+    set west_row {}
+    set east_row {}
+    foreach pin [dict get $edge_rows Metal4] { lappend north $pin }
+    set east_x 0.0
+    foreach pin [dict get $edge_rows Metal3] { set east_x [expr {max($east_x, [lindex $pin 1])}] }
+    foreach pin [dict get $edge_rows Metal3] {
+        if {[lindex $pin 1] < $east_x / 2} { lappend west_row $pin } else { lappend east_row $pin }
+    }
+    set spans [dict create]
+    foreach {patterns edge low high} $pin_regions { dict set spans [lindex $patterns 0] [list $low $high] }
+    proc move_row {row axis low high pitch {shift ""}} {
+        set row [lsort -real -index [expr {$axis eq "x" ? 1 : 2}] $row]
+        set index [expr {$axis eq "x" ? 1 : 2}]
+        set first [lindex $row 0 $index]
+        set last [lindex $row end $index]
+        set least 1e9
+        for {set i 1} {$i < [llength $row]} {incr i} {
+            set least [expr {min($least, [lindex $row $i $index] - [lindex $row [expr {$i - 1}] $index])}]
+        }
+        set scale [expr {min(1.0, ($high - $low - 2 * $pitch) / ($last - $first))}]
+        if {$shift eq ""} {
+            set shift [expr {($low + $high) / 2 - ($first + $last) / 2 * $scale}]
+        }
+        set placed {}
+        set previous -1e9
+        foreach pin $row {
+            set value [expr {$pitch * round(($shift + [lindex $pin $index] * $scale) / $pitch)}]
+            set value [expr {min(max($value, $pitch * ceil($low / $pitch - 0.001)), $pitch * floor($high / $pitch + 0.001))}]
+            if {$value - $previous < $least - 0.001} {
+                set value [expr {$pitch * ceil(($previous + $least - 0.001) / $pitch)}]
+            }
+            if {$value < $low - 0.001 || $value > $high + 0.001} {
+                error "floorplan: pin [lindex $pin 0] at $value um falls outside its span $low to $high um"
+            }
+            lappend placed [lreplace $pin $index $index $value]
+            set previous $value
+        }
+        return $placed
+    }
+    # north: the row's middle to the spans' middle, on the track grid, each pin in its own span;
+    # a pin's outer edge stays on the die's edge
+    set north_x [lsort -real [lmap pin $north { lindex $pin 1 }]]
+    set shift [expr {0.48 * round(($pin_middle - ([lindex $north_x 0] + [lindex $north_x end]) / 2) / 0.48)}]
+    set placed {}
+    foreach pin [move_row $north x -1e9 1e9 0.48 $shift] {
+        lset pin 2 [expr {$die_height - [lindex $pin 4] / 2}]
+        foreach {patterns edge low high} $pin_regions {
+            if {$edge ne "top" || [lsearch -exact [ports_like $patterns] [lindex $pin 0]] < 0} continue
+            if {[lindex $pin 1] < $low + 0.5 - 0.001 || [lindex $pin 1] > $high - 0.5 + 0.001} {
+                error "floorplan: pin [lindex $pin 0] at [lindex $pin 1] um falls outside its span $low to $high um"
+            }
+        }
+        lappend placed $pin
+    }
+    lassign [dict get $spans s_axis_*] low high
+    foreach pin [move_row $west_row y [expr {$low + 0.5}] [expr {$high - 0.5}] 0.42] {
+        lset pin 1 [expr {[lindex $pin 3] / 2}]
+        lappend placed $pin
+    }
+    lassign [dict get $spans m_axis_*] low high
+    foreach pin [move_row $east_row y [expr {$low + 0.5}] [expr {$high - 0.5}] 0.42] {
+        lset pin 1 [expr {$die_width - [lindex $pin 3] / 2}]
+        lappend placed $pin
+    }
+    foreach pin $placed {
+        lassign $pin name x y width height
+        place_pin -pin_name $name -layer [expr {[lsearch -exact -index 0 $north $name] >= 0 ? "Metal4" : "Metal3"}] \
+            -location [list $x $y] -pin_size [list $width $height]
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] { $bpin setPlacementStatus PLACED }
+    }
+    puts "floorplan: [llength $placed] pins moved from $::env(FLOW_PIN_PLACES) into the spans above"
+} elseif {[info exists ::env(FLOW_PIN_PLACES)] && $::env(FLOW_PIN_PLACES) ne ""} {
     source $::env(FLOW_PIN_PLACES)
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] { $bpin setPlacementStatus PLACED }
@@ -173,15 +318,30 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set window_area [expr {$window_area + [$master getWidth] * [$master getHeight] * $to_um * $to_um}]
 }
-set window_height [expr {$window_top - $window_bottom}]
-set window_width [expr {$window_area / $::env(WINDOW_DENSITY) / $window_height}]
-set region [odb::dbRegion_create $block window]
-odb::dbBox_create $region [expr {int($core_left / $to_um)}] [expr {int($window_bottom / $to_um)}] \
-    [expr {int(($core_left + $window_width) / $to_um)}] [expr {int($window_top / $to_um)}]
-set group [odb::dbGroup_create $region window]
-foreach inst $window_cells { $group addInst $inst }
-puts [format "floorplan: window region %.0f x %.0f um for %d cells of %.0f um2" \
-    $window_width $window_height [llength $window_cells] $window_area]
+if {$compact} {
+    # Release 3.0: one rectangle the west strip's width, down from the rows kept by the west
+    # coefficient SRAM's pins, beside the upper corner-turn row and the band's west end
+    set region [odb::dbRegion_create $block window]
+    set window_width [expr {$west - $halo - $core_left}]
+    set window_height [expr {$row_height * ceil($window_area / $::env(WINDOW_DENSITY) / $window_width / $row_height)}]
+    set window_bottom [expr {$window_top - $window_height}]
+    odb::dbBox_create $region [expr {int($core_left / $to_um)}] [expr {int($window_bottom / $to_um)}] \
+        [expr {int(($core_left + $window_width) / $to_um)}] [expr {int($window_top / $to_um)}]
+    puts [format "floorplan: window region %.0f x %.0f um at (%.1f, %.1f) for %d cells of %.0f um2" \
+        $window_width $window_height $core_left $window_bottom [llength $window_cells] $window_area]
+    set group [odb::dbGroup_create $region window]
+    foreach inst $window_cells { $group addInst $inst }
+} else {
+    set region [odb::dbRegion_create $block window]
+    set window_height [expr {$window_top - $window_bottom}]
+    set window_width [expr {$window_area / $::env(WINDOW_DENSITY) / $window_height}]
+    odb::dbBox_create $region [expr {int($core_left / $to_um)}] [expr {int($window_bottom / $to_um)}] \
+        [expr {int(($core_left + $window_width) / $to_um)}] [expr {int($window_top / $to_um)}]
+    puts [format "floorplan: window region %.0f x %.0f um for %d cells of %.0f um2" \
+        $window_width $window_height [llength $window_cells] $window_area]
+    set group [odb::dbGroup_create $region window]
+    foreach inst $window_cells { $group addInst $inst }
+}
 
 # Release 2.1 (FLOW_BANK_DENSITY): soft regions for the coefficient bank under the coefficient
 # SRAMs, from the window region's east edge to the SRAMs' east edge, one slice a lane in lane
@@ -195,11 +355,13 @@ if {[info exists ::env(FLOW_BANK_DENSITY)] && $::env(FLOW_BANK_DENSITY) ne ""} {
     # soft blockage) drew other logic's wires across its edges, which only the channel's ends
     # and Metal5 over the SRAMs can carry, and detailed routing did not close there.
     set channel_top [expr {$coefficient_upper - $halo - $pin_rows}]
-    set channel_blockage [odb::dbBlockage_create $block [expr {int($coefficient_x / $to_um)}] \
-        [expr {int(($coefficient_lower + $coefficient_height) / $to_um)}] \
-        [expr {int(($coefficient_x + $sram_width) / $to_um)}] [expr {int($channel_top / $to_um)}]]
-    puts [format "floorplan: placement blockage over the coefficient channel, %.1f to %.1f um" \
-        [expr {$coefficient_lower + $coefficient_height}] $channel_top]
+    if {!$compact} {
+        set channel_blockage [odb::dbBlockage_create $block [expr {int($coefficient_x / $to_um)}] \
+            [expr {int(($coefficient_lower + $coefficient_height) / $to_um)}] \
+            [expr {int(($coefficient_x + $sram_width) / $to_um)}] [expr {int($channel_top / $to_um)}]]
+        puts [format "floorplan: placement blockage over the coefficient channel, %.1f to %.1f um" \
+            [expr {$coefficient_lower + $coefficient_height}] $channel_top]
+    }
 
     set slice_cells [dict create]
     set slice_area [dict create]
@@ -282,16 +444,32 @@ if {[info exists ::env(FLOW_BANK_DENSITY)] && $::env(FLOW_BANK_DENSITY) ne ""} {
     if {[llength $lanes] == 0} {
         error "floorplan: FLOW_BANK_DENSITY is set, but the netlist has no coefficient bank"
     }
-    set bank_west [expr {$core_left + $window_width + $halo}]
-    set bank_east [expr {$coefficient_x + $sram_width}]
     set bank_top [expr {$coefficient_lower - $halo - $pin_rows}]
-    set slice_width [expr {($bank_east - $bank_west) / [llength $lanes]}]
-    set largest 0.0
-    foreach lane $lanes { set largest [expr {max($largest, [dict get $slice_area $lane])}] }
-    set bank_height [expr {$row_height * ceil($largest / $::env(FLOW_BANK_DENSITY) / $slice_width / $row_height)}]
-    set bank_bottom [expr {$bank_top - $bank_height}]
+    # the slices' spans: release 2.1's one under the stack, from the window to the SRAMs' east
+    # edge; release 3.0's one under each SRAM for the lanes whose bits it holds, the west one from
+    # the window's band part
+    if {$compact} {
+        set low_lanes [expr {[llength $lanes] / 2}]
+        set spans [list [list [lrange $lanes 0 [expr {$low_lanes - 1}]] [expr {$core_left + $window_width + $halo}] \
+                [expr {$coefficient_west + $sram_width}]] \
+            [list [lrange $lanes $low_lanes end] $coefficient_east [expr {$coefficient_east + $sram_width}]]]
+    } else {
+        set spans [list [list $lanes [expr {$core_left + $window_width + $halo}] [expr {$coefficient_x + $sram_width}]]]
+    }
+    set slice_place [dict create]
+    foreach span $spans {
+        lassign $span span_lanes bank_west bank_east
+        set slice_width [expr {($bank_east - $bank_west) / [llength $span_lanes]}]
+        set largest 0.0
+        foreach lane $span_lanes { set largest [expr {max($largest, [dict get $slice_area $lane])}] }
+        set bank_height [expr {$row_height * ceil($largest / $::env(FLOW_BANK_DENSITY) / $slice_width / $row_height)}]
+        foreach lane $span_lanes position [lsearch -all $span_lanes *] {
+            dict set slice_place $lane [list [expr {$bank_west + $position * $slice_width}] $slice_width $bank_height]
+        }
+    }
     foreach lane $lanes {
-        set west [expr {$bank_west + $lane * $slice_width}]
+        lassign [dict get $slice_place $lane] west slice_width bank_height
+        set bank_bottom [expr {$bank_top - $bank_height}]
         set region [odb::dbRegion_create $block bank_lane_$lane]
         odb::dbBox_create $region [expr {int($west / $to_um)}] [expr {int($bank_bottom / $to_um)}] \
             [expr {int(($west + $slice_width) / $to_um)}] [expr {int($bank_top / $to_um)}]

@@ -23,6 +23,21 @@ set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2 * $to_um}]
 set pair_pitch 50.0
 set pair_offset [expr {fmod($middle - [$core xMin] * $to_um - 7.0, $pair_pitch)}]
+# Release 3.0 (FLOW_COMPACT): the pairs at the same pitch, one centred on the gap between the
+# corner-turn columns, which stand east of the core's middle; on this outline that leaves 37.8 um
+# from the core's edges to the outer pairs. The offset above would put a VDD strap over the east
+# edge of the core with no VSS strap beside it (review finding CD-5).
+if {[info exists ::env(FLOW_COMPACT)] && $::env(FLOW_COMPACT)} {
+    set column_edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
+        lappend column_edges [expr {[[$inst getBBox] xMin] * $to_um}] [expr {[[$inst getBBox] xMax] * $to_um}]
+    }
+    set column_edges [lsort -real -unique $column_edges]
+    if {[llength $column_edges] != 4} { error "pdn: expected two corner-turn columns" }
+    set gap_middle [expr {([lindex $column_edges 1] + [lindex $column_edges 2]) / 2}]
+    set pair_offset [expr {fmod($gap_middle - [$core xMin] * $to_um - 5.0, $pair_pitch)}]
+}
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 25.26 -pitch 52.92 -offset 8.85

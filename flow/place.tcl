@@ -74,7 +74,14 @@ optimize_mirroring
 # Release 2.1 (FLOW_SPARE_TARGET, um): fill-in group centres reach closer than 150 um, since
 # the bank's regions and the channel's blockage move more groups on legalization.
 if {$place_spares} {
-    if {[info exists ::env(FLOW_SPARE_TARGET)] && $::env(FLOW_SPARE_TARGET) ne ""} {
+    if {[info exists ::env(FLOW_SPARE_COUNT)] && $::env(FLOW_SPARE_COUNT) ne ""} {
+        # Release 3.0: release 2.1's count of groups on the smaller core, each cell at most
+        # FLOW_SPARE_LIMIT um from a group's centre once they are placed (review finding CD-4);
+        # at 70% starting utilization a group's cells may stand up to FLOW_SPARE_REACH um from
+        # its target
+        set ::spare_reach $::env(FLOW_SPARE_REACH)
+        place_spare_groups "" 200.0 $::env(FLOW_SPARE_TARGET) $::env(FLOW_SPARE_LIMIT) $::env(FLOW_SPARE_COUNT)
+    } elseif {[info exists ::env(FLOW_SPARE_TARGET)] && $::env(FLOW_SPARE_TARGET) ne ""} {
         place_spare_groups "" 200.0 $::env(FLOW_SPARE_TARGET)
     } else {
         place_spare_groups

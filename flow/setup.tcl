@@ -400,7 +400,7 @@ proc join_bank_slices {} {
                     if {![$iterm isOutputSignal] || ![$other isInputSignal]} continue
                     set group [[$other getInst] getGroup]
                     if {$group eq "NULL" || !([string match bank_lane_* [$group getName]] || ($window_joins
-                            && [$group getName] eq "window"))} {
+                            && [$group getName] in {window window_strip}))} {
                         set fits 0
                     } else {
                         dict incr counts [$group getName]

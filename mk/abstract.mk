@@ -29,7 +29,8 @@ abstract-2-0-1:
 # $(ABSTRACT_PROBE_DIR)/NAME/$(DESIGN).lef, its output in NAME.log and its exit code in NAME.rc
 define abstract_check
 	CHECK_STEP=abstract CHECK_ARG=lef VIEW_DIR=$(ABSTRACT_PROBE_DIR)/$(1) CHECK_DIR=$(ABSTRACT_PROBE_DIR)/$(1) \
-		CHECK_SDC=$(FUNC_SDC) CHECK_NOTES=$(VIEW_NOTES) CHECK_ABSTRACT_RULE=open CHECK_ABSTRACT_BASE=$(ABSTRACT_CHECK_BASE) \
+		CHECK_SDC=$(FUNC_SDC) CHECK_NOTES=$(VIEW_NOTES) CHECK_NOTES_SECTION='Outline and pins of releases 1.0 to 2.1' \
+		CHECK_ABSTRACT_RULE=open CHECK_ABSTRACT_BASE=$(ABSTRACT_CHECK_BASE) \
 		$(OPENROAD) scripts/check_views.tcl > $(ABSTRACT_PROBE_DIR)/$(1).log 2>&1; echo $$? > $(ABSTRACT_PROBE_DIR)/$(1).rc
 endef
 

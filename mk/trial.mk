@@ -21,7 +21,7 @@ TRIAL_LEF_2_0_1 ?= views/release_2_0_1/dongying_pcp.lef
 TRIAL_LEF_2_0 := views/release_2_0/dongying_pcp.lef
 # the committed abstract of release 2.1; TRIAL_LEF_2_1=$(BUILD)/g21/handoff/dongying_pcp.lef takes
 # the built one before it is committed
-TRIAL_LEF_2_1 ?= views/dongying_pcp.lef
+TRIAL_LEF_2_1 ?= views/release_2_1/dongying_pcp.lef
 # the whole-layer abstract that make RELEASE=2.1 handoff opens
 TRIAL_LEF_2_1_WHOLE := $(BUILD)/g21/handoff/whole/dongying_pcp.lef
 # one west pin moved by one pitch: onto its neighbour s_axis_tdata[9], and into a free place

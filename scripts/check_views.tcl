@@ -6,9 +6,17 @@ set check_dir $::env(CHECK_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(FLOW_THREADS)
 
-# the outline frozen at RTL freeze (um)
+# the outline frozen at RTL freeze (um), or release 3.0's (CHECK_DIE, width and height), with the
+# title of the notes' section that holds its pin table (CHECK_NOTES_SECTION)
 set die_width 2246.40
 set die_height 1413.72
+if {[info exists ::env(CHECK_DIE)] && $::env(CHECK_DIE) ne ""} {
+    lassign $::env(CHECK_DIE) die_width die_height
+}
+set notes_section "Outline and pins"
+if {[info exists ::env(CHECK_NOTES_SECTION)] && $::env(CHECK_NOTES_SECTION) ne ""} {
+    set notes_section $::env(CHECK_NOTES_SECTION)
+}
 set covered_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set supply_layer TopMetal1
 set chip_layers {TopVia2 TopMetal2}
@@ -58,11 +66,12 @@ proc read_block {corner} {
 }
 
 # {port {edge axis low high layer}} from the pin table of the integration notes' section
-# "Outline and pins": ports in double back quotes, name or name[high:low]
+# (notes_section), up to the next section: ports in double back quotes, name or name[high:low].
+# The first quantifier is lazy, since in Tcl it sets the whole expression's preference.
 proc pin_table {path} {
     set text [read_text $path]
-    if {![regexp {\nOutline and pins\n-+\n(.*?)\n[^\n]+\n-+\n} $text - section]} {
-        miss "no section Outline and pins in $path"
+    if {![regexp "\n[string map {( \\( ) \\) . \\.} $::notes_section]\n-+?\n(.*?)\n\[^\n\]+\n-+\n" $text - section]} {
+        miss "no section $::notes_section in $path"
         return {}
     }
     set table {}

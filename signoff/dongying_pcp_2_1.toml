@@ -110,11 +110,11 @@ reason = "both clocks come from the tester clock while shifting and are timed as
 # the committed abstract and timing models of release 2.1 equal the ones that make handoff builds
 # ('make views' copies them)
 [[rebuilt]]
-committed = "views/dongying_pcp.lef"
+committed = "views/release_2_1/dongying_pcp.lef"
 built = "build/g21/handoff/dongying_pcp.lef"
 
 [[rebuilt]]
-committed = "views/dongying_pcp_*.lib"
+committed = "views/release_2_1/dongying_pcp_*.lib"
 built = "build/g21/handoff/dongying_pcp_*.lib"
 
 # Drop analysis: the chip's TopMetal2 straps run east to west, a VDD and a VSS strap every 200 um
