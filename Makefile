@@ -7,15 +7,15 @@ SIGNOFF_DIR := $(BUILD)/signoff
 ECO_DIR := $(BUILD)/eco
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
-# The release that the hand-off, sign-off and own checks judge: 2.1 (the 115 MHz grade with the
-# coefficient bank and the power recovery of the flow) unless RELEASE=2.0.1, 2.0, 1.2, 1.1 or 1.0
-# is given. Release 2.0.1 is release 2.0's layout with its hand-off views revised for chip
-# integration.
+# The release that the hand-off, sign-off and own checks judge: 3.0 (release 2.1 on a compact
+# outline) unless RELEASE=2.1, 2.0.1, 2.0, 1.2, 1.1 or 1.0 is given. Release 2.1 is the 115 MHz grade
+# with the coefficient bank and the power recovery of the flow; release 2.0.1 is release 2.0's
+# layout with its hand-off views revised for chip integration.
 # Release 2.0 (the 115 MHz grade) is a new layout of the 1.2 function by the layout stages below,
 # release 1.0 is built by the same stages from the 1.0 sources, release 1.1 by the change order
 # on the final 1.0 database and release 1.2 by the metal-only change on the final 1.1 database;
 # each is signed off with its own configuration.
-RELEASE ?= 2.1
+RELEASE ?= 3.0
 GRADE_RELEASES := 2.0 2.0.1 2.1 3.0
 # the releases with the coefficient bank: 2.1, and 3.0, 2.1's netlist on a compact outline
 BANK_RELEASES := 2.1 3.0
@@ -57,6 +57,7 @@ export FLOW_SPARE_LIMIT :=
 export FLOW_SPARE_REACH :=
 export FLOW_CHANNEL_ROWS :=
 export FLOW_COLUMN_SHIFT :=
+export FLOW_CAPTURE_AT_PINS :=
 export CLOCK_SRAM_LEAD :=
 export CLOCK_SLEW_LIMIT :=
 export CHECK_SRAM_CAPTURE :=
@@ -173,6 +174,8 @@ export FLOW_COMPACT := 1
 # shift east of the middle (um), which widens the west strip for the window
 export FLOW_CHANNEL_ROWS := 50
 export FLOW_COLUMN_SHIFT := 100.0
+# each corner-turn capture register left farther than this from its read-data pin moves to it (um)
+export FLOW_CAPTURE_AT_PINS := 25
 # release 2.1's 61 spare groups, centres planned within 136 um of every cell so that each cell is
 # within 140 um of a group's centre once placed (review finding CD-4)
 export FLOW_SPARE_COUNT := 61
@@ -251,7 +254,7 @@ GRADE_SETTINGS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)), grade $(FLOW_SIGN
 	$(CTS_BRANCH_OPTIONS_ONLY) $(CTS_SRAM_PIN_BUFFER) $(CTS_GATED_LANES) $(FLOW_CLOCK_SKEW) $(FLOW_CLOCK_SLEW) $(FLOW_PIN_ROWS) \
 	$(CTS_ROOT_BESIDE_GATE) $(FLOW_CLOCK_LEAD) $(FLOW_WINDOW_JOIN) $(CTS_HOLD_CAPTURE) $(FLOW_SCAN_RESET_BOUND) \
 	$(FLOW_ECO_ROUNDS))$(if $(filter 3.0,$(RELEASE)), compact $(FLOW_COMPACT) \
-	$(FLOW_SPARE_COUNT) $(FLOW_SPARE_LIMIT) $(FLOW_SPARE_REACH) $(FLOW_CHANNEL_ROWS) $(FLOW_COLUMN_SHIFT))
+	$(FLOW_SPARE_COUNT) $(FLOW_SPARE_LIMIT) $(FLOW_SPARE_REACH) $(FLOW_CHANNEL_ROWS) $(FLOW_COLUMN_SHIFT) $(FLOW_CAPTURE_AT_PINS))
 GRADE_PLACE_SCRIPTS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),flow/ties.tcl flow/eco_spares.tcl)
 
 export LAYOUT_DIR WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN
@@ -503,40 +506,59 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # comparison of its views with 2.0.1's and its probe, the chip-level trial on 2.1's abstract
 # with its probes, the bank's tests and unit proof, and the views of 2.0.1 and 2.0 too
 signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final) \
-		$(if $(filter 2.0 2.0.1,$(RELEASE)),grade-start) $(if $(filter 2.0.1 2.1,$(RELEASE)),grade-final $(RELEASE_SRC))
+		$(if $(filter 2.0 2.0.1,$(RELEASE)),grade-start) $(if $(filter 2.0.1 2.1,$(RELEASE)),grade-final $(RELEASE_SRC)) \
+		$(if $(filter 3.0,$(RELEASE)),grade-final-2-1 $(RELEASE_SRC))
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
 	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) path-classes)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) netlist-equal-2-1 floorplan-table-equal)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) compare-views-3-0 compare-views-3-0-probe)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) trial-3-0 trial-probe-3-0)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) trial-gds-3-0 trial-connectivity-3-0 trial-drc-3-0 trial-gds-probe-3-0)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) check-coef-bank coef-bank-proof)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) RELEASE=2.1 handoff views-equal)
 	$(if $(filter 2.1,$(RELEASE)),$(MAKE) compare-views-2-1 compare-views-2-1-probe)
 	$(if $(filter 2.1,$(RELEASE)),$(MAKE) trial-2-1 trial-probe-2-1)
 	$(if $(filter 2.1,$(RELEASE)),$(MAKE) trial-gds-2-1 trial-connectivity-2-1 trial-drc-2-1 trial-gds-probe-2-1)
 	$(if $(filter 2.1,$(RELEASE)),$(MAKE) check-coef-bank coef-bank-proof)
-	$(if $(filter 2.1,$(RELEASE)),$(MAKE) RELEASE=2.0.1 handoff views-equal)
+	$(if $(filter 2.1 3.0,$(RELEASE)),$(MAKE) RELEASE=2.0.1 handoff views-equal)
 	$(if $(filter 2.0.1,$(RELEASE)),$(MAKE) compare-views abstract-probe)
 	$(if $(filter 2.0.1,$(RELEASE)),$(MAKE) trial trial-probe)
 	$(if $(filter 2.0.1,$(RELEASE)),$(MAKE) trial-gds trial-connectivity trial-drc trial-gds-probe)
-	$(if $(filter 2.0.1 2.1,$(RELEASE)),$(MAKE) RELEASE=2.0 handoff views-equal)
+	$(if $(filter 2.0.1 2.1 3.0,$(RELEASE)),$(MAKE) RELEASE=2.0 handoff views-equal)
 	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.2 eco12-final handoff views-equal)
 	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
 	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
 
 # Release 3.0's floorplan table (doc/floorplan_3_0.rst, committed): each region and free part of
 # the compact floorplan at the start, placed and final, against release 2.1's final layout. The
-# script must fail on a copy of the floorplan without its regions.
-.PHONY: floorplan-table
+# script must fail on a copy of the floorplan without its regions. floorplan-table-equal writes it
+# into the build folder and compares it with the committed one.
+.PHONY: floorplan-table floorplan-table-equal
 
 FLOORPLAN_TABLE_INPUTS := $(BUILD)/g21/layout/6_final.def $(BUILD)/g30/layout/1_floorplan.def \
 	$(BUILD)/g30/layout/3_place.def $(BUILD)/g30/layout/6_final.def
+FLOORPLAN_TABLE_PROBE := $(BUILD)/g30/floorplan_probe
+
+# $(call floorplan_table,OUT)
+define floorplan_table
+	@for input in $(FLOORPLAN_TABLE_INPUTS); do test -s $$input || { echo "MISS: no $$input"; exit 1; }; done
+	@mkdir -p $(FLOORPLAN_TABLE_PROBE)
+	@sed '/^REGIONS/,/^END REGIONS/d' $(BUILD)/g30/layout/1_floorplan.def > $(FLOORPLAN_TABLE_PROBE)/no_regions.def
+	@if python3 scripts/floorplan_table.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(word 1,$(FLOORPLAN_TABLE_INPUTS)) \
+		$(FLOORPLAN_TABLE_PROBE)/no_regions.def $(wordlist 3,4,$(FLOORPLAN_TABLE_INPUTS)) \
+		$(FLOORPLAN_TABLE_PROBE)/table.rst; then echo "floorplan-table: FAIL, a floorplan without regions was taken"; exit 1; \
+	else echo "floorplan-table: a floorplan without regions fails, as it must"; fi
+	python3 scripts/floorplan_table.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(FLOORPLAN_TABLE_INPUTS) $(1)
+endef
 
 floorplan-table: scripts/floorplan_table.py
-	@for input in $(FLOORPLAN_TABLE_INPUTS); do test -s $$input || { echo "MISS: no $$input"; exit 1; }; done
-	@mkdir -p $(BUILD)/g30/floorplan_probe
-	@sed '/^REGIONS/,/^END REGIONS/d' $(BUILD)/g30/layout/1_floorplan.def > $(BUILD)/g30/floorplan_probe/no_regions.def
-	@if python3 scripts/floorplan_table.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(word 1,$(FLOORPLAN_TABLE_INPUTS)) \
-		$(BUILD)/g30/floorplan_probe/no_regions.def $(wordlist 3,4,$(FLOORPLAN_TABLE_INPUTS)) \
-		$(BUILD)/g30/floorplan_probe/table.rst; then echo "floorplan-table: FAIL, a floorplan without regions was taken"; exit 1; \
-	else echo "floorplan-table: a floorplan without regions fails, as it must"; fi
-	python3 scripts/floorplan_table.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(FLOORPLAN_TABLE_INPUTS) doc/floorplan_3_0.rst
+	$(call floorplan_table,doc/floorplan_3_0.rst)
+
+floorplan-table-equal: scripts/floorplan_table.py
+	$(call floorplan_table,$(FLOORPLAN_TABLE_PROBE)/built.rst)
+	@cmp -s $(FLOORPLAN_TABLE_PROBE)/built.rst doc/floorplan_3_0.rst && echo "floorplan-table-equal: doc/floorplan_3_0.rst equals the table of the built layout" \
+		|| { echo "MISS: doc/floorplan_3_0.rst differs from the table of the built layout"; exit 1; }
 
 # The grade's pins take the places and shapes of release 1.2's (grade/pins.tcl, committed)
 .PHONY: grade-pins
@@ -551,6 +573,23 @@ grade-pins: grade-start scripts/pin_places.py
 grade-start:
 	$(MAKE) RELEASE=1.2 eco12-final
 	sha256sum -c grade/start.sha256 || { echo "MISS: the final 1.2 DEF differs from release 1.2's"; exit 1; }
+
+# Release 3.0's [frozen] table starts from release 2.1's final DEF, which must be the one that
+# runs signoff-23 and signoff-24 signed off (its hash is in grade/final_2_1.sha256); release 3.0's
+# synthesized netlist is release 2.1's, the same file by its hash.
+.PHONY: grade-final-2-1 netlist-equal-2-1
+
+grade-final-2-1:
+	$(MAKE) RELEASE=2.1 eco
+	sha256sum -c grade/final_2_1.sha256 || { echo "MISS: the final 2.1 DEF differs from release 2.1's"; exit 1; }
+
+netlist-equal-2-1:
+	$(MAKE) RELEASE=2.1 synth
+	$(MAKE) RELEASE=3.0 synth
+	@sha256sum $(BUILD)/g21/synth/$(DESIGN).v $(BUILD)/g30/synth/$(DESIGN).v
+	@if cmp -s $(BUILD)/g21/synth/$(DESIGN).v $(BUILD)/g30/synth/$(DESIGN).v; then \
+		echo "netlist-equal-2-1: release 3.0's synthesized netlist is release 2.1's"; \
+	else echo "MISS: release 3.0's synthesized netlist differs from release 2.1's"; exit 1; fi
 
 # Release 2.0.1 hands off release 2.0's layout: its final DEF must be the one that run signoff-19
 # signed off (its hash is in grade/final_2_0.sha256).
@@ -610,8 +649,8 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_FILES),$(LAYOUT_DIR)/3_global_place.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 
 # continuous integration: the lock, design, bench (with the bank's extra bench), coverage and
-# mutants of release 2.1 and its reset check; 2.1's synthesis and flow through placement with
-# its checks, the equivalence of the placed netlist and the early sign-off; of the 1.1 change
+# mutants of release 3.0 (release 2.1's RTL) and its reset check; 3.0's synthesis and flow through
+# placement with its checks, the equivalence of the placed netlist and the early sign-off; of the 1.1 change
 # order what needs no routed database (the 1.1 synthesis, its equivalence with the 1.1 RTL and
 # the cones that it copies); the 1.2 synthesis and its equivalence with the 1.2 RTL; the proof
 # of the surviving mutant of release 1.1; the three shortest checks of release 2.0's RTL changes

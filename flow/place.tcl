@@ -13,6 +13,21 @@ open_stage 2_pdn
 # the window's area in the scan-inserted netlist
 set window_netlist_area [area_of [window_cells]]
 
+# Release 3.0 (FLOW_CAPTURE_AT_PINS): the corner-turn SRAMs' read-data nets are kept from the
+# timing-driven placement's buffering, which had put inverters between six pins and their capture
+# registers (review finding GR-3: each pin drives its capture register alone)
+set held_read_nets {}
+if {[info exists ::env(FLOW_CAPTURE_AT_PINS)] && $::env(FLOW_CAPTURE_AT_PINS) ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            [$iterm getNet] setDoNotTouch 1
+            lappend held_read_nets [$iterm getNet]
+        }
+    }
+}
+
 # first placement, then the chains by location
 if {$::env(PLACE_TIMING_DRIVEN)} {
     global_placement -timing_driven -density $::env(PLACE_DENSITY)
@@ -62,6 +77,7 @@ if {$hold_port_buffers} {
     }
     puts "place: $held port nets and their buffers held"
 }
+foreach net $held_read_nets { $net setDoNotTouch 0 }
 set sram_read_buffers [buffer_sram_outputs]
 repair_design
 if {$share_ties} { share_tie_cells }

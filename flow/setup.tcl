@@ -302,6 +302,7 @@ proc buffer_sram_outputs {} {
     set row_height [expr {round(3.78 * $dbu)}]
     set core [$block getCoreArea]
     set buffers {}
+    set moved_captures {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set body [$inst getBBox]
@@ -327,10 +328,23 @@ proc buffer_sram_outputs {} {
                     set behind 1
                 }
             }
-            if {!$behind} continue
             set loads [lmap load [[$iterm getNet] getITerms] {
                 expr {[$load isInputSignal] && [$load getInst] ne $inst ? [$load getInst] : [continue]}
             }]
+            # Release 3.0 (FLOW_CAPTURE_AT_PINS, um): a corner-turn SRAM's read-data pin whose one
+            # load, its capture register, the placer left farther than this gets it at the pin
+            # too, movable, so that legalization keeps the pins' registers in order (review finding
+            # GR-3; the denser channel had left 11 up to 101 um away)
+            set far_capture 0
+            if {!$behind && [info exists ::env(FLOW_CAPTURE_AT_PINS)] && $::env(FLOW_CAPTURE_AT_PINS) ne ""
+                    && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist" && [llength $loads] == 1
+                    && [[lindex $loads 0] findITerm CLK] ne "NULL"} {
+                set load_box [[lindex $loads 0] getBBox]
+                set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+                    + abs(([$load_box yMin] + [$load_box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]
+                set far_capture [expr {$distance > $::env(FLOW_CAPTURE_AT_PINS) * $dbu}]
+            }
+            if {!$behind && !$far_capture} continue
             if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isBlock] && [[lindex $loads 0] getGroup] eq "NULL"} {
                 set buffer [lindex $loads 0]
             } else {
@@ -357,9 +371,17 @@ proc buffer_sram_outputs {} {
                 }
             }
             $buffer setLocation $x $y
+            if {$far_capture} {
+                $buffer setPlacementStatus PLACED
+                lappend moved_captures $buffer
+                continue
+            }
             $buffer setPlacementStatus FIRM
             lappend buffers $buffer
         }
+    }
+    if {[llength $moved_captures]} {
+        puts "layout: [llength $moved_captures] capture registers moved to their SRAM read-data pins: [lmap inst $moved_captures { $inst getName }]"
     }
     puts "layout: [llength $buffers] SRAM read-data pins with loads behind the SRAM get a cell at the pin: [lmap inst $buffers { $inst getName }]"
     return $buffers

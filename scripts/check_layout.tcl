@@ -85,14 +85,20 @@ set core_height [expr {$core_top - $core_bottom}]
 set middle [expr {($core_left + $core_right) / 2}]
 expect {abs($core_width / $core_height - 1.6) < 0.01} [format "core aspect %.3f is 1.6" [expr {$core_width / $core_height}]]
 
-# the outline fixed at RTL freeze
+# the outline fixed at RTL freeze, or release 3.0's compact outline (FLOW_COMPACT)
+set compact [expr {[info exists ::env(FLOW_COMPACT)] && $::env(FLOW_COMPACT)}]
+lassign {2246.40 1413.72 2226.24 1391.04} frozen_die_width frozen_die_height frozen_core_width frozen_core_height
+if {$compact} {
+    lassign {2009.76 1266.30 1989.60 1243.62} frozen_die_width frozen_die_height frozen_core_width frozen_core_height
+}
 lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
-expect {abs($die_width - 2246.40) < 0.005 && abs($die_height - 1413.72) < 0.005} \
-    [format "die measured %.2f x %.2f um, frozen 2246.40 x 1413.72 um" $die_width $die_height]
-expect {abs($core_width - 2226.24) < 0.005 && abs($core_height - 1391.04) < 0.005} \
-    [format "core measured %.2f x %.2f um, frozen 2226.24 x 1391.04 um" $core_width $core_height]
+expect {abs($die_width - $frozen_die_width) < 0.005 && abs($die_height - $frozen_die_height) < 0.005} \
+    [format "die measured %.2f x %.2f um, frozen %.2f x %.2f um" $die_width $die_height $frozen_die_width $frozen_die_height]
+expect {abs($core_width - $frozen_core_width) < 0.005 && abs($core_height - $frozen_core_height) < 0.005} \
+    [format "core measured %.2f x %.2f um, frozen %.2f x %.2f um" $core_width $core_height $frozen_core_width \
+        $frozen_core_height]
 
 # utilization as the project defines it: cells and SRAMs over the core, fill and decap cells
 # (which the final layout adds in every free site) not counted
@@ -126,8 +132,10 @@ if {$::env(CHECK_MODE) eq "floorplan"} {
     expect {abs($utilization - $planned) <= 0.5} [format "starting utilization %.1f%% is %s%%" $utilization $planned]
     finish
 }
-expect {$utilization >= 50.0 && $utilization <= 65.0} \
-    [format "utilization %.1f%% within 50 to 65%% (%s)" $utilization $fill_note]
+# release 3.0 starts at 70%
+lassign [expr {$compact ? {70.0 80.0} : {50.0 65.0}}] least most
+expect {$utilization >= $least && $utilization <= $most} \
+    [format "utilization %.1f%% within %.0f to %.0f%% (%s)" $utilization $least $most $fill_note]
 
 # macros: six SRAMs inside the core, fixed, apart, in the planned rows and orientations
 proc sorted_macros {master} {
@@ -169,23 +177,36 @@ expect {abs($west_left - [lindex [box_um [$half0_upper getBBox]] 0]) < 1.0 && ab
     "each half forms one column"
 set gap [expr {$east_left - $west_right}]
 expect {$gap >= 50.0 && $gap <= 70.0} [format "gap between the columns %.1f um, about 60" $gap]
-expect {abs(($west_right + $east_left) / 2 - $middle) < 5.0} "the corner-turn block is centred"
+# release 3.0's columns stand FLOW_COLUMN_SHIFT um east of the middle
+set column_shift [expr {$compact ? $::env(FLOW_COLUMN_SHIFT) : 0.0}]
+expect {abs(($west_right + $east_left) / 2 - $middle - $column_shift) < 5.0} \
+    [format "the corner-turn block is centred %.0f um east of the middle" $column_shift]
 set channel [expr {$upper_bottom - $lower_top}]
 expect {$channel >= 180.0 && $channel <= 200.0} [format "channel between the rows %.1f um, 180 to 200" $channel]
 lassign $coefficient coefficient_upper coefficient_lower
-lassign [box_um [$coefficient_upper getBBox]] - c_upper_bottom c_upper_right c_upper_top
-lassign [box_um [$coefficient_lower getBBox]] - c_lower_bottom c_lower_right c_lower_top
-expect {[$coefficient_upper getOrient] eq "R0" && $core_top - $c_upper_top < 4.0} \
-    "[$coefficient_upper getName] against the north edge, pins down"
-# release 2.1 (FLOW_BANK_DENSITY) turns the lower one to face its pins south, to the bank
-if {[info exists ::env(FLOW_BANK_DENSITY)] && $::env(FLOW_BANK_DENSITY) ne ""} {
-    expect {[$coefficient_lower getOrient] eq "R0" && $c_lower_top < $c_upper_bottom} \
-        "[$coefficient_lower getName] below it, pins down to the bank"
+lassign [box_um [$coefficient_upper getBBox]] c_upper_left c_upper_bottom c_upper_right c_upper_top
+lassign [box_um [$coefficient_lower getBBox]] c_lower_left c_lower_bottom c_lower_right c_lower_top
+if {$compact} {
+    # release 3.0: the first west and the second east of the north-middle strip, both against
+    # the north edge, pins down to their lanes
+    foreach inst $coefficient top [list $c_upper_top $c_lower_top] {
+        expect {[$inst getOrient] eq "R0" && $core_top - $top < 4.0} "[$inst getName] against the north edge, pins down"
+    }
+    expect {$c_upper_right < $middle - 125.0 && $c_lower_left > $middle + 125.0 && $c_upper_bottom > $upper_top} \
+        "coefficient SRAMs either side of the north-middle strip"
 } else {
-    expect {[$coefficient_lower getOrient] eq "MX" && $c_lower_top < $c_upper_bottom} \
-        "[$coefficient_lower getName] below it, mirrored, pins up"
+    expect {[$coefficient_upper getOrient] eq "R0" && $core_top - $c_upper_top < 4.0} \
+        "[$coefficient_upper getName] against the north edge, pins down"
+    # release 2.1 (FLOW_BANK_DENSITY) turns the lower one to face its pins south, to the bank
+    if {[info exists ::env(FLOW_BANK_DENSITY)] && $::env(FLOW_BANK_DENSITY) ne ""} {
+        expect {[$coefficient_lower getOrient] eq "R0" && $c_lower_top < $c_upper_bottom} \
+            "[$coefficient_lower getName] below it, pins down to the bank"
+    } else {
+        expect {[$coefficient_lower getOrient] eq "MX" && $c_lower_top < $c_upper_bottom} \
+            "[$coefficient_lower getName] below it, mirrored, pins up"
+    }
+    expect {$c_upper_right < $middle && $c_lower_bottom > $upper_top} "coefficient SRAMs in the north-west band"
 }
-expect {$c_upper_right < $middle && $c_lower_bottom > $upper_top} "coefficient SRAMs in the north-west band"
 
 # keep-outs: the strip at the north middle down to the gap, the gap, and the halos
 set strip_left [expr {$middle - 125.0}]
@@ -225,7 +246,13 @@ foreach bterm [$block getBTerms] {
     lassign [box_um [$bterm getBBox]] left bottom right top
     lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
     if {[string match s_axis_* $name]} {
-        expect {$left <= $die_left + 0.5 && $bottom > $upper_top} "$name on the west edge beside the north band"
+        if {$compact} {
+            # release 3.0: beside the window, which stands in the west strip and the band's west end
+            set window_bottom [tcl::mathfunc::min {*}[lmap box [[$block findRegion window] getBoundaries] { expr {[$box yMin] * $to_um} }]]
+            expect {$left <= $die_left + 0.5 && $bottom > $window_bottom - 30.0} "$name on the west edge beside the window"
+        } else {
+            expect {$left <= $die_left + 0.5 && $bottom > $upper_top} "$name on the west edge beside the north band"
+        }
     } elseif {[string match m_axis_* $name]} {
         expect {$right >= $die_right - 0.5 && $bottom > $lower_channel && $top < $upper_bottom} \
             "$name on the east edge at the channel"
