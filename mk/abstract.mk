@@ -126,3 +126,64 @@ compare-views-2-1-probe:
 		echo "compare-views-2-1-probe: the slow model with $(COMPARE_FAULT_MODEL_PIN) renamed fails, as it must, naming the pin alone"; \
 	else echo "compare-views-2-1-probe: MISS: the model with a renamed pin does not fail on $(COMPARE_FAULT_MODEL_PIN) alone (exit $$code)"; status=1; fi; \
 	exit $$status
+
+# Release 3.0's hand-off against release 2.1's committed views (scripts/compare_models.py
+# --new-outline): at each corner the outline and the pin places named, as they differ by design;
+# the pin names, each pin's edge and layer, the order along each edge, directions and uses equal;
+# every arc that differs named with its change, and the abstracts' obstructions layer by layer.
+#   make compare-views-3-0        3.0's timing models and abstract against 2.1's
+#   make compare-views-3-0-probe  the comparison on a copy of 3.0's abstract with two pins of one
+#                                 edge trading places and on a copy of its slow model with one pin
+#                                 renamed; each must fail and name those pins
+.PHONY: compare-views-3-0 compare-views-3-0-probe
+
+COMPARE_3_0_HANDOFF := $(BUILD)/g30/handoff
+COMPARE_3_0_VIEWS := $(addprefix $(COMPARE_3_0_HANDOFF)/$(DESIGN),_slow.lib _fast.lib .lef)
+COMPARE_3_0_DIR := $(BUILD)/g30/compare_2_1
+COMPARE_2_1_MODELS := views/release_2_1
+COMPARE_2_1_LEF := views/release_2_1/$(DESIGN).lef
+COMPARE_3_0_PROBE_DIR := $(COMPARE_3_0_DIR)/compare_probe
+# two north pins far apart in the order, so that a miss must name those two alone
+COMPARE_SWAP_PINS := cfg_req scan_en
+COMPARE_3_0_LINES := ^(Metal|TopMetal|compare_models|pin|footprint|arcs compared|MISS)
+
+# $(call compare_3_0,CORNER,NEW.lib,NEW.lef,OUT): the comparison's own exit status
+define compare_3_0
+python3 scripts/compare_models.py --new-outline $(COMPARE_2_1_MODELS)/$(DESIGN)_$(1).lib $(2) $(COMPARE_2_1_LEF) $(3) > $(4) 2>&1
+endef
+
+compare-views-3-0:
+	$(MAKE) RELEASE=3.0 $(COMPARE_3_0_VIEWS)
+	@mkdir -p $(COMPARE_3_0_DIR)
+	@status=0; for corner in slow fast; do \
+		$(call compare_3_0,$$corner,$(COMPARE_3_0_HANDOFF)/$(DESIGN)_$$corner.lib,$(COMPARE_3_0_HANDOFF)/$(DESIGN).lef,$(COMPARE_3_0_DIR)/compare_2_1_$$corner.txt) \
+			|| status=1; \
+		echo "== $$corner"; grep -E '$(COMPARE_3_0_LINES)' $(COMPARE_3_0_DIR)/compare_2_1_$$corner.txt; \
+		echo "named: $$(grep -c '^  moved: ' $(COMPARE_3_0_DIR)/compare_2_1_$$corner.txt) pin moves, $$(grep -c "^  changed: " \
+			$(COMPARE_3_0_DIR)/compare_2_1_$$corner.txt) arcs with a table changed by more than 0.5 ps, $$(grep -c '^  other table sizes: ' \
+			$(COMPARE_3_0_DIR)/compare_2_1_$$corner.txt) with tables of other sizes ($(COMPARE_3_0_DIR)/compare_2_1_$$corner.txt)"; \
+	done; exit $$status
+
+# each probe passes only when the comparison fails and names the faulty pins, and only them
+compare-views-3-0-probe:
+	$(MAKE) RELEASE=3.0 $(COMPARE_3_0_VIEWS)
+	@rm -rf $(COMPARE_3_0_PROBE_DIR)
+	@mkdir -p $(COMPARE_3_0_PROBE_DIR)
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON_EXE) $(TRIAL_CASE)/swap_pins.py $(COMPARE_3_0_HANDOFF)/$(DESIGN).lef $(COMPARE_SWAP_PINS) \
+		$(COMPARE_3_0_PROBE_DIR)/$(DESIGN).lef
+	sed 's/^\( *pin("\)$(COMPARE_FAULT_MODEL_PIN)")/\1$(COMPARE_FAULT_MODEL_PIN)_renamed")/' $(COMPARE_3_0_HANDOFF)/$(DESIGN)_slow.lib \
+		> $(COMPARE_3_0_PROBE_DIR)/$(DESIGN)_slow.lib
+	@status=0; \
+	$(call compare_3_0,slow,$(COMPARE_3_0_HANDOFF)/$(DESIGN)_slow.lib,$(COMPARE_3_0_PROBE_DIR)/$(DESIGN).lef,$(COMPARE_3_0_PROBE_DIR)/swapped_pins.txt); \
+		code=$$?; grep -E '^(pin order|compare_models: the)' $(COMPARE_3_0_PROBE_DIR)/swapped_pins.txt | sed 's/^/swapped pins: /'; \
+	if [ $$code -ne 0 ] && grep -qF "pins out of order: ['$(word 1,$(COMPARE_SWAP_PINS))', '$(word 2,$(COMPARE_SWAP_PINS))']" \
+			$(COMPARE_3_0_PROBE_DIR)/swapped_pins.txt; then \
+		echo "compare-views-3-0-probe: the abstract with $(word 1,$(COMPARE_SWAP_PINS)) and $(word 2,$(COMPARE_SWAP_PINS)) trading places fails, as it must, naming those pins alone"; \
+	else echo "compare-views-3-0-probe: MISS: the abstract with two pins out of order does not fail on $(COMPARE_SWAP_PINS) alone (exit $$code)"; status=1; fi; \
+	$(call compare_3_0,slow,$(COMPARE_3_0_PROBE_DIR)/$(DESIGN)_slow.lib,$(COMPARE_3_0_HANDOFF)/$(DESIGN).lef,$(COMPARE_3_0_PROBE_DIR)/renamed_pin.txt); \
+		code=$$?; grep -E '^(pins:|compare_models: the)' $(COMPARE_3_0_PROBE_DIR)/renamed_pin.txt | sed 's/^/renamed pin: /'; \
+	if [ $$code -ne 0 ] && grep -qF "only in the old: ['$(COMPARE_FAULT_MODEL_PIN)']; only in the new: ['$(COMPARE_FAULT_MODEL_PIN)_renamed']" \
+			$(COMPARE_3_0_PROBE_DIR)/renamed_pin.txt; then \
+		echo "compare-views-3-0-probe: the slow model with $(COMPARE_FAULT_MODEL_PIN) renamed fails, as it must, naming the pin alone"; \
+	else echo "compare-views-3-0-probe: MISS: the model with a renamed pin does not fail on $(COMPARE_FAULT_MODEL_PIN) alone (exit $$code)"; status=1; fi; \
+	exit $$status

@@ -12,8 +12,12 @@
 # Release 2.1: the same on the r21 trials (make trial-2-1, trial-probe-2-1) with release 2.1's
 # hand-off GDS at both instances: make trial-gds-2-1, trial-connectivity-2-1, trial-drc-2-1 and
 # trial-gds-probe-2-1, in build/trial_gds/r21 and beside it.
+# Release 3.0: the same on the r30 trials (make trial-3-0, trial-probe-3-0) with release 3.0's
+# hand-off GDS at both instances: make trial-gds-3-0, trial-connectivity-3-0, trial-drc-3-0 and
+# trial-gds-probe-3-0, in build/trial_gds/r30 and beside it.
 .PHONY: trial-gds trial-connectivity trial-drc trial-gds-probe
 .PHONY: trial-gds-2-1 trial-connectivity-2-1 trial-drc-2-1 trial-gds-probe-2-1
+.PHONY: trial-gds-3-0 trial-connectivity-3-0 trial-drc-3-0 trial-gds-probe-3-0
 
 TRIAL_NAME ?= r201
 TRIAL_GDS_CASE := tests/cases/chip_trial
@@ -26,15 +30,19 @@ TRIAL_GDS_THREADS := 4
 # release 2.1's hand-off GDS, and its abstract for the block's size
 TRIAL_GDS_BLOCK_2_1 := $(BUILD)/g21/handoff/dongying_pcp.gds
 TRIAL_GDS_LEF_2_1 = $(TRIAL_LEF_2_1)
+# release 3.0's hand-off GDS, and its abstract for the block's size
+TRIAL_GDS_BLOCK_3_0 := $(BUILD)/g30/handoff/dongying_pcp.gds
+TRIAL_GDS_LEF_3_0 = $(TRIAL_LEF_3_0)
 
 # the scripts import their neighbours; no byte code beside them in the repository
 trial-gds trial-connectivity trial-drc trial-gds-probe: export PYTHONDONTWRITEBYTECODE := 1
 trial-gds-2-1 trial-connectivity-2-1 trial-drc-2-1 trial-gds-probe-2-1: export PYTHONDONTWRITEBYTECODE := 1
+trial-gds-3-0 trial-connectivity-3-0 trial-drc-3-0 trial-gds-probe-3-0: export PYTHONDONTWRITEBYTECODE := 1
 
 # $(call trial_merge,NAME[,BLOCK.gds,BLOCK.lef]): release 2.0's block unless given
 define trial_merge
 	@test -s $(TRIAL_GDS_ROUTES)/$(1)/route.def || \
-		{ echo "MISS: no $(TRIAL_GDS_ROUTES)/$(1)/route.def (make trial, trial-probe, trial-2-1 or trial-probe-2-1)"; exit 1; }
+		{ echo "MISS: no $(TRIAL_GDS_ROUTES)/$(1)/route.def (make trial, trial-probe, trial-2-1, trial-probe-2-1, trial-3-0 or trial-probe-3-0)"; exit 1; }
 	@test -s $(or $(2),$(TRIAL_GDS_BLOCK)) || { echo "MISS: no block GDS $(or $(2),$(TRIAL_GDS_BLOCK))"; exit 1; }
 	@mkdir -p $(TRIAL_GDS_DIR)/$(1)
 	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/merge.py $(TRIAL_GDS_ROUTES)/$(1)/route.def $(or $(2),$(TRIAL_GDS_BLOCK)) \
@@ -129,3 +137,43 @@ trial-gds-probe-2-1:
 		grep -q 'MISS top_metals back TM2' $(TRIAL_GDS_DIR)/r21_drc_fault/drc.log || \
 			{ echo "MISS: the DRC run did not mark both faults"; exit 1; }
 	@echo "probe r21 drc: the run fails on the Metal3 fault in a band and the TopMetal2 fault on the die"
+
+# release 3.0: the r30 trials with release 3.0's block
+trial-gds-3-0:
+	$(call trial_merge,r30,$(TRIAL_GDS_BLOCK_3_0),$(TRIAL_GDS_LEF_3_0))
+
+trial-connectivity-3-0: trial-gds-3-0
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/connectivity.py --block $(TRIAL_GDS_BLOCK_3_0) \
+		> $(TRIAL_GDS_DIR)/r30/block_pins.log 2>&1; status=$$?; sed 's/^/  /' $(TRIAL_GDS_DIR)/r30/block_pins.log; exit $$status
+	@$(call trial_connect,r30); status=$$?; sed 's/^/  /' $(TRIAL_GDS_DIR)/r30/connectivity.log; exit $$status
+
+trial-drc-3-0: trial-gds-3-0
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/drc_regions.py $(TRIAL_GDS_DIR)/r30/merged.gds $(TRIAL_GDS_ROUTES)/r30/route.def \
+		$(TRIAL_GDS_DIR)/r30/drc --threads $(TRIAL_GDS_THREADS) > $(TRIAL_GDS_DIR)/r30/drc.log 2>&1; status=$$?; \
+		grep -v 'in the halo only$$' $(TRIAL_GDS_DIR)/r30/drc.log | sed 's/^/  /'; exit $$status
+
+trial-gds-probe-3-0:
+	$(call trial_merge,r30_shifted,$(TRIAL_GDS_BLOCK_3_0),$(TRIAL_GDS_LEF_3_0))
+	@$(call trial_connect,r30_shifted) && { echo "MISS: the connectivity check passed the shifted pin"; exit 1; }; \
+		sed 's/^/  /' $(TRIAL_GDS_DIR)/r30_shifted/connectivity.log; \
+		grep -q 'shares its net with die pin' $(TRIAL_GDS_DIR)/r30_shifted/connectivity.log || \
+			{ echo "MISS: no merged nets reported on the shifted pin"; exit 1; }
+	@echo "probe r30_shifted: the connectivity check fails, two nets merged on each instance"
+	$(call trial_merge,r30_shifted_gap,$(TRIAL_GDS_BLOCK_3_0),$(TRIAL_GDS_LEF_3_0))
+	@$(call trial_connect,r30_shifted_gap) && { echo "MISS: the connectivity check passed the pin shifted into a gap"; exit 1; }; \
+		sed 's/^/  /' $(TRIAL_GDS_DIR)/r30_shifted_gap/connectivity.log; \
+		grep -q 'is reached by no die pin' $(TRIAL_GDS_DIR)/r30_shifted_gap/connectivity.log || \
+			{ echo "MISS: no unreached block pin reported on the pin shifted into a gap"; exit 1; }
+	@echo "probe r30_shifted_gap: the connectivity check fails, the block pin left open"
+	$(call trial_merge,r30,$(TRIAL_GDS_BLOCK_3_0),$(TRIAL_GDS_LEF_3_0))
+	@mkdir -p $(TRIAL_GDS_DIR)/r30_drc_fault
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/drc_fault.py $(TRIAL_GDS_DIR)/r30/merged.gds $(TRIAL_GDS_ROUTES)/r30/route.def \
+		$(TRIAL_GDS_DIR)/r30_drc_fault/merged.gds | sed 's/^/  /'
+	@$(PYTHON_EXE) $(TRIAL_GDS_CASE)/drc_regions.py $(TRIAL_GDS_DIR)/r30_drc_fault/merged.gds \
+		$(TRIAL_GDS_ROUTES)/r30/route.def $(TRIAL_GDS_DIR)/r30_drc_fault/drc --threads $(TRIAL_GDS_THREADS) \
+		> $(TRIAL_GDS_DIR)/r30_drc_fault/drc.log 2>&1 && { echo "MISS: the DRC run passed the faults"; exit 1; }; \
+		grep -v 'in the halo only$$' $(TRIAL_GDS_DIR)/r30_drc_fault/drc.log | sed 's/^/  /'; \
+		grep -q 'MISS bands back M3' $(TRIAL_GDS_DIR)/r30_drc_fault/drc.log && \
+		grep -q 'MISS top_metals back TM2' $(TRIAL_GDS_DIR)/r30_drc_fault/drc.log || \
+			{ echo "MISS: the DRC run did not mark both faults"; exit 1; }
+	@echo "probe r30 drc: the run fails on the Metal3 fault in a band and the TopMetal2 fault on the die"

@@ -1,5 +1,5 @@
-Chip-level trial of the abstract (runs trial-1 and trial-2)
-===========================================================
+Chip-level trial of the abstract (runs trial-1 to trial-3)
+==========================================================
 
 The trial of release 2.0.1's hand-off views at the chip's level (specification,
 Release 2.0.1; review HV-1, HV-2, HV-5): the block's abstract placed twice on a
@@ -18,7 +18,8 @@ Abstracts tried: release 2.0.1's (then ``views/dongying_pcp.lef``, now in
 Run ``trial-1`` is ``make trial trial-probe`` followed by ``make trial-gds
 trial-connectivity trial-drc trial-gds-probe`` on the committed files. Run
 ``trial-2`` repeats the trial on release 2.1's abstract and GDS (section
-Release 2.1, below).
+Release 2.1, below), and run ``trial-3`` on release 3.0's (section Release
+3.0, below).
 
 .. image:: chip_trial.png
    :alt: the routed trial die of run trial-1
@@ -754,3 +755,351 @@ pin with other layers or shapes, and on a copy of the slow model with
 ``cfg_ack`` renamed it gives ``cfg_ack`` as only in the old model and
 ``cfg_ack_renamed`` as only in the new; each comparison exits non-zero. 3 s;
 the copies and outputs are in ``build/g21/handoff/compare_probe``.
+
+Release 3.0 (run trial-3)
+-------------------------
+
+The same trial on release 3.0's hand-off views (specification, Release 3.0:
+a compact derivative of release 2.1; review CD-5, HV-1, HV-2, HV-5): top,
+checks and scripts are those of run ``trial-1`` above, the floorplan sized by
+the same rule from 3.0's abstract, and the TopVia2 count taken against 3.0's
+own feed count. Abstracts tried: release 3.0's (``views/dongying_pcp.lef``,
+equal to the hand-off's ``build/g30/handoff/dongying_pcp.lef``, opened by
+release 2.0.1's rule), the whole-layer abstract from which the hand-off opens
+it (``build/g30/handoff/whole/dongying_pcp.lef``) and two shifted-pin copies of
+3.0's. Block GDS: release 3.0's hand-off GDS
+(``build/g30/handoff/dongying_pcp.gds``) at both instances. Run ``trial-3`` is
+``make trial-3-0 trial-probe-3-0`` followed by ``make trial-gds-3-0
+trial-connectivity-3-0 trial-drc-3-0 trial-gds-probe-3-0`` (``mk/trial.mk``,
+``mk/trial_gds.mk``), one after another with four threads, on the views of
+commit ``31529e1``. Run folders: ``build/trial/r30``, ``r30_whole``,
+``r30_feeds_315``, ``r30_shifted`` and ``r30_shifted_gap`` for the routing
+half, ``build/trial_gds/r30``, ``r30_shifted``, ``r30_shifted_gap`` and
+``r30_drc_fault`` for the GDS half.
+
+3.0's abstract has release 2.1's 174 signal pins on the same edges and layers
+and in the same order along each edge, on a smaller outline (2,009.76 x
+1,266.30 um) with pins in new places, and 39 TopMetal1 straps a net against
+2.1's 45 (Views against release 2.1, below).
+
+.. image:: chip_trial_3_0.png
+   :alt: the routed trial die of run trial-3
+
+The picture (``make runs/chip_trial_3_0.png``, from run ``trial-3``) shows the
+trial die as run ``trial-1``'s picture does, with 3.0's smaller blocks and the
+12 TopMetal2 straps of the chip grid over them.
+
+Set-up
+~~~~~~
+
+- Floorplan (``floorplan.tcl``): the abstract has 2.1's pin counts (34 west,
+  43 east and 97 north pins), so the margins and the channel are run
+  ``trial-1``'s: channel 41.28 um, south margin 36.12 um, north margin 40.74
+  um, west and east margins 16.32 um each. Die 4,093.44 x 1,343.16 um;
+  ``u_r0`` in R0 with its lower-left corner at (16.32, 36.12), ``u_my`` in MY
+  at (2,067.36, 36.12). 3.0's width and height are whole numbers of tracks
+  (4,187 x 0.48 um and 3,015 x 0.42 um), so the blocks' pins stay on the die's
+  tracks in both orientations.
+- Chip grid: as in run ``trial-1``, VDD at y = 61.34 + 200 k um and VSS at
+  y = 161.34 + 200 k um in the blocks' coordinates, 10 um wide; k = 0 to 5 on
+  3.0's height, 12 straps in all. The block's TopMetal1 straps end at y 1,255.18
+  to 1,255.59 um, 0.75 um or more below the next VDD strap's edge.
+- TopVia2 count: against 234 feed points per net, the crossings of the 39
+  straps of each net with the 6 chip straps of that net over them
+  (specification, Release 3.0, Power grid). The figure is a parameter per
+  release in ``mk/trial.mk`` (``TRIAL_FEEDS_3_0``; ``TRIAL_FEEDS``, 315, for
+  releases 2.0, 2.0.1 and 2.1), passed to ``route.tcl``; a count that finds
+  other than that many crossings per net fails, as it cannot judge.
+
+Routing (``make trial-3-0``, ``make trial-probe-3-0``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Routing (figures of the routed database; wire length and vias
+   of the signal nets)
+   :header-rows: 1
+
+   * - Abstract
+     - Wire length (um)
+     - Vias
+     - Violations
+     - Pin-access findings
+     - Open nets
+     - Routing time (global + detailed, s)
+   * - 3.0 (``r30``)
+     - 51,837.2
+     - 290
+     - 0
+     - 0
+     - 0
+     - 0.1 + 0.1
+   * - 3.0 whole-layer (``r30_whole``)
+     - 51,837.2
+     - 290
+     - 0
+     - 0
+     - 0
+     - 0.1 + 0.1
+   * - 3.0, ``s_axis_tdata[0]`` moved 0.84 um north onto ``s_axis_tdata[9]``
+       (``r30_shifted``)
+     - 51,837.2
+     - 290
+     - 2 (shorts)
+     - 0
+     - 0
+     - 0.1 + 24.5
+   * - 3.0, ``s_axis_tdata[0]`` moved 0.84 um south to a free place
+       (``r30_shifted_gap``)
+     - 51,837.2
+     - 290
+     - 0
+     - 0
+     - 0
+     - 0.1 + 0.1
+
+On every trial the router placed the 348 die pins on the die's edge (none off
+it) and reported one finding, GRT-0300 (no timing for global routing), as in
+runs ``trial-1`` and ``trial-2``. A second run of ``make trial-3-0
+trial-probe-3-0`` into a scratch folder gave the same five DEFs byte for byte
+(with ``r30_feeds_315``, below).
+
+.. list-table:: TopVia2 count per instance and net (of 234 feed points each)
+   :header-rows: 1
+
+   * - Abstract
+     - Instance
+     - Net
+     - Crossings found
+     - With a valid feed
+     - Missing
+   * - 3.0
+     - ``u_r0``
+     - VDD / VSS
+     - 234 / 234
+     - 234 / 234
+     - 0 / 0
+   * - 3.0
+     - ``u_my``
+     - VDD / VSS
+     - 234 / 234
+     - 234 / 234
+     - 0 / 0
+   * - 3.0 whole-layer
+     - ``u_r0``
+     - VDD / VSS
+     - 234 / 234
+     - 0 / 0
+     - 234 / 234
+   * - 3.0 whole-layer
+     - ``u_my``
+     - VDD / VSS
+     - 234 / 234
+     - 0 / 0
+     - 234 / 234
+
+On each abstract the grid's generator drew 234 arrays of 10 cuts (2,340 cuts)
+per net and instance. On the whole-layer abstract each array lies inside the
+TopMetal1 obstruction: the count found 936 missing feeds, which ``make
+trial-probe-3-0`` requires (verdict pass, expected ``feed_miss``). The router
+routed that abstract with no violation, no pin-access finding and no open net,
+as it did 2.0's and 2.1's whole-layer abstracts.
+
+The count against another figure was seen to fail: ``make trial-probe-3-0``
+routes 3.0's abstract again (``r30_feeds_315``) with 2.1's 315 feed points per
+net. It found 234 crossings, all with a valid feed, for each instance and net,
+stopped with "MISS: the count found other than 315 crossings per net for 4
+instance and net pairs", wrote no verdict and ended with 1, which the probe
+requires. In a scratch run, 2.1's abstract (``views/release_2_1``) counted
+against 234 failed the same way (315 crossings per net, the same miss for all
+four pairs).
+
+The open-net check on the routed ``r30`` trial was seen to fail: with the wire
+of ``r0_s_axis_tdata_0`` removed it reported that net as the one open net, and
+with ``u_r0`` moved north by one Metal3 track (0.42 um) after routing it
+reported 77 open nets, all those of its west and east pins.
+
+Shifted-pin probes (review HV-1), made by ``tests/cases/chip_trial/shift_pin.py``
+from 3.0's abstract as in run ``trial-1`` (``s_axis_tdata[9]`` stands 0.84 um
+north of ``s_axis_tdata[0]`` in 3.0's abstract too, and 0.84 um south of it is
+free):
+
+- ``r30_shifted``: the router reported a short on Metal3 between
+  ``r0_s_axis_tdata_0`` and ``r0_s_axis_tdata_9`` (and the same between
+  ``my_s_axis_tdata_0`` and ``my_s_axis_tdata_9``) after 30 rounds: 2
+  violations left, no open net.
+- ``r30_shifted_gap``: routed clean, no violation and no open net at the
+  abstract's pin.
+
+Run times with 4 threads: ``make trial-3-0`` 0.4 s, ``make trial-probe-3-0``
+26 s (24.5 s of it the detailed routing of ``r30_shifted``).
+
+The GDS half (``make trial-gds-3-0`` and the rest)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts and options of run ``trial-1``, with 3.0's block GDS and 3.0's
+abstract (for the block's size).
+
+Merge. Each merge checked the instances' transformations against the DEF (R0 at
+16.32, 36.12; MY as m90 at 4,077.12, 36.12, box 2,067.36 to 4,077.12), emptied
+and kept the two SRAM cells (six places in the block), and labelled the 350 die
+pins: 88 cells, 3.0 to 4.4 s per merge (``make trial-gds-3-0``: 3.9 s).
+
+Connectivity. 3.0's block GDS alone (``connectivity.py --block``): 174 signal
+pins labelled on their pin shapes (west Metal3 34, east Metal3 43, north Metal4
+97) and 78 TopMetal1 strap pins; 0 misses, 14.5 s.
+
+.. list-table:: Connectivity of the merged GDS, 5 um band
+   :header-rows: 1
+
+   * - Trial
+     - Die pins checked
+     - Block pins reached by their own die pin
+     - Misses
+     - Exit
+     - Time
+   * - ``r30``
+     - 348
+     - 348 of 348
+     - 0
+     - 0
+     - 12.2 s
+   * - ``r30_shifted``
+     - 348
+     - 346 of 348
+     - 10
+     - 1
+     - 11.2 s
+   * - ``r30_shifted_gap``
+     - 348
+     - 346 of 348
+     - 4
+     - 1
+     - 13.1 s
+
+On ``r30_shifted`` each instance shows the merge of HV-1, as in runs
+``trial-1`` and ``trial-2``: ``r0_s_axis_tdata_0`` does not reach
+``u_r0/s_axis_tdata[0]``, reaches ``u_r0/s_axis_tdata[9]`` and shares its net
+with die pin ``r0_s_axis_tdata_9``, the reverse share is reported, and
+``u_r0/s_axis_tdata[0]`` is reached by no die pin (the same for ``u_my``). On
+``r30_shifted_gap`` ``s_axis_tdata[0]`` of each instance is left open (4
+misses). On every trial the supply die pins reach all 39 VDD and all 39 VSS
+straps of each instance and no signal pin. ``make trial-connectivity-3-0``,
+with its merge and the block check, took 32 s.
+
+DRC (``make trial-drc-3-0``). Six bands from 3.0's pin shapes (west y 692.90
+to 1,019.02, east y 365.30 to 519.22, north x 881.18 to 1,129.06 in block
+coordinates), grown as in run ``trial-1``, cut with the 30 um halo to 155,528
+um2 in 5 pieces. In 3.0 the coefficient SRAMs stand against the north edge on
+either side of the north pins: the cut takes 1,523 and 1,551 um2 over the two
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` of each instance, whose cells are empty.
+
+.. list-table:: DRC markers touching the regions
+   :header-rows: 1
+
+   * - Trial
+     - Region
+     - FEOL (41 rules)
+     - Wells (9)
+     - BEOL (542)
+     - Extra (292)
+     - Time
+   * - ``r30``
+     - bands
+     - 0
+     - 0
+     - 0
+     - 0
+     - cut 8 s; wells 12, BEOL 23, FEOL 24 and extra 118 s, four at once
+   * - ``r30``
+     - top metals
+     - not run
+     - not run
+     - 0
+     - 0
+     - cut 1 s; extra 9 and BEOL 11 s, at once
+
+Markers wholly in the halo, not counted: 1,136 (FEOL), 1,944 (BEOL) and 4,562
+(extra), all within 12 um of the cut's edge; they are listed per rule in
+``drc.log``. The whole ``make trial-drc-3-0`` took 2 min 22 s with the merge and
+both regions.
+
+Probe (``make trial-gds-probe-3-0``). Passed: the connectivity check failed on
+``r30_shifted`` (two nets merged on each instance, 10 misses, exit 1) and on
+``r30_shifted_gap`` (block pin open on each instance, 4 misses, exit 1), and
+the DRC run failed on a copy of the ``r30`` GDS with the two faults of run
+``trial-1`` (a Metal3 wire 0.1 um beside the die wire of ``u_my``'s lowest west
+pin, a TopMetal2 wire 1 um above the lowest chip strap): M3.b 1 marker in the
+bands, TM2.b 1 and TM2.bR 1 on the whole die, exit 1. 3 min 4 s.
+
+Not done on release 3.0: the connectivity check with every block shape
+(``--whole``), the merge and checks of the whole-layer trial ``r30_whole``,
+the density rules and a DRC run of the whole die on all layers.
+
+Views against release 2.1 (``make compare-views-3-0``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/compare_models.py --new-outline`` on release 3.0's hand-off models
+and abstract (``build/g30/handoff``, equal to ``views/``) against release
+2.1's committed ones (``views/release_2_1``); output in
+``build/g30/compare_2_1/compare_2_1_slow.txt`` and ``_fast.txt``. For two
+outlines the footprint and the pin places differ by design and are named;
+the pin names, each pin's edge and layer, the pins' order along each edge,
+their directions and uses must be equal, and every arc that differs is named
+as for 2.1 against 2.0.1. It passed (exit 0 at both corners, 3 s):
+
+- Footprint: die 2,246.40 x 1,413.72 um (3,175,781 um2) in 2.1's abstract,
+  2,009.76 x 1,266.30 um (2,544,959 um2, -19.9%) in 3.0's; 176 pin sections
+  in each.
+- Pins: the same 174 signal pins on the same edges and layers, in the same
+  order along each edge (west 34, east 43, north 97); all 174 moved along
+  their edges, each edge as one: the west pins by -194.88 um (the largest
+  move), the east pins by -6.72 um, the north pins by -118.08 um; no pin with
+  another shape size. Each move is named in the output. The supply pins have
+  39 TopMetal1 shapes each in 3.0 against 45 in 2.1.
+- Directions and uses: none differ (the antenna figures of 140 pins differ;
+  they follow the layout).
+- Obstructions, each abstract on its own outline: 77 openings round the
+  signal pins on Metal3 and 97 on Metal4 in both, 78 round the supply straps
+  on TopMetal1 against 90; Metal1, Metal2 and Metal5 whole.
+- Models: the same 174 pins and no arc in one model only. At slow 525 arcs
+  compare, of which 524 changed by more than 0.5 ps, and 113 have tables of
+  other sizes (fast: 549, 534 and 89); the comparison names the changed ones
+  in 235 lines at each corner, one for each pin, related pin and timing type.
+
+The largest changes (the larger of the rise and fall tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - setup, ``scan_in[3]``
+     - -1265.1 ps
+     - -405.2 ps
+   * - hold, ``scan_in[3]``
+     - +1153.1 ps
+     - +369.9 ps
+   * - clock to output, ``scan_out[1]``
+     - +572.5 ps
+     - +205.6 ps
+   * - setup, ``s_axis_tvalid``
+     - +179.7 ps
+     - +43.9 ps
+   * - minimum period of ``clk`` (the block's own worst path)
+     - -24.8 ps
+     - -116.7 ps
+   * - minimum period of ``cfg_clk``
+     - +8.7 ps
+     - -11.4 ps
+   * - clock tree path of ``clk``, latest
+     - +163.4 ps
+     - +126.0 ps
+
+``make compare-views-3-0-probe`` shows the comparison failing, as it must, and
+naming the faulty pins alone: on a copy of 3.0's abstract in which ``cfg_req``
+and ``scan_en``, two north pins 60.48 um apart, trade places
+(``tests/cases/chip_trial/swap_pins.py``) it gives ``['cfg_req', 'scan_en']``
+as the only pins out of order, and on a copy of the slow model with
+``cfg_ack`` renamed it gives ``cfg_ack`` as only in the old model and
+``cfg_ack_renamed`` as only in the new; each comparison exits non-zero. 3 s;
+the copies and outputs are in ``build/g30/compare_2_1/compare_probe``.

@@ -9,13 +9,19 @@ changed by more than 0.5 ps is named with its largest change per table; the pin 
 and uses must be equal (antenna figures follow the layout and are only counted); and per layer the
 obstructions are reported as with --same-layout, for information.
 
+With --new-outline, for two layouts of one block on different outlines (3.0 and 2.1): the
+footprint and the pin places differ by design and are named (each outline's size, and each pin's
+move along its edge with a summary per edge), while the pin names, each pin's edge and layer,
+the pins' order along each edge and their directions and uses must be equal; the arcs are named
+as without it, and the obstructions are reported per layer, each abstract on its own outline.
+
 With --same-layout, for two releases of one layout whose hand-off differs only in the abstract's
 obstructions (2.0.1 and 2.0): every arc and table value equal, each pin section of the abstracts
 (direction, use, antenna figures, shapes) equal line for line, and per layer the obstructions'
 difference: the area blocked in each abstract and the openings of the new one, by the pins that
 they hold.
 
-usage: compare_models.py [--same-layout] OLD.lib NEW.lib [OLD.lef NEW.lef]
+usage: compare_models.py [--same-layout | --new-outline] OLD.lib NEW.lib [OLD.lef NEW.lef]
 """
 
 import re
@@ -116,6 +122,95 @@ def compare_abstracts(old_path, new_path):
           f'in the new; {len(old_pins)} and {len(new_pins)} pins; pins with other layers or shapes: '
           f'{differing or "none"}')
     return old_size == new_size and not differing
+
+
+def pin_edge(shapes, size):
+    """The edge that a pin's shapes touch (west, east, north or south), or None for a pin inside
+    the outline such as a supply strap; sizes and shapes in nanometres."""
+    width, height = size
+    edges = set()
+    for _, (x0, y0, x1, y1) in shapes:
+        edges |= {edge for edge, touches in (('west', x0 == 0), ('east', x1 == width), ('south', y0 == 0),
+                                             ('north', y1 == height)) if touches}
+    return edges.pop() if len(edges) == 1 else None
+
+
+def pin_places(path):
+    """The outline in nanometres and each pin's layers, edge, centre along that edge and shape
+    size (um)."""
+    size, pins = read_abstract(path)
+    size = tuple(round(value * 1000) for value in size)
+    places = {}
+    for name, shapes in pins.items():
+        shapes = [(layer, tuple(round(value * 1000) for value in rect)) for layer, rect in shapes]
+        edge = pin_edge(shapes, size)
+        layers = sorted({layer for layer, _ in shapes})
+        if edge is None:
+            places[name] = (layers, None, None, None, len(shapes))
+            continue
+        x0 = min(rect[0] for _, rect in shapes)
+        y0 = min(rect[1] for _, rect in shapes)
+        x1 = max(rect[2] for _, rect in shapes)
+        y1 = max(rect[3] for _, rect in shapes)
+        along = (y0 + y1) / 2 if edge in ('west', 'east') else (x0 + x1) / 2
+        shape = (abs(x1 - x0) / 1000, abs(y1 - y0) / 1000)
+        places[name] = (layers, edge, along / 1000, shape, len(shapes))
+    return size, places
+
+
+def compare_outlines(old_path, new_path):
+    """Two outlines: the footprint and each pin's place named; pin names, edges, layers and the
+    order along each edge must be equal."""
+    old_size, old = pin_places(old_path)
+    new_size, new = pin_places(new_path)
+    old_area = old_size[0] * old_size[1] / 1e6
+    new_area = new_size[0] * new_size[1] / 1e6
+    print(f'footprint: die {old_size[0] / 1000} x {old_size[1] / 1000} um ({old_area:,.0f} um2) in the old abstract, '
+          f'{new_size[0] / 1000} x {new_size[1] / 1000} um ({new_area:,.0f} um2, {100 * (new_area / old_area - 1):+.1f}%) '
+          f'in the new, by design; {len(old)} and {len(new)} pins')
+    only_old = sorted(set(old) - set(new))
+    only_new = sorted(set(new) - set(old))
+    both = sorted(set(old) & set(new))
+    other_edge = [pin for pin in both if old[pin][1] != new[pin][1]]
+    other_layer = [pin for pin in both if old[pin][0] != new[pin][0]]
+    print(f'pin names: only in the old abstract: {only_old or "none"}; only in the new: {only_new or "none"}; '
+          f'pins on another edge: {other_edge or "none"}; pins on other layers: {other_layer or "none"}')
+    out_of_order = []
+    summaries = []
+    for edge in ('west', 'east', 'north', 'south'):
+        # the order from south to north, or from west to east, of the pins on this edge in both
+        orders = [[pin for _, pin in sorted((places[pin][2], pin) for pin in both
+                                            if old[pin][1] == edge and new[pin][1] == edge)]
+                  for places in (old, new)]
+        if not orders[0]:
+            continue
+        swapped = [a for a, b in zip(*orders) if a != b] + [b for a, b in zip(*orders) if a != b]
+        out_of_order += sorted(set(swapped))
+        moves = [new[pin][2] - old[pin][2] for pin in orders[1]]
+        summaries.append(f'{edge} {len(orders[1])} pins, in the same order: {not swapped}, moved {min(moves):+.2f} to '
+                         f'{max(moves):+.2f} um')
+    print(f'pin order along each edge: {"; ".join(summaries)}; pins out of order: {out_of_order or "none"}')
+    placed = [pin for pin in both if old[pin][1] and old[pin][1] == new[pin][1]]
+    moved = [pin for pin in placed if abs(new[pin][2] - old[pin][2]) > 0.0005]
+    largest = max((abs(new[pin][2] - old[pin][2]) for pin in moved), default=0.0)
+    at_largest = sorted((pin for pin in moved if abs(abs(new[pin][2] - old[pin][2]) - largest) <= 0.0005),
+                        key=lambda pin: (new[pin][1], new[pin][2]))
+    resized = [pin for pin in placed if old[pin][3] != new[pin][3]]
+    print(f'pin places (by design): {len(moved)} of {len(placed)} edge pins moved along their edges; largest move '
+          + (f'{new[at_largest[0]][2] - old[at_largest[0]][2]:+.2f} um at {at_largest[0]}'
+             + (f' and {len(at_largest) - 1} more pins' if len(at_largest) > 1 else '') if at_largest else 'none')
+          + f'; pins with another shape size: {resized or "none"}')
+    for pin in sorted(moved, key=lambda pin: (new[pin][1], new[pin][2])):
+        axis = 'y' if new[pin][1] in ('west', 'east') else 'x'
+        print(f'  moved: {pin} {new[pin][1]} {axis} {old[pin][2]:.3f} -> {new[pin][2]:.3f} um '
+              f'({new[pin][2] - old[pin][2]:+.3f} um)')
+    for pin in resized:
+        print(f'  other shape size: {pin} {old[pin][3][0]} x {old[pin][3][1]} -> {new[pin][3][0]} x {new[pin][3][1]} um')
+    inside = [pin for pin in both if old[pin][1] is None and new[pin][1] is None]
+    if inside:
+        print('pins inside the outline: ' + '; '.join(f'{pin} {old[pin][4]} shapes on {", ".join(old[pin][0])} in the old, '
+                                                       f'{new[pin][4]} in the new' for pin in inside))
+    return not (only_old or only_new or other_edge or other_layer or out_of_order)
 
 
 def pin_sections(path):
@@ -233,15 +328,15 @@ def openings(columns):
 
 def compare_obstructions(old_path, new_path):
     """Per layer: the area blocked before and after, and the new abstract's openings by what
-    they hold (signal pins, supply straps or no pin)."""
-    outline, old_blocked, _ = obstructions(old_path)
-    _, new_blocked, shapes = obstructions(new_path)
-    total = (outline[2] - outline[0]) * (outline[3] - outline[1])
+    they hold (signal pins, supply straps or no pin). Each abstract is taken on its own outline."""
+    old_outline, old_blocked, _ = obstructions(old_path)
+    new_outline, new_blocked, shapes = obstructions(new_path)
     supplies = {'VDD', 'VSS'}
     for layer in list(dict.fromkeys(list(old_blocked) + list(new_blocked))):
         areas = []
         found = []
-        for blocked in (old_blocked.get(layer, []), new_blocked.get(layer, [])):
+        for outline, blocked in ((old_outline, old_blocked.get(layer, [])), (new_outline, new_blocked.get(layer, []))):
+            total = (outline[2] - outline[0]) * (outline[3] - outline[1])
             columns = free_parts(outline, blocked)
             areas.append((total - sum((high - low) * (end - start) for low, high, parts in columns
                                       for start, end in parts)) / 1e6)
@@ -258,11 +353,16 @@ def compare_obstructions(old_path, new_path):
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if argument != '--same-layout']
-    same_layout = len(arguments) < len(sys.argv) - 1
-    if len(arguments) not in (2, 4) or (same_layout and len(arguments) != 4):
+    arguments = [argument for argument in sys.argv[1:] if argument not in ('--same-layout', '--new-outline')]
+    same_layout = '--same-layout' in sys.argv[1:]
+    new_outline = '--new-outline' in sys.argv[1:]
+    if len(arguments) not in (2, 4) or ((same_layout or new_outline) and len(arguments) != 4) or \
+            (same_layout and new_outline):
         sys.exit(__doc__)
-    footprint_equal = compare_abstracts(arguments[2], arguments[3]) if len(arguments) == 4 else True
+    if new_outline:
+        footprint_equal = compare_outlines(arguments[2], arguments[3])
+    else:
+        footprint_equal = compare_abstracts(arguments[2], arguments[3]) if len(arguments) == 4 else True
     if same_layout:
         footprint_equal = compare_pin_sections(arguments[2], arguments[3]) and footprint_equal
         compare_obstructions(arguments[2], arguments[3])
@@ -315,7 +415,8 @@ def main():
     for (pin, related, kind), tables in sorted(named.items()):
         print(f'  changed: {pin} (related {related or "-"}) {kind}: {", ".join(tables)}')
     if only_old or only_new or unmatched or not footprint_equal:
-        print('compare_models: the models or abstracts differ in pins, arcs or footprint')
+        print('compare_models: the models or abstracts differ in pins, arcs or '
+              + ('pin order, edges or layers' if new_outline else 'footprint'))
         return 1
     if same_layout:
         changed = sum(1 for row in rows if row[2] != 0.0)

@@ -4,6 +4,8 @@
 #   TRIAL_LEF      the abstract under test
 #   TRIAL_DIR      output folder: route.def, route.odb, feeds.tsv, summary.txt
 #   TRIAL_THREADS  thread count, pinned so that the route is repeatable
+#   TRIAL_FEED_POINTS  the feed points per net of the release's drop analysis, which the TopVia2
+#                  count must find as crossings of each instance's straps with the chip's grid
 #   TRIAL_EXPECT   clean: routing, pins and every feed must pass (exit 1 on any miss);
 #                  feed_miss: the TopVia2 count must find missing feeds (exit 1 if it finds none);
 #                  routed: the route is recorded only, for the merged-GDS checks
@@ -15,6 +17,10 @@ source $case_dir/checks.tcl
 set out_dir $::env(TRIAL_DIR)
 set expect $::env(TRIAL_EXPECT)
 if {$expect ni {clean feed_miss routed}} { error "trial: TRIAL_EXPECT is clean, feed_miss or routed" }
+if {![info exists ::env(TRIAL_FEED_POINTS)] || ![string is digit -strict $::env(TRIAL_FEED_POINTS)] || \
+        $::env(TRIAL_FEED_POINTS) == 0} {
+    error "trial: TRIAL_FEED_POINTS is the count of feed points per net"
+}
 file mkdir $out_dir
 set_thread_count $::env(TRIAL_THREADS)
 
@@ -77,8 +83,9 @@ set unplaced [trial_unplaced_pins $block]
 set clearance [[$tech findLayer TopMetal1] getSpacing]
 set feeds [trial_feed_count $block {u_r0 u_my} {VDD VSS} $clearance $out_dir/feeds.tsv]
 
-# the sign-off's drop analysis feeds each net at 45 block straps x 7 chip straps
-set feed_points 315
+# the release's drop analysis feeds each net at its block straps x the chip straps over them:
+# 45 x 7 = 315 in releases 2.0.1 and 2.1, 39 x 6 = 234 in release 3.0
+set feed_points $::env(TRIAL_FEED_POINTS)
 set feed_missing 0
 set crossings_short 0
 
