@@ -1466,3 +1466,162 @@ project's own power estimate (``scripts/power_estimate.tcl``: the stage's
 database with the workload's net activity where names match, the rest
 propagated; an estimate) and measured by the sign-off's power check on the
 routed layout (run records, Power recovery of release 2.1).
+
+Release 3.0: a compact derivative of release 2.1
+------------------------------------------------
+
+Why. The chip's revised floorplan gives each of its two instances a smaller
+slot, still 1.6 to 1. Release 2.1's utilization record (run ``signoff-23``)
+shows that the outline, not the logic, sets the block's area: outside the
+SRAMs its cells fill 29.7% of the core at the start and 35.5% at the end.
+
+What. Release 2.1's RTL, function, clocks (``clk`` 8.69 ns, ``cfg_clk`` 20 ns,
+40 ns in scan shift), modes, register map and ``ID``, unchanged: release 3.0's
+synthesized netlist is release 2.1's, the same file by its hash (``make
+netlist-equal-2-1``). The same ports on the same edges in the same order along
+each edge, on a new outline, in a new implementation with all masks new
+(``make``, ``RELEASE=3.0``, the default). The ``[frozen]`` table starts from
+release 2.1's final DEF (checked by its hash, ``grade/final_2_1.sha256``) and
+keeps ports and pin order. Releases 1.0 to 2.1 stay buildable, byte for byte:
+every setting below is off for them.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - core
+     - 2,226.24 x 1,391.04 um
+     - 1,989.60 x 1,243.62 um (4,145 sites by 329 rows, 1.6 to 1)
+   * - die (release 1.0's margins, 10.08 and 11.34 um)
+     - 2,246.40 x 1,413.72 um, 3,175,781 um2
+     - 2,009.76 x 1,266.30 um, 2,544,959 um2 (19.9% less)
+   * - starting utilization, scan-inserted netlist with its SRAMs (575,499 +
+       1,156,763 um2)
+     - 55.94%
+     - 70.01%
+
+The requirements size the outline for 53% starting utilization, and releases
+1.0 to 2.1 keep that outline. Release 3.0 departs from it: it is sized at 70%
+for the chip's revised slot (review finding CD-3). The layout check takes
+70.0% +/- 0.5 at the floorplan and 70 to 80% on the placed and final layouts
+under 3.0's setting.
+
+Floorplan
+~~~~~~~~~
+
+Designed again from the data flow for the new outline (``flow/floorplan.tcl``,
+``FLOW_COMPACT``), each region sized from what it held in release 2.1 after
+layout, at no more than 2.1's densities (review findings CD-1, CD-2, CD-7):
+
+- Coefficient SRAMs: one on each side of the north-middle strip (260 um, as
+  in 2.1), against the north edge, pins south. The west one holds lanes 0 and
+  1's bits and stands over them and their bank slices, the east one lanes 2
+  and 3's. A slice region under each SRAM's pins for each of its lanes, from
+  the window's east edge (west SRAM) or the SRAM's west edge (east SRAM) to the
+  SRAM's east edge, at 0.6 at the start; two rows under the pins stay outside
+  the regions, as in 2.1.
+- Corner turn: two columns of two SRAMs, a 60 um gap, a channel of 50 rows
+  (189.0 um, 190 in 2.1), the columns 100 um east of the core's middle
+  (``FLOW_CHANNEL_ROWS``, ``FLOW_COLUMN_SHIFT``). The west strip is 276 um wide
+  inside its halo, the east strip 76 um; the band above the corner turn is
+  380.6 um high to the core's edge.
+- Window: one rectangle, the west strip's width (276 um), from the rows kept
+  by the west coefficient SRAM's pins down beside the upper corner-turn row:
+  276 x 605 um, 166,980 um2, 0.60 at the start (at least 2.1's 166,000 um2,
+  review finding CD-2), beside the sample pins.
+- The combine unit, the corner-turn writer, the output logic and the register
+  port are free: the placer puts them by their wires.
+
+Release 3.0 departs from the plan's first arrangement in one point: the plan
+put the window in the west strip and the band's west end, an L round the
+upper corner-turn row's corner. The arrangements were judged at global
+routing, by the gcell edges over the adjusted capacity (the router's planning
+derate of each layer; run records, Release 3.0 floorplan trials):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Gcell edges over the adjusted capacity
+     - Where
+   * - the plan's L: window in the 176 um west strip and the band's west end,
+       channel 45 rows
+     - 453
+     - the channel's middle, the window's waist
+   * - the same, channel 50 rows
+     - 671
+     - the window's waist: the entries' values crossing from the strip to the
+       read selects in the band
+   * - the L split by bit, the strip holding bits 0 to 8 of every entry with
+       their and-or trees
+     - 1,292
+     - the strip: the read selects crossing instead
+   * - the window in the band's west end alone, channel 50 rows
+     - 900
+     - the gap: the lanes pushed into it
+   * - the columns 100 um east, the window one rectangle in the 276 um west
+       strip, channel 50 rows (release 3.0)
+     - 373; 564 on the final layout, whose placement moved with the capture
+       registers' change below
+     - where the band meets the corner turn's top edge: above the window and
+       at the gap's mouth
+
+None of them went over the real capacity (the router: "all have free
+tracks"), and each routed in detail with no violation; release 2.1 had 16
+edges over. The same arrangement at a placement density of 0.55 gave 543.
+
+.. include:: floorplan_3_0.rst
+
+The table (``make floorplan-table``, ``scripts/floorplan_table.py``) gives
+each region and free part of the floorplan with its area and the standard
+cells in it at the start (the regions' members in the scan-inserted netlist,
+every flop as its scan twin), after placement and on the final layout, and
+the comparison with release 2.1's final layout: the arrangement closes before
+any layout, each region at 0.55 to 0.60 at the start and the free parts at
+0.50 if they hold what 2.1's held.
+
+Pins. Release 2.1's pins in their order along each edge, moved into spans of
+their own (``flow/floorplan.tcl``; the integration notes give them): the
+north pins by the shift of the middle on the Metal4 track grid, their spans
+centred on the track nearest the middle; the west (sample) pins centred in
+front of the window; the east (spectrum) pins in front of the channel, closed
+up to keep their order in the shorter span, at least their old least
+distance apart.
+
+Power grid. Metal5 and TopMetal1 as in release 2.1: TopMetal1 VDD and VSS
+pairs every 50 um, one pair centred on the gap between the corner-turn
+columns, which leaves 37.8 um from the core's edges to the outer pairs: 39
+straps a net (45 in 2.1). The chip's TopMetal2 straps, a VDD and a VSS strap
+every 200 um each, cross each strap six times: 234 feed points a net in the
+sign-off's drop analysis and the chip-level trial's count (315 in 2.1; review
+finding CD-5). With 2.1's offset a VDD strap would stand over the core's east
+edge with no VSS strap beside it.
+
+Clock. Release 2.1's structure and rules: the root at the north middle, the
+trunk down to the gap between the columns, which stands 100 um east of it,
+and on to the channel, the branches, the trees behind the gates. The west
+strip above the channel, where the window stands, joins the north band's
+branch, the shortest from the root (review finding CD-6); on the channel's
+west branch the window would be about 2,000 um of clock path from the root.
+
+Spares. Release 2.1's 61 groups of release 1.1's mix, their centres planned
+within 136 um of every cell and placed within 140 um of every standard cell
+(review finding CD-4), a group's cells within 60 um of its target at 70%
+(``FLOW_SPARE_COUNT``, ``FLOW_SPARE_TARGET``, ``FLOW_SPARE_LIMIT``,
+``FLOW_SPARE_REACH``).
+
+Flow. Release 2.1's settings, judged again at the new density, and for 3.0:
+
+- the corner-turn SRAMs' read-data nets kept from the timing-driven
+  placement's buffering, and each capture register left farther than 25 um
+  from its pin moved to it (``FLOW_CAPTURE_AT_PINS``; review finding GR-3): the
+  denser channel had left 11 registers up to 101 um away and put inverters
+  between six pins and their registers;
+- in the change stage, a logic cell over a slew limit gets a buffer beside it
+  that drives the wire: a NOR2 had driven 1,300 um to a repair buffer at its
+  far loads.
