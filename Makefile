@@ -62,6 +62,7 @@ export CLOCK_SRAM_LEAD :=
 export CLOCK_SLEW_LIMIT :=
 export CHECK_SRAM_CAPTURE :=
 export CHECK_START_UTILIZATION :=
+export CHECK_SPARE_REACH :=
 ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
 GRADE_DIR := $(BUILD)/g20
 SYNTH_DIR := $(GRADE_DIR)/synth
@@ -185,6 +186,8 @@ export FLOW_SPARE_LIMIT := 140
 export FLOW_SPARE_REACH := 60
 # 70% at the start, the outline's sizing (review finding CD-3)
 export CHECK_START_UTILIZATION := 70.0
+# every standard cell within 140 um of a spare group's centre (review finding CD-4)
+export CHECK_SPARE_REACH := 140
 endif
 else ifeq ($(RELEASE),1.0)
 CONFIG := signoff/$(DESIGN)_1_0.toml
@@ -559,6 +562,24 @@ floorplan-table-equal: scripts/floorplan_table.py
 	$(call floorplan_table,$(FLOORPLAN_TABLE_PROBE)/built.rst)
 	@cmp -s $(FLOORPLAN_TABLE_PROBE)/built.rst doc/floorplan_3_0.rst && echo "floorplan-table-equal: doc/floorplan_3_0.rst equals the table of the built layout" \
 		|| { echo "MISS: doc/floorplan_3_0.rst differs from the table of the built layout"; exit 1; }
+
+# Release 3.0's area record against release 2.1 (runs/area_3_0.rst, committed), from both
+# releases' final layouts, whole sign-off runs, clock reports and path classes; the script must
+# fail on a sign-off report without the power figure.
+.PHONY: area-record
+
+AREA_RECORD_RELEASES := 2.1=$(BUILD)/g21/layout,$(SIGNOFF_DIR)/full_2_1,$(BUILD)/checks_2_1 \
+	3.0=$(BUILD)/g30/layout,$(SIGNOFF_DIR)/full_3_0,$(BUILD)/checks_3_0
+
+area-record: scripts/area_record.py
+	@mkdir -p $(BUILD)/area_probe
+	@python3 -c 'import json; r = json.load(open("$(SIGNOFF_DIR)/full_3_0/report.json")); r["figures"].pop("power_mw"); \
+		json.dump(r, open("$(BUILD)/area_probe/report.json", "w"))'
+	@if python3 scripts/area_record.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef $(BUILD)/area_probe/area.rst \
+		$(word 1,$(AREA_RECORD_RELEASES)) 3.0=$(BUILD)/g30/layout,$(BUILD)/area_probe,$(BUILD)/checks_3_0; then \
+		echo "area-record: FAIL, a report without the power figure was taken"; exit 1; \
+	else echo "area-record: a report without the power figure fails, as it must"; fi
+	python3 scripts/area_record.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef runs/area_3_0.rst $(AREA_RECORD_RELEASES)
 
 # The grade's pins take the places and shapes of release 1.2's (grade/pins.tcl, committed)
 .PHONY: grade-pins

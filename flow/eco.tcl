@@ -107,7 +107,7 @@ if {[dict get $found setup] || [dict get $found hold] || [dict get $found limits
     remove_fillers
     global_route -start_incremental
     repair_design
-    set sram_read_buffers [buffer_sram_outputs]
+    set sram_read_buffers [buffer_sram_outputs 0]
     repair_timing -setup -setup_margin 0.02
     repair_timing -hold -hold_margin 0.02
     detailed_placement

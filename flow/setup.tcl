@@ -295,7 +295,7 @@ proc window_netlist_area {} {
 # pin, in the first row outside the halo; a pin with several loads drives a buffer placed there.
 # The cells are returned FIRM, so that the legaliser moves their neighbours rather than them;
 # the caller releases them after detailed placement.
-proc buffer_sram_outputs {} {
+proc buffer_sram_outputs {{move_captures 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set site_width [expr {round(0.48 * $dbu)}]
@@ -334,9 +334,10 @@ proc buffer_sram_outputs {} {
             # Release 3.0 (FLOW_CAPTURE_AT_PINS, um): a corner-turn SRAM's read-data pin whose one
             # load, its capture register, the placer left farther than this gets it at the pin
             # too, movable, so that legalization keeps the pins' registers in order (review finding
-            # GR-3; the denser channel had left 11 up to 101 um away)
+            # GR-3; the denser channel had left 11 up to 101 um away). Placement only: on a routed
+            # layout the rows at the pins are full, and legalization took one 54 um away.
             set far_capture 0
-            if {!$behind && [info exists ::env(FLOW_CAPTURE_AT_PINS)] && $::env(FLOW_CAPTURE_AT_PINS) ne ""
+            if {!$behind && $move_captures && [info exists ::env(FLOW_CAPTURE_AT_PINS)] && $::env(FLOW_CAPTURE_AT_PINS) ne ""
                     && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist" && [llength $loads] == 1
                     && [[lindex $loads 0] findITerm CLK] ne "NULL"} {
                 set load_box [[lindex $loads 0] getBBox]

@@ -470,6 +470,50 @@ foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
 }
 expect {$enable_loads <= 8} "scan_en is buffered ($enable_loads loads on the port's net, $enable_diodes antenna diodes not counted)"
 
+# Release 3.0 (CHECK_SPARE_REACH, um): every standard cell within this distance of a spare
+# group's centre, the middle of its placed cells (review finding CD-4)
+if {[info exists ::env(CHECK_SPARE_REACH)] && $::env(CHECK_SPARE_REACH) ne ""} {
+    set group_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_g\d+)_} [$inst getName] - group]} {
+            lassign [box_um [$inst getBBox]] left bottom right top
+            dict lappend group_cells $group [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+        }
+    }
+    set centres {}
+    dict for {group points} $group_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    }
+    set farthest 0.0
+    set farthest_cell ""
+    set counted 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)_} [$master getName]] || [string match spare_* [$inst getName]]} continue
+        lassign [box_um [$inst getBBox]] left bottom right top
+        set x [expr {($left + $right) / 2}]
+        set y [expr {($bottom + $top) / 2}]
+        set nearest 1e9
+        foreach centre $centres {
+            set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+        incr counted
+    }
+    expect {[llength $centres] > 0 && $farthest <= $::env(CHECK_SPARE_REACH)} [format \
+        "every standard cell within %s um of a spare group's centre (%d groups, %d cells, farthest %.1f um: %s)" \
+        $::env(CHECK_SPARE_REACH) [llength $centres] $counted $farthest $farthest_cell]
+}
+
 # Release 2.0 (CHECK_SRAM_CAPTURE, um): each read-data pin of a corner-turn SRAM drives one
 # capture flop alone, within the given distance of the pin (review finding GR-3)
 if {[info exists ::env(CHECK_SRAM_CAPTURE)] && $::env(CHECK_SRAM_CAPTURE) ne ""} {
