@@ -518,3 +518,97 @@ the run or test that covers it.
      - ``make check-coef-bank``: the bound checker in every run at 40 taps and
        at taps up to ``LANES``; it fails in every run on the bank that never
        hits and on release 2.0's RTL, and passes on 2.1's
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan of release 3.0 (specification, Release 3.0: a compact derivative of
+release 2.1) was read against the whole design, in ordinary operation, at
+limits, errors and mode changes, and against the budgets. Each finding has its
+fix and the run, record or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The window, the bank and the lanes do not fit west of the north-middle
+       strip with release 2.1's face-to-face coefficient stack: about 185,000
+       um2 remain there against 288,500 um2 for the window and the slices at
+       0.6, and no lane fits; the west strip (176 um) cannot take the window
+       at 0.6.
+     - serious
+     - One coefficient SRAM on each side of the strip against the north
+       edge, pins south, over its two lanes and their slices. The window
+       stands in the west strip, widened to 276 um by setting the corner-turn
+       columns 100 um east of the middle, as one rectangle beside the upper
+       corner-turn row and the band's west end; the plan's L round the
+       corner-turn row crowded global routing at its waist (run records,
+       Release 3.0 floorplan trials).
+     - The specification's floorplan table (``make floorplan-table``,
+       ``doc/floorplan_3_0.rst``): regions at 0.55 to 0.60 at the start, the
+       free parts at 0.50 if they hold what release 2.1's held; compared with
+       the built layout in ``make signoff`` (``floorplan-table-equal``). The
+       path classes at placement and global routing (``make path-classes``):
+       lane product +0.867 ns and coefficient to lanes +1.887 ns at global
+       routing (2.1: +0.705 and +0.442 at the end).
+   * - CD-2
+     - About 1.5 times 2.1's density for the window cannot hold its own layout
+       cells: 110,900 um2 against 114,420 um2 placed in 2.1.
+     - serious
+     - The window's region keeps 2.1's density: 276 x 605 um, 166,980 um2,
+       0.60 at the start.
+     - The floorplan table (window 0.60 at the start, 0.65 placed, 0.70
+       final); the window's area ratio and read slack (own checks,
+       ``utilization_window``); the clock report at three corners.
+   * - CD-3
+     - The requirements size the outline for 53% starting utilization; 3.0's
+       70.0% departs from that without a word in the plan.
+     - serious
+     - The specification and the README state that 3.0 is sized at 70% for
+       the chip's revised slot while 1.0 to 2.1 keep the 53% outline; the
+       layout check takes 70.0% +/- 0.5 under 3.0's setting.
+     - ``make check`` (floorplan: 70.0% at the start) and the layout check on
+       the final layout under ``RELEASE=3.0``; the README's outline row.
+   * - CD-4
+     - The spare rule over every point of the core cannot be met: the middle
+       of a corner-turn SRAM is about 172 um from the nearest row.
+     - moderate
+     - Release 2.1's rule over cells: every standard cell within 140 um of a
+       spare group's centre, 61 groups.
+     - The spare placement report (``3_place.log``: 61 groups, largest
+       distance 134.5 um at placement) and the layout check on the final
+       layout (``CHECK_SPARE_REACH``: farthest 134.8 um over 36,727 cells;
+       seen to fail at a bound of 120 um).
+   * - CD-5
+     - 2.1's 315 feed points per net do not exist on the smaller die; with
+       2.1's offsets a strap falls at the die's edge; the trial's TopVia2
+       count fails on any figure but 315.
+     - moderate
+     - The strap pairs at 50 um with one centred on the gap, 39 a net; 234
+       feed points a net in the sign-off's ``[power]`` table
+       (``make power-sources``) and the trial's count, which is set by
+       release and fails on any other.
+     - The sign-off's drop analysis (``ir``) with 234 sources a net; the
+       chip-level trial ``trial-3`` (234 of 234 feeds per net and instance;
+       its probe counted against 315 fails, as it must).
+   * - CD-6
+     - A window in the west strip on the channel's west clock branch would
+       sit about 2,000 um of clock path from the root.
+     - moderate
+     - The west strip above the channel joins the north band's branch.
+     - The clock report at three corners (insertion at most 2.7 ns, skew at
+       most 0.6 ns).
+   * - CD-7
+     - The plan budgeted the window after layout but the slices from the
+       netlist; the slices grow by the clock leaves and hold cells that join
+       them, and 2.1's tightest hold paths are scan paths inside them.
+     - moderate
+     - Every region sized from what it held in 2.1 after layout.
+     - The floorplan table after placement and on the final layout (slices
+       0.59 to 0.62 placed, 0.66 to 0.72 final; release 2.1's held 0.71 of
+       3.0's slice area); the hold classes at fast (``hold_classes_func_fast``).

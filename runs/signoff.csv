@@ -107,3 +107,21 @@ dongying_pcp_2_1,setup_slack_ns,0.412407
 dongying_pcp_2_1,synth_cells,29563
 dongying_pcp_2_1,timed_endpoints,24100
 dongying_pcp_2_1,wire_length_um,2.50573e+06
+dongying_pcp_3_0,bench_cycles,67137
+dongying_pcp_3_0,bench_lanes,4
+dongying_pcp_3_0,bench_range_period_cycles,10
+dongying_pcp_3_0,bench_spectrum_period_cycles,316
+dongying_pcp_3_0,cell_area_um2,675006
+dongying_pcp_3_0,core_area_um2,2.47431e+06
+dongying_pcp_3_0,die_area_um2,2.54496e+06
+dongying_pcp_3_0,excepted_endpoints,2282
+dongying_pcp_3_0,exceptions,20
+dongying_pcp_3_0,hold_slack_ns,0.016422
+dongying_pcp_3_0,max_delays_ns,28.69
+dongying_pcp_3_0,period_ns,8.69
+dongying_pcp_3_0,power_mw,15.8555
+dongying_pcp_3_0,range_period_by_lanes,40
+dongying_pcp_3_0,setup_slack_ns,0.437402
+dongying_pcp_3_0,synth_cells,29563
+dongying_pcp_3_0,timed_endpoints,24100
+dongying_pcp_3_0,wire_length_um,2.52044e+06
