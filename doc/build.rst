@@ -13,9 +13,13 @@ Which tool runs each step is listed in the tool notes (Tools).
 Releases
 --------
 
-``RELEASE=2.0.1``, ``2.0``, ``1.2``, ``1.1`` or ``1.0`` makes the layout
-stages, the hand-off, the sign-off and the own checks judge that release
-instead of release 2.1, the default. Release 2.1 is built by the grade's layout
+``RELEASE=2.1``, ``2.0.1``, ``2.0``, ``1.2``, ``1.1`` or ``1.0`` makes the
+layout stages, the hand-off, the sign-off and the own checks judge that release
+instead of release 3.0, the default. Release 3.0 is built from release 2.1's
+sources with 2.1's settings and its own (the ``RELEASE=3.0`` block of the
+Makefile: the compact outline and floorplan, ``FLOW_COMPACT`` and the settings
+beside it; specification, Release 3.0), in ``build/g30``; its synthesized
+netlist equals 2.1's. Release 2.1 is built by the grade's layout
 stages from its own sources (``grade/2_1/design.json``) with its own settings
 (the ``RELEASE=2.1`` block of the Makefile; specification, Release 2.1, Flow),
 each of which is off for the releases before. Release 2.0.1 is release 2.0's
@@ -33,11 +37,16 @@ change order and then the 1.2 metal-only change run on their final databases.
      - Sign-off configuration
      - Hand-off views
      - Committed views
+   * - 3.0
+     - ``build/g30/layout``
+     - ``signoff/dongying_pcp_3_0.toml``
+     - ``build/g30/handoff``
+     - ``views/``
    * - 2.1
      - ``build/g21/layout``
      - ``signoff/dongying_pcp_2_1.toml``
      - ``build/g21/handoff``
-     - ``views/``
+     - ``views/release_2_1``
    * - 2.0.1
      - ``build/g20/layout`` (release 2.0's)
      - ``signoff/dongying_pcp_2_0_1.toml``
@@ -64,13 +73,14 @@ change order and then the 1.2 metal-only change run on their final databases.
      - ``build/handoff``
      - ``views/release_1_0``
 
-The committed views of release 2.1 are its abstract and its two timing models
-in ``views/``. Release 2.0.1's abstract stands in ``views/release_2_0_1``, and
+The committed views of release 3.0 are its abstract and its two timing models
+in ``views/``, release 2.1's in ``views/release_2_1``. Release 2.0.1's abstract stands in ``views/release_2_0_1``, and
 the timing models that releases 2.0 and 2.0.1 share with release 2.0's own
-abstract in ``views/release_2_0``. The final DEFs of releases 1.0, 1.1, 1.2 and 2.0 hash as
-``eco/start.sha256``, ``eco/1_2/start.sha256``, ``grade/start.sha256`` and
-``grade/final_2_0.sha256`` record, and the project
-folder rebuilt all three byte for byte after the grade's flow changes. The
+abstract in ``views/release_2_0``. The final DEFs of releases 1.0, 1.1, 1.2, 2.0 and 2.1 hash as
+``eco/start.sha256``, ``eco/1_2/start.sha256``, ``grade/start.sha256``,
+``grade/final_2_0.sha256`` and ``grade/final_2_1.sha256`` record, and the
+project folder rebuilt release 2.1 byte for byte after release 3.0's flow
+changes. The
 views that ``make handoff`` builds are listed in the integration notes
 (Hand-off views).
 
@@ -169,7 +179,14 @@ Make targets
      - the test command (README, Building and testing)
    * - ``make signoff``
      - the hand-off views, the whole sign-off run, then ``make own_checks`` and
-       ``make path_reports``; for release 2.1 first release 2.0's final DEF,
+       ``make path_reports``; for release 3.0 first release 2.1's final DEF,
+       checked by its hash, which its ``[frozen]`` table starts from
+       (``grade-final-2-1``), and after it ``make path-classes``,
+       ``netlist-equal-2-1``, ``floorplan-table-equal``, ``compare-views-3-0``
+       with its probe, the chip-level trial on 3.0's views with its probes,
+       ``check-coef-bank``, ``coef-bank-proof``, and the hand-off views of
+       releases 2.1, 2.0.1, 2.0, 1.2, 1.1 and 1.0, each compared with its
+       committed copy; for release 2.1 first release 2.0's final DEF,
        which its ``[frozen]`` table starts from (``grade-final``), and after it
        ``make path-classes``, ``compare-views-2-1`` with its probe, the
        chip-level trial on 2.1's views with its probes, ``check-coef-bank``,
@@ -181,6 +198,10 @@ Make targets
        views of releases 2.0, 1.2, 1.1 and 1.0, each compared with its committed
        copy (``views-equal``); for release 2.0 first release 1.2's final DEF, and
        after it the views of 1.2, 1.1 and 1.0
+   * - ``make floorplan-table``, ``make area-record``
+     - release 3.0's floorplan table (``doc/floorplan_3_0.rst``) and its area
+       record against release 2.1 (``runs/area_3_0.rst``), each script seen to
+       fail on a bad input first
    * - ``make path_reports``
      - the worst hold endpoints at fast by class, the lockup latches' paths at
        slow and fast, and for release 1.2 the paths through the change's nets
@@ -205,9 +226,9 @@ Continuous integration
 
 ``make ci`` applies the release 1.1 and 1.2 patches (the bench of release 1.2
 is the grade's too) and runs the lock, design, bench, coverage and mutant
-checks of ``signoff`` on release 2.1 (its design, the grade's bench and the
-bank's extra bench) and its four-state reset check. Then it
-runs the grade's synthesis and flow through placement with the floorplan and
+checks of ``signoff`` on release 3.0 (release 2.1's design, the grade's bench
+and the bank's extra bench) and its four-state reset check. Then it
+runs 3.0's synthesis and flow through placement with the floorplan and
 scan checks, the equivalence of the placed netlist with the grade's RTL and
 ``signoff run --early`` in both modes. Of the 1.1 change order it runs what
 needs no routed database (the 1.1 synthesis, the equivalence of its netlist

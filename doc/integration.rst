@@ -14,6 +14,159 @@ sign-off of the layout of commit ``6fc9540`` (see ``runs/release.rst``), and the
 view check that ``make handoff`` runs on the same layout. All other figures are
 limits or the floorplan's own numbers.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 on a 19.9% smaller outline for the chip's revised
+slot (specification, Release 3.0: a compact derivative of release 2.1): the
+same function, register map, ``ID`` (revision 3), clocks, modes and netlist,
+and the same ports on the same edges in the same order along each edge, in a
+new layout with all masks new. For the chip:
+
+- Outline: 2,009.76 x 1,266.30 um (2.1: 2,246.40 x 1,413.72 um), the core
+  1,989.60 x 1,243.62 um with release 1.0's margins; the pin spans of the next
+  section (Outline and pins); every pin moves, each edge's row by one amount
+  (west -194.88 um, east -6.72 um, north -118.08 um, ``make
+  compare-views-3-0``), and keeps its layer, shape and order.
+- Take every view anew: GDS, netlists, parasitics, the timing models at slow
+  and fast (``views/dongying_pcp_slow.lib``, ``_fast.lib``), the SDC of each
+  mode and the chain order. The abstract (``views/dongying_pcp.lef``) follows
+  release 2.0.1's open rule: 77 Metal3 and 97 Metal4 openings round the signal
+  pins, 78 round the straps; release 2.1's views are in
+  ``views/release_2_1``.
+- Supplies: TopMetal1 VDD and VSS pairs every 50 um, 39 straps a net (45 in
+  2.1), at x = 49.80 + 50 k um (VDD) and 59.80 + 50 k um (VSS), k = 0 to 38,
+  from the die's lower-left corner. Where the chip's TopMetal2 straps (a VDD
+  and a VSS strap every 200 um, the VSS ones halfway between) cross them, they
+  cross each strap six times: 234 feed points a net (315 in 2.1), the sources
+  of the sign-off's drop analysis and the chip-level trial's TopVia2 count.
+- The chip-level trial of two instances (R0 and MY) on 3.0's abstract and GDS
+  (run ``trial-3``, run records, Chip-level trial of the abstract, Release
+  3.0): routed clean, 348 of 348 pins joined, 234 of 234 TopVia2 feeds per net
+  and instance, no DRC marker in the pin bands and the top metals; its probes
+  (the whole-layer abstract, the count against 315, a cut wire, a shifted pin,
+  planted DRC faults) fail as they must.
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Power by state. The figures below are the sign-off's power check on release
+3.0's final netlist with extracted parasitics, at the typical corner (1.20 V,
+25 C) with ``clk`` at 8.69 ns and ``cfg_clk`` at 20 ns, beside release 2.1's.
+The states, runs and windows are release 2.1's (the same netlist and state
+bench); each state is a simulated run that checks every spectrum against the
+reference model, and each figure is the average over the stated window (run
+``power-states-4``, and run ``signoff-25`` for one frame; run records, Power
+by unit and by state of release 3.0).
+
+.. list-table:: Power by state of release 3.0, typical corner
+   :header-rows: 1
+
+   * - State
+     - Window
+     - 2.1, one instance (mW)
+     - 3.0, one instance (mW)
+     - 3.0, two instances (mW)
+   * - continuous operation, 40 taps, over the two parts of a frame period
+     - one frame period (40,960 cycles) in steady state, two windows
+     - 26.58
+     - 26.47
+     - 52.94
+   * - continuous operation, 40 taps
+     - three whole frames (122,880 cycles) in steady state
+     - 23.49
+     - 23.46
+     - 46.93
+   * - continuous operation, 1 tap, over the two parts of a frame period
+     - one frame period (20,224 cycles) in steady state, two windows
+     - 24.68
+     - 25.34
+     - 50.68
+   * - continuous operation, 1 tap
+     - three whole frames (60,682 cycles) in steady state
+     - 22.57
+     - 23.08
+     - 46.15
+   * - one frame run once (the bench's workload)
+     - 67,137 cycles, of which 61% pulse compression and 30% FFT
+     - 15.74
+     - 15.86
+     - 31.71
+   * - idle: clocks running, configured, no samples
+     - 20,000 cycles
+     - 2.72
+     - 3.24
+     - 6.48
+   * - reset held, clocks running
+     - 20,000 cycles
+     - 2.70
+     - 3.22
+     - 6.44
+
+The one-frame workload's phases: configuration at 3.36 mW, pulse compression
+at 17.07 mW, the FFT at 22.22 mW and the register reads after the last
+spectrum at 3.25 mW; weighted by their lengths they give 17.41 mW, above the
+whole-run figure, as for release 2.1 (SRAMs used part of the time, below).
+Over the two parts of
+one frame period, at 40 taps the part in which the previous frame's FFT still
+runs (35.96 mW) and the part after it (17.18 mW) average 26.47 mW; at 1 tap
+the part in which it runs (19,925 cycles, 25.02 mW) and the part after it
+(299 cycles, 46.80 mW) average 25.34 mW. Idle and reset held are 0.52 mW above
+release 2.1's, and the 1-tap state 0.51 to 0.66 mW: the part of the clock
+tree that switches with nothing to do is larger on the new layout (in idle
+200 of its cells switch against 152, and it takes 2.14 against 1.62 mW).
+
+SRAMs used part of the time. The power check's SRAM figures and the project's
+own SRAM estimate are release 2.1's in every state (the same netlist, bench
+and windows): the corner-turn SRAMs take 5.21 mW on the check and 9.34 mW on
+the own estimate in the 40-tap state over a frame period, and 10.08 and
+18.90 mW in the 1-tap state over a frame period. With the own estimate in place
+of the check's SRAM figures, one frame comes to 20.1 mW (own estimate).
+
+Budget. As for release 2.1, the chip should budget the largest continuous
+state over the two parts of one frame period, on two bases: the check's
+figure, and the check's figure with the own SRAM estimate in place of its SRAM
+figures.
+
+.. list-table:: Budget of release 3.0: continuous states over the two parts of a frame period (typical corner, mW)
+   :header-rows: 1
+
+   * - State
+     - Power check, one instance
+     - Power check, two instances
+     - With the own SRAM estimate, one instance
+     - With the own SRAM estimate, two instances
+   * - continuous operation, 40 taps
+     - 26.47
+     - 52.94
+     - 30.67
+     - 61.34
+   * - continuous operation, 1 tap
+     - 25.34
+     - 50.68
+     - 34.26
+     - 68.52
+
+The 1-tap continuous state with the own SRAM estimate sets the budget: it is
+the largest state on either basis. The chip's planning figure for release 3.0
+is 34.3 mW for one instance and 68.5 mW for two (the project's own estimate,
+not the sign-off's figure; release 2.1: 33.6 and 67.2 mW). On the power check
+alone the 40-tap state is the larger, 26.5 mW for one instance and 52.9 mW for
+two. Over three whole frames the 1-tap state with the own SRAM estimate is
+34.2 mW (68.4 mW for two). At the fast corner (1.32 V, -40 C) the 40-tap state
+over the same three frames gives 28.98 mW for one instance and 57.95 mW for two
+on the power check, and the one-frame workload 19.57 mW; the 1-tap state was
+not run at the fast corner.
+
+The one-frame workload is 15.86 mW against the goal of at most 16.0 mW, a
+margin of 0.145 mW; three layouts of release 3.0 with the same netlist read
+15.505 to 15.856 mW on the same check, a spread of 0.351 mW. By unit (an
+estimate, as for release 2.1), the four lanes and their sum take 33% of the
+15.86 mW (33% in release 2.1), the clock tree 24% (22%), the corner-turn memory
+with its four SRAMs 14% (14%), the FFT sequencer, butterfly and output 11%
+(11%), the repair buffers 9% (10%) and the coefficient memory with its two
+SRAMs and the bank 2% (2%).
+
 Release 2.1
 -----------
 

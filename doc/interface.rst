@@ -260,9 +260,9 @@ Requests that meet
 ------------------
 
 - Coefficients against the lanes: in releases 1.0 to 2.0.1 the lanes read both
-  coefficient SRAMs in every step. In release 2.1 a step whose words the
-  coefficient bank holds under the chirp's type reads neither SRAM and takes
-  the bank's copy; every other step reads both SRAMs and refills the bank. The
+  coefficient SRAMs in every step. In releases 2.1 and 3.0 a step whose
+  words the coefficient bank holds under the chirp's type reads neither SRAM
+  and takes the bank's copy; every other step reads both SRAMs and refills the bank. The
   first sample of a chirp of another type, every ``COEF_DATA`` write and the
   core reset empty the bank, and a read in flight at such a clear never refills
   it (specification, Release 2.1), so the lanes take in every step the

@@ -1,6 +1,119 @@
 Dongying-PCP release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 on a 19.9% smaller outline for the chip's revised
+slot (specification, Release 3.0: a compact derivative of release 2.1): the
+same RTL, function, clocks, modes, register map and ``ID`` (revision 3), the
+synthesized netlist equal to 2.1's by its hash, the same ports on the same
+edges in the same order along each edge, in a new implementation with all
+masks new. The locked 1.2 bench passes unchanged, all eleven runs, on the RTL
+and on the final netlist. The ``[frozen]`` check keeps ports and pin order
+against release 2.1's final DEF.
+
+What changes:
+
+- Outline: die 2,009.76 x 1,266.30 um, 2,544,959 um2 (2.1: 3,175,781 um2),
+  core 1,989.60 x 1,243.62 um, 1.6 to 1, sized at 70% starting utilization
+  (70.01%), where the requirements size the outline at 53% and releases 1.0 to
+  2.1 keep theirs (review finding CD-3).
+- Floorplan (specification, Release 3.0, Floorplan; review findings CD-1,
+  CD-2, CD-7): the coefficient SRAMs on each side of the north-middle strip
+  against the north edge, over their lanes and bank slices; the corner-turn
+  columns 100 um east of the middle with a 50-row channel; the window one
+  rectangle of 2.1's density in the widened west strip; the floorplan table at
+  the start, placed and final (``doc/floorplan_3_0.rst``). The plan's L-shaped
+  window was judged at global routing and not taken (run records, Release 3.0
+  floorplan trials).
+- Pins: each edge's row of pins moved into spans of its own (integration
+  notes, Outline and pins), in release 2.1's order.
+- Power grid: TopMetal1 pairs every 50 um with one centred on the gap, 39
+  straps a net; 234 feed points a net where the chip's TopMetal2 straps cross
+  (review finding CD-5).
+- Clock: the west strip joins the north band's branch (review finding CD-6);
+  insertion 1.645 to 2.179 ns, skew 0.534 ns at slow.
+- Spares: release 2.1's 61 groups, every standard cell within 140 um of a
+  group's centre (review finding CD-4; 134.8 um at most).
+- Flow: the capture registers at their corner-turn SRAM pins, the read-data
+  nets kept from placement's buffering (review finding GR-3); a buffer beside
+  a logic cell over a slew limit in the change stage.
+- Views: every view new; the abstract by release 2.0.1's open rule. Against
+  2.1's (``make compare-views-3-0``): footprint, pin places and strap count
+  differ by design and are named; pin names, edges, order, directions and uses
+  equal; 235 arcs named at each corner, the largest the setup of
+  ``scan_in[3]`` (-1.27 ns at slow). Release 2.1's views moved to
+  ``views/release_2_1``.
+- Power on the sign-off's workload 15.86 mW (2.1: 15.74 mW, the goal at most
+  16.0 mW); by state and the chip's budget: integration notes, Power of release
+  3.0, and run records, Power by unit and by state of release 3.0 (run
+  ``power-states-4``).
+
+Checks of this release:
+
+- Run ``signoff-25``, the whole sign-off of release 3.0 with the lock and
+  ``--record`` (files of commit ``4b09680``, 26 minutes): ``SIGNOFF PASS`` with
+  31 checks passed (setup +0.437 ns, hold +0.016 ns, 15.86 mW, drop 0.035% at
+  234 feed points a net, DRC with the extra rules and LVS clean, ``rebuilt`` on
+  3.0's abstract and models, ``frozen`` against release 2.1's final DEF). Its
+  mutant draw caught 26 of 30 (86.7%), with the same four survivors in the bank
+  as 2.1's, each failing an own test (``make check-coef-bank``). An earlier
+  whole run on the layout of commit ``31529e1`` passed too (15.86 mW); the
+  change stage then stopped moving capture registers on routed rows, where it
+  had left one 54 um from its pin.
+- The own checks on ``signoff-25``'s parasitics passed: clock report at three
+  corners (skew 0.534, 0.360 and 0.249 ns; corner-turn SRAM leads 0.141 to 0.197
+  ns at slow), utilization (70.01% at the start, 74.03% final) and window
+  (ratio 1.148, read slack +2.054 ns), no TopMetal2, scan flush of eight
+  chains, reset check, layout check (460 and 48 checks, with the capture
+  registers within 25 um and the spare rule, which fails as it must at a bound
+  of 120 um).
+- Path classes at placement, global routing and the final layout (``make
+  path-classes``; review finding CD-1): the lanes' product and the coefficient
+  to lanes hold +0.507 and +1.733 ns at placement, +0.867 and +1.887 ns at
+  global routing and +0.793 and +1.769 ns on the final wires (2.1: +0.484 and
+  +0.442 ns). Global routing puts 564 gcell edges over the adjusted capacity,
+  none over the real one, along the corner turn's top edge (above the window's
+  north-east corner and at the gap's mouth); detailed routing ended with 0
+  violations.
+- The floorplan table, regenerated from the built layout and equal to the
+  committed one (``make floorplan-table-equal``), and the area record against
+  2.1 (``runs/area_3_0.rst``, ``make area-record``).
+- ``make netlist-equal-2-1``: 3.0's synthesized netlist is 2.1's, byte for
+  byte.
+- The chip-level trial on 3.0's abstract and GDS (run ``trial-3``, run
+  records, Chip-level trial of the abstract, Release 3.0): routed clean, 234 of
+  234 TopVia2 feeds per net and instance, 348 of 348 pins joined, 0 DRC markers
+  in the bands and top metals; its probes (the whole-layer abstract, the count
+  against 315, a cut wire, shifted pins, planted DRC faults) fail as they must.
+  ``make compare-views-3-0`` with its probe (two pins swapped, one renamed).
+- The bank's tests and unit proof (``make check-coef-bank``, ``make
+  coef-bank-proof``), as for 2.1.
+
+Release runs. The picture of the final layout is ``runs/layout.png`` and the
+excerpts of ``signoff-25``'s reports are in ``runs/excerpts/``; release 2.1's
+are in ``runs/release_2_1/``.
+
+Known to be open in release 3.0:
+
+- As in release 2.1: the equivalence checker's unit proof of the bank,
+  undecided (the inductive proof with SymbiYosys stands in); the sign-off's
+  mutant figure of 86.7% with four survivors in the bank, each failing an own
+  test; the check's SRAM figure over windows of partial use, a lower bound (the
+  planning figure takes the project's own estimate); the kit's density rules,
+  not run (no metal fill in the block); the timing models cannot carry the
+  reset inputs' bound; 159 of the ``rtl`` check's 17,691 compare points on
+  random cycles; the flow's own bound on the core reset's scan-bypass path.
+- The starting utilization of 70%, against the 53% at which the requirements
+  size the outline (above).
+- The workload power's margin to the goal, 0.15 mW, is smaller than the
+  spread of the trial layouts, 0.35 mW (15.51 to 15.86 mW).
+- Global routing's 564 gcell edges over the adjusted capacity (2.1: 16), none
+  over the real capacity.
+- Idle and reset held draw 3.24 and 3.22 mW against 2.1's 2.72 and 2.70 mW
+  (run records, Power by unit and by state of release 3.0).
+
 Release 2.1
 -----------
 
@@ -95,9 +208,10 @@ Checks of this release:
   metals; its probes fail as they must) and ``make compare-views-2-1`` with its
   probe.
 
-Release runs. The picture of the final layout is ``runs/layout.png`` and the
-excerpts of ``signoff-23``'s reports are in ``runs/excerpts/``; release
-2.0.1's excerpts moved to ``runs/release_2_0_1/excerpts``, and the picture of
+Release runs. The picture of the final layout is
+``runs/release_2_1/layout.png`` and the excerpts of ``signoff-23``'s reports
+are in ``runs/release_2_1/excerpts/`` (both in ``runs/`` until release 3.0);
+release 2.0.1's excerpts moved to ``runs/release_2_0_1/excerpts``, and the picture of
 release 2.0's layout, which 2.0.1 hands off, to
 ``runs/release_2_0/layout.png``.
 

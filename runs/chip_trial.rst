@@ -694,10 +694,12 @@ Views against release 2.0.1 (``make compare-views-2-1``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/compare_models.py`` for two layouts, on release 2.1's hand-off
-models and abstract (``build/g21/handoff``, equal to ``views/``) against
-release 2.0.1's (the models of ``views/release_2_0``, which 2.0.1 hands off
-unchanged, and the abstract of ``views/release_2_0_1``); output in
-``build/g21/handoff/compare_2_0_1_slow.txt`` and ``_fast.txt``. It passed (exit
+models and abstract (``build/g21/handoff``, equal to ``views/`` then and to
+``views/release_2_1`` since release 3.0) against release 2.0.1's (the models of
+``views/release_2_0``, which 2.0.1 hands off unchanged, and the abstract of
+``views/release_2_0_1``); output in ``compare_2_0_1_slow.txt`` and
+``_fast.txt``, in ``build/g21/handoff`` at the time and in a folder of its own,
+``build/g21/compare_2_0_1``, since release 3.0. It passed (exit
 0, 3 s). Footprint, pins and obstructions are equal: die 2,246.40 x 1,413.72
 um in both, 176 pin sections in each, no pin with another layer, shape,
 direction or use (the antenna figures of 131 pins differ; they follow the
@@ -754,7 +756,8 @@ naming the faulty pin alone: on a copy of 2.1's abstract with
 pin with other layers or shapes, and on a copy of the slow model with
 ``cfg_ack`` renamed it gives ``cfg_ack`` as only in the old model and
 ``cfg_ack_renamed`` as only in the new; each comparison exits non-zero. 3 s;
-the copies and outputs are in ``build/g21/handoff/compare_probe``.
+the copies and outputs were in ``build/g21/handoff/compare_probe``, now in
+``build/g21/compare_2_0_1/compare_probe``.
 
 Release 3.0 (run trial-3)
 -------------------------

@@ -578,5 +578,59 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (main and extra rules), LVS clean
      - 688,376
+   * - ``power-states-3``
+     - the sign-off's power check on release 2.1's 1-tap state over the two
+       parts of its period (``runs/power_2_1.rst``): 24.68 mW, 33.60 mW with the
+       project's own SRAM estimate; the chip's planning figure 33.6 mW for one
+       instance, 67.2 mW for two (own estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``t30-a`` to ``t30-f``
+     - release 3.0's floorplan trials, each a whole run of the layout stages
+       judged at global routing (``runs/floorplan_3_0.rst``); ``t30-e`` is the
+       arrangement taken
+     - +0.170 to +0.459
+     - 0
+     - 
+     - 373 to 1,292
+     - 0
+     - 
+   * - ``signoff-25``
+     - the whole sign-off of release 3.0 with the lock and ``--record`` (files
+       of commit ``4b09680``, 26 minutes): ``SIGNOFF PASS``, 31 checks passed,
+       15.86 mW (goal at most 16.0), 18 figures recorded; own checks passed
+       (skew 0.534 ns at slow)
+     - +0.437
+     - 0
+     - +0.072 / +0.016
+     - 564 (global routing)
+     - 0 (main and extra rules), LVS clean
+     - 675,006
+   * - ``trial-3``
+     - chip-level trial on release 3.0's abstract and GDS
+       (``runs/chip_trial.rst``, Release 3.0): routed clean, 234 of 234 TopVia2
+       feeds per net and instance, 348 of 348 pins joined, no DRC marker in the
+       bands and top metals; probes fail as they must
+     - 
+     - 
+     - 
+     - 
+     - 0 (trial die)
+     - 
+   * - ``power-states-4``
+     - the sign-off's power check on each operating state of release 3.0
+       (``runs/power_3_0.rst``): one frame 15.86 mW, continuous 40 taps 23.46
+       mW (26.47 over the two parts of a period), 1 tap 23.08 (25.34 over the
+       two parts of a period), idle 3.24, reset 3.22 (typical)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The records of these runs are in this folder, one file a stage.
