@@ -510,7 +510,7 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # with its probes, the bank's tests and unit proof, and the views of 2.0.1 and 2.0 too
 signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final) \
 		$(if $(filter 2.0 2.0.1,$(RELEASE)),grade-start) $(if $(filter 2.0.1 2.1,$(RELEASE)),grade-final $(RELEASE_SRC)) \
-		$(if $(filter 3.0,$(RELEASE)),grade-final-2-1 $(RELEASE_SRC))
+		$(if $(filter 3.0,$(RELEASE)),grade-final-2-1 grade-start grade-final $(RELEASE_SRC))
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
 	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) path-classes)
@@ -675,7 +675,7 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 # order what needs no routed database (the 1.1 synthesis, its equivalence with the 1.1 RTL and
 # the cones that it copies); the 1.2 synthesis and its equivalence with the 1.2 RTL; the proof
 # of the surviving mutant of release 1.1; the three shortest checks of release 2.0's RTL changes
-# (mk/checks.mk) and the unit proof of 2.1's coefficient bank
+# (mk/checks.mk), the unit proof of 2.1's coefficient bank and the paths in the report excerpts
 ci: eco12-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	$(MAKE) reset_x
@@ -686,6 +686,13 @@ ci: eco12-src
 	$(MAKE) RELEASE=1.2 eco-equiv eco12-equiv
 	$(MAKE) mutant-proof
 	$(MAKE) -j3 check-butterfly check-prefix-adder check-coef-latency coef-bank-proof
+	$(MAKE) excerpt-paths
+
+# the committed report excerpts quote no absolute path (scripts/excerpts.py --check-paths)
+.PHONY: excerpt-paths
+
+excerpt-paths:
+	python3 scripts/excerpts.py --check-paths runs/excerpts/*.txt runs/release_*/excerpts/*.txt
 
 # The survivor of the second mutant draw of release 1.1, read_pending[1] of the corner-turn
 # memory held at 1, proved to act as the original from reset (proofs/README.rst); with

@@ -181,7 +181,8 @@ Make targets
      - the hand-off views, the whole sign-off run, then ``make own_checks`` and
        ``make path_reports``; for release 3.0 first release 2.1's final DEF,
        checked by its hash, which its ``[frozen]`` table starts from
-       (``grade-final-2-1``), and after it ``make path-classes``,
+       (``grade-final-2-1``), and the final DEFs of releases 1.2 and 2.0,
+       each checked by its hash (``grade-start``, ``grade-final``), and after it ``make path-classes``,
        ``netlist-equal-2-1``, ``floorplan-table-equal``, ``compare-views-3-0``
        with its probe, the chip-level trial on 3.0's views with its probes,
        ``check-coef-bank``, ``coef-bank-proof``, and the hand-off views of
@@ -236,5 +237,6 @@ with the 1.1 RTL and the cones to copy), then the 1.2 synthesis with the
 equivalence of its netlist with the 1.2 RTL, the proof of the surviving
 mutant of release 1.1, and three checks of the grade's RTL changes
 (``check-butterfly``, ``check-prefix-adder``, ``check-coef-latency``) and the
-bank's unit proof (``coef-bank-proof``). The routed databases, the change orders' stages, the
+bank's unit proof (``coef-bank-proof``), and that no committed report excerpt
+quotes an absolute path (``excerpt-paths``). The routed databases, the change orders' stages, the
 hand-off and the whole sign-off run only in ``make signoff``.

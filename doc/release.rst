@@ -95,6 +95,38 @@ Release runs. The picture of the final layout is ``runs/layout.png`` and the
 excerpts of ``signoff-25``'s reports are in ``runs/excerpts/``; release 2.1's
 are in ``runs/release_2_1/``.
 
+The release commit is ``92e4d5b``. Its release run ``release-3.0``
+(``--release``, project folder, 23 minutes) gave ``SIGNOFF PASS`` with 32
+checks passed, nothing open and the record equal (20 figures; setup +0.437 ns,
+hold +0.016 ns, 15.86 mW); at a release of over 10,000 cells the kit's extra
+DRC rules are not run, and ``signoff-25`` had run them with 0 markers.
+``make signoff`` on a clean clone of the release commit with an empty ``HOME``
+(``signoff-28``, 82 minutes) rebuilt releases 1.0, 1.1, 1.2, 2.0 and 2.1 byte
+for byte: 2.1's final DEF checked by its hash before the sign-off, 1.0's and
+1.1's by the change orders' own checks, 1.2's and 2.0's by ``grade-start`` and
+``grade-final`` run in the clone afterwards (that make did not yet run them;
+``make signoff`` for 3.0 runs them now). It found the views of releases 2.1,
+2.0.1, 2.0, 1.2, 1.1 and 1.0 equal to the committed ones, built release 3.0
+with a final DEF equal to the project folder's, and gave ``SIGNOFF PASS`` for
+3.0 with 31 checks passed and the record equal (the lock not compared, there
+being no lock beside the clone); the own checks, ``path-classes``,
+``netlist-equal-2-1``, ``floorplan-table-equal``, ``compare-views-3-0`` with
+its probe, the chip-level trial with its probes, ``check-coef-bank`` and
+``coef-bank-proof`` passed. Release 3.0 is signed off. Continuous integration took 6 minutes 58 s on a clean clone of the
+release commit, with other runs on the machine.
+
+The report excerpts of releases 1.0 and 1.1 quoted the machine's build folder
+and could not be regenerated from their runs (``signoff-9`` and ``signoff-12``),
+whose folders later runs had emptied. Releases 1.0 and 1.1 were signed off
+again on their layouts in the project folder, whose final DEFs hash as
+``eco/start.sha256`` and ``eco/1_2/start.sha256`` record: run ``signoff-26``
+(release 1.0, ``signoff/dongying_pcp_1_0.toml``, 40 minutes) and ``signoff-27``
+(release 1.1, ``signoff/dongying_pcp.toml``, 38 minutes), each ``SIGNOFF PASS``
+(31 and 32 checks) with the record equal, and their excerpts
+(``runs/release_1_0/excerpts``, ``runs/release_1_1/excerpts``) come from these
+runs and the own checks on them. Every committed excerpt now quotes paths
+relative to the project (``make excerpt-paths``, in continuous integration).
+
 Known to be open in release 3.0:
 
 - As in release 2.1: the equivalence checker's unit proof of the bank,
@@ -103,8 +135,8 @@ Known to be open in release 3.0:
   test; the check's SRAM figure over windows of partial use, a lower bound (the
   planning figure takes the project's own estimate); the kit's density rules,
   not run (no metal fill in the block); the timing models cannot carry the
-  reset inputs' bound; 159 of the ``rtl`` check's 17,691 compare points on
-  random cycles; the flow's own bound on the core reset's scan-bypass path.
+  reset inputs' bound; 160 of the ``rtl`` check's 17,691 compare points on
+  random cycles (159 in 2.1's run); the flow's own bound on the core reset's scan-bypass path.
 - The starting utilization of 70%, against the 53% at which the requirements
   size the outline (above).
 - The workload power's margin to the goal, 0.15 mW, is smaller than the

@@ -632,5 +632,49 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 
      - 
+   * - ``release-3.0``
+     - ``--release`` on the files of commit ``92e4d5b`` (23 minutes): ``SIGNOFF
+       PASS``, 32 checks passed, nothing open, record equal (20 figures)
+     - +0.437
+     - 0
+     - +0.072 / +0.016
+     - 
+     - 0, LVS clean
+     - 675,006
+   * - ``signoff-26``
+     - the whole sign-off of release 1.0 on its layout in the project folder
+       (files of commit ``92e4d5b``, 40 minutes), for its report excerpts:
+       ``SIGNOFF PASS``, 31 checks passed, record equal
+     - 
+     - 
+     - 
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 
+   * - ``signoff-27``
+     - the whole sign-off of release 1.1 on its layout in the project folder
+       (files of commit ``92e4d5b``, 38 minutes), for its report excerpts:
+       ``SIGNOFF PASS``, 32 checks passed, record equal
+     - 
+     - 
+     - 
+     - 
+     - 0 (main and extra rules), LVS clean
+     - 
+   * - ``signoff-28``
+     - ``make signoff`` on a clean clone of ``92e4d5b`` with an empty ``HOME``
+       (82 minutes): releases 1.0, 1.1, 1.2, 2.0 and 2.1 rebuilt byte for byte
+       (1.2's and 2.0's hashes checked in the clone afterwards), the views of
+       2.1, 2.0.1, 2.0, 1.2, 1.1 and 1.0 equal to the committed ones; release
+       3.0's final DEF equal to the project folder's, ``SIGNOFF PASS`` with 31
+       checks passed and the record equal; own checks, path classes, the
+       netlists' and floorplan table's comparisons, the views' comparison,
+       the trial and its probes, the bank's tests and proof passed
+     - +0.437
+     - 0
+     - +0.072 / +0.016
+     - 564 (global routing)
+     - 0 (main and extra rules), LVS clean
+     - 675,006
 
 The records of these runs are in this folder, one file a stage.
