@@ -113,7 +113,8 @@ being no lock beside the clone); the own checks, ``path-classes``,
 ``netlist-equal-2-1``, ``floorplan-table-equal``, ``compare-views-3-0`` with
 its probe, the chip-level trial with its probes, ``check-coef-bank`` and
 ``coef-bank-proof`` passed. Release 3.0 is signed off. Continuous integration took 6 minutes 58 s on a clean clone of the
-release commit, with other runs on the machine.
+release commit, with other runs on the machine, and 6 minutes 21 s on a clean
+clone of commit ``47df995``, which adds the excerpts' paths check.
 
 The report excerpts of releases 1.0 and 1.1 quoted the machine's build folder
 and could not be regenerated from their runs (``signoff-9`` and ``signoff-12``),
