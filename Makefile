@@ -532,6 +532,7 @@ signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RE
 	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.2 eco12-final handoff views-equal)
 	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.1 eco-final handoff views-equal)
 	$(if $(filter 1.2 $(GRADE_RELEASES),$(RELEASE)),$(MAKE) RELEASE=1.0 handoff views-equal)
+	$(if $(filter 3.0,$(RELEASE)),$(MAKE) port-classes-equal)
 
 # Release 3.0's floorplan table (doc/floorplan_3_0.rst, committed): each region and free part of
 # the compact floorplan at the start, placed and final, against release 2.1's final layout. The
@@ -562,6 +563,60 @@ floorplan-table-equal: scripts/floorplan_table.py
 	$(call floorplan_table,$(FLOORPLAN_TABLE_PROBE)/built.rst)
 	@cmp -s $(FLOORPLAN_TABLE_PROBE)/built.rst doc/floorplan_3_0.rst && echo "floorplan-table-equal: doc/floorplan_3_0.rst equals the table of the built layout" \
 		|| { echo "MISS: doc/floorplan_3_0.rst differs from the table of the built layout"; exit 1; }
+
+# Port slacks by class for the integration notes' port budgets, of release 3.0
+# (runs/excerpts/port_classes.txt) and of release 1.2 at the specification's 103 MHz
+# (runs/release_1_2/excerpts/port_classes.txt), both committed: the worst setup and hold slack of
+# each port class at slow and fast, from the view check's timing of the block (make handoff). The
+# script must fail on a cut result and on one with a port of no class. port-classes-equal writes
+# both into the build folder and compares them with the committed ones.
+.PHONY: port-classes port-classes-equal
+
+PORT_CLASSES_PROBE := $(BUILD)/g30/port_classes_probe
+# release, hand-off folder, run and commit of the figures, committed excerpt
+PORT_CLASSES := 3.0,$(BUILD)/g30/handoff,signoff-25,4b09680,runs/excerpts/port_classes.txt \
+	1.2,$(BUILD)/eco12/handoff,signoff-16,ab3a267,runs/release_1_2/excerpts/port_classes.txt
+
+# $(call port_classes,SUFFIX): writes each release's table to its excerpt, or beside the probe with SUFFIX
+define port_classes
+	@for entry in $(PORT_CLASSES); do \
+		set -- $$(echo $$entry | tr , " "); release=$$1; handoff=$$2; run=$$3; commit=$$4; excerpt=$$5; \
+		$(MAKE) --no-print-directory RELEASE=$$release $$handoff/check_views.log > /dev/null || { echo "MISS: no view check of $$release"; exit 1; }; \
+		for corner in slow fast; do test -s $$handoff/check/flat_$$corner.tcl || { echo "MISS: no $$handoff/check/flat_$$corner.tcl"; exit 1; }; done; \
+	done
+	@mkdir -p $(PORT_CLASSES_PROBE)
+	@flat=$(BUILD)/g30/handoff/check; head -c 3000 $$flat/flat_slow.tcl > $(PORT_CLASSES_PROBE)/cut.tcl; \
+	sed 's/{scan_out\[2\]}/{scan_outx[2]}/' $$flat/flat_slow.tcl > $(PORT_CLASSES_PROBE)/renamed.tcl; \
+	for probe in cut renamed; do \
+		if python3 scripts/port_classes.py --run signoff-25 --commit 4b09680 $(PORT_CLASSES_PROBE)/$$probe.tcl $$flat/flat_fast.tcl \
+			> $(PORT_CLASSES_PROBE)/$$probe.txt 2>&1; then echo "port-classes: FAIL, the $$probe result was taken"; exit 1; \
+		else echo "port-classes: the $$probe result fails, as it must: $$(tail -1 $(PORT_CLASSES_PROBE)/$$probe.txt)"; fi; \
+	done
+	@for entry in $(PORT_CLASSES); do \
+		set -- $$(echo $$entry | tr , " "); release=$$1; handoff=$$2; run=$$3; commit=$$4; excerpt=$$5; \
+		out=$$excerpt; [ -z "$(1)" ] || out=$(PORT_CLASSES_PROBE)/port_classes_$$release$(1); \
+		python3 scripts/port_classes.py --run $$run --commit $$commit $$handoff/check/flat_slow.tcl $$handoff/check/flat_fast.tcl > $$out \
+			|| { echo "MISS: port classes of $$release"; exit 1; }; \
+		echo "port-classes: release $$release: $$out"; \
+		[ -z "$(1)" ] || { cmp -s $$out $$excerpt && echo "port-classes-equal: $$excerpt equals the classes of the built views" \
+			|| { echo "MISS: $$excerpt differs from the classes of the built views"; exit 1; }; }; \
+	done
+endef
+
+port-classes: scripts/port_classes.py
+	$(call port_classes,)
+
+port-classes-equal: scripts/port_classes.py
+	$(call port_classes,.txt)
+
+# The kit's density rules, once, on release 3.0's final GDS (no fill): the release's sign-off
+# configuration with [decks] density, DRC alone, in a folder of its own. Recorded in the
+# integration notes (Fill and density of release 3.0); not part of make signoff.
+.PHONY: density-3-0
+
+density-3-0:
+	$(MAKE) RELEASE=3.0 $(BUILD)/g30/layout/6_final.gds
+	signoff run signoff/dongying_pcp_3_0_density.toml --only drc --out $(SIGNOFF_DIR)/density-3-0
 
 # Release 3.0's area record against release 2.1 (runs/area_3_0.rst, committed), from both
 # releases' final layouts, whole sign-off runs, clock reports and path classes; the script must
