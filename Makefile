@@ -614,9 +614,20 @@ port-classes-equal: scripts/port_classes.py
 # integration notes (Fill and density of release 3.0); not part of make signoff.
 .PHONY: density-3-0
 
+# The run fails on the rules that a block without fill breaks; its excerpt
+# (runs/excerpts/density.txt, committed) quotes the run's items, markers and density table. The
+# excerpt's script must fail on a run folder without its markers.
+DENSITY_RUN := --run density-3-0 --commit 1aec7b1
+
 density-3-0:
 	$(MAKE) RELEASE=3.0 $(BUILD)/g30/layout/6_final.gds
-	signoff run signoff/dongying_pcp_3_0_density.toml --only drc --out $(SIGNOFF_DIR)/density-3-0
+	signoff run signoff/dongying_pcp_3_0_density.toml --only drc --out $(SIGNOFF_DIR)/density-3-0 \
+		|| echo "density-3-0: the run did not pass (runs/excerpts/density.txt gives what failed)"
+	@rm -rf $(BUILD)/g30/density_probe && mkdir -p $(BUILD)/g30/density_probe && cp $(SIGNOFF_DIR)/density-3-0/report.json $(BUILD)/g30/density_probe/
+	@if python3 scripts/density_excerpt.py $(DENSITY_RUN) $(BUILD)/g30/density_probe > /dev/null 2>&1; then \
+		echo "density-3-0: FAIL, a run folder without markers was taken"; exit 1; \
+	else echo "density-3-0: a run folder without markers fails, as it must"; fi
+	python3 scripts/density_excerpt.py $(DENSITY_RUN) $(SIGNOFF_DIR)/density-3-0 > runs/excerpts/density.txt
 
 # Release 3.0's area record against release 2.1 (runs/area_3_0.rst, committed), from both
 # releases' final layouts, whole sign-off runs, clock reports and path classes; the script must

@@ -676,5 +676,30 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 564 (global routing)
      - 0 (main and extra rules), LVS clean
      - 675,006
+   * - ``density-3-0``
+     - the kit's density rules on release 3.0's final GDS, variant
+       configuration ``signoff/dongying_pcp_3_0_density.toml``, ``--only drc``
+       (``make density-3-0``, 27 minutes; ``runs/excerpts/density.txt``):
+       ``SIGNOFF FAIL`` on 12 density rules, 45 markers (the global minimums of
+       Activ, Metal1 to Metal5, TopMetal1 and TopMetal2; the windowed minimums
+       of Metal2 to Metal5); main and extra rules clean (integration notes,
+       Fill and density)
+     - 
+     - 
+     - 
+     - 
+     - 45 (density rules only)
+     - 
+   * - ``trial-4``
+     - run ``trial-3`` and ``make compare-views-3-0`` again on the released
+       views (files of commit ``a045005``, views equal to ``views/``):
+       every figure equal to run ``trial-3``'s (``runs/chip_trial.rst``,
+       Release 3.0)
+     - 
+     - 
+     - 
+     - 
+     - 0 (trial die)
+     - 
 
 The records of these runs are in this folder, one file a stage.
