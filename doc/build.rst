@@ -1,242 +1,230 @@
 Build and flow
 ==============
 
-The block is built by make from its own checkout and the installed tools.
-Synthesis is followed by the layout stages (floorplan, power grid, placement,
-clock tree, routing and the last repairs on the routed database), the GDS and
-the hand-off views. Each stage writes its database into the build folder, and a
-stage reruns when the content of its inputs or the grade's settings change. The
-tools and the kit that the build needs, and the test command that continuous
-integration runs, are given in the README (Dongying-PCP, Building and testing).
-Which tool runs each step is listed in the tool notes (Tools).
+The block is built by make from its own checkout and the installed tools:
+synthesis, then the layout stages (floorplan, power grid, placement, clock
+tree, routing and the last repairs on the routed database), the GDS and the
+hand-off views. Release 3.0 is the default; ``make RELEASE=x.y ...`` (``2.1``,
+``2.0.1``, ``2.0``, ``1.2``, ``1.1`` or ``1.0``) builds, hands off and signs
+off another release.
+
+What the build needs
+--------------------
+
+- The IHP SG13G2 kit under ``$PDK_ROOT``, read at run time (SRAM Liberty and
+  layouts).
+- The flow platform for IHP SG13G2 under ``$FLOW_HOME`` (cell LEF, Liberty and
+  layouts).
+- Verilator, and KLayout with its Python module (``$PYTHON_EXE``).
+- ``signoff``, the machine's sign-off command, which is the project's sign-off.
+
+The tool notes (Tools) name the tools of synthesis, layout, simulation and
+equivalence and the step that each runs.
+
+Everything is built under ``build/``, which is not committed. In the project
+folder ``build/`` is a link, made by hand, to a folder under ``/var/cache``; on
+a clean clone ``.ci/run`` makes a plain ``build/`` folder. ``THREADS`` sets the
+thread count of synthesis, the layout steps and the Verilator builds (8 unless
+given, for example ``make THREADS=4 place``). The chip-level trial pins it at
+4 so that its routes repeat, and the checks of the grade's RTL changes, the
+bank's tests, the power benches and the repair study run with 4.
 
 Releases
 --------
-
-``RELEASE=2.1``, ``2.0.1``, ``2.0``, ``1.2``, ``1.1`` or ``1.0`` makes the
-layout stages, the hand-off, the sign-off and the own checks judge that release
-instead of release 3.0, the default. Release 3.0 is built from release 2.1's
-sources with 2.1's settings and its own (the ``RELEASE=3.0`` block of the
-Makefile: the compact outline and floorplan, ``FLOW_COMPACT`` and the settings
-beside it; specification, Release 3.0), in ``build/g30``; its synthesized
-netlist equals 2.1's. Release 2.1 is built by the grade's layout
-stages from its own sources (``grade/2_1/design.json``) with its own settings
-(the ``RELEASE=2.1`` block of the Makefile; specification, Release 2.1, Flow),
-each of which is off for the releases before. Release 2.0.1 is release 2.0's
-layout: its layout stages are 2.0's, and its hand-off copies 2.0's views but for
-the abstract, which ``flow/abstract.tcl`` writes. Release 2.0 and release 1.0
-are built by the same layout stages, each from its own sources and settings.
-The layout stages of ``RELEASE=1.2`` and ``1.1`` are release 1.0's, and the 1.1
-change order and then the 1.2 metal-only change run on their final databases.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
-     - Final database
-     - Sign-off configuration
-     - Hand-off views
+     - What it is
+     - Build folder (final database)
      - Committed views
+     - Sign-off configuration
    * - 3.0
-     - ``build/g30/layout``
+     - release 2.1's netlist on the compact outline; the current release
+     - ``build/g30`` (``layout/6_final``)
+     - ``views/``: abstract, slow and fast models
      - ``signoff/dongying_pcp_3_0.toml``
-     - ``build/g30/handoff``
-     - ``views/``
    * - 2.1
-     - ``build/g21/layout``
+     - the 115 MHz grade with the coefficient bank and power recovery
+     - ``build/g21`` (``layout/6_final``)
+     - ``views/release_2_1``: abstract, models
      - ``signoff/dongying_pcp_2_1.toml``
-     - ``build/g21/handoff``
-     - ``views/release_2_1``
    * - 2.0.1
-     - ``build/g20/layout`` (release 2.0's)
+     - release 2.0's layout with its hand-off views revised (abstract opened
+       around pins and straps)
+     - ``build/g20`` (2.0's layout), hand-off in ``build/g201/handoff``
+     - ``views/release_2_0_1``: abstract; models are 2.0's
      - ``signoff/dongying_pcp_2_0_1.toml``
-     - ``build/g201/handoff``
-     - ``views/release_2_0_1`` (abstract), ``views/release_2_0`` (models)
    * - 2.0
-     - ``build/g20/layout``
+     - the 115 MHz grade, a new implementation of release 1.2
+     - ``build/g20`` (``layout/6_final``)
+     - ``views/release_2_0``: abstract, models
      - ``signoff/dongying_pcp_2_0.toml``
-     - ``build/g20/handoff``
-     - ``views/`` (models), ``views/release_2_0`` (abstract)
    * - 1.2
-     - ``build/eco12/layout``
+     - metal-only change on release 1.1
+     - ``build/eco12`` (``layout/11_final``)
+     - ``views/release_1_2``: abstract of releases 1.0 to 1.2, models
      - ``signoff/dongying_pcp_1_2.toml``
-     - ``build/eco12/handoff``
-     - ``views/release_1_2``
    * - 1.1
-     - ``build/eco/layout``
+     - engineering change order on release 1.0
+     - ``build/eco`` (``layout/9_final``)
+     - ``views/release_1_1``: models
      - ``signoff/dongying_pcp.toml``
-     - ``build/eco/handoff``
-     - ``views/release_1_1``
    * - 1.0
-     - ``build/layout``
+     - the 103 MHz grade's first release
+     - ``build/synth``, ``build/layout`` (``6_final``), ``build/handoff``
+     - ``views/release_1_0``: models
      - ``signoff/dongying_pcp_1_0.toml``
-     - ``build/handoff``
-     - ``views/release_1_0``
 
-The committed views of release 3.0 are its abstract and its two timing models
-in ``views/``, release 2.1's in ``views/release_2_1``. Release 2.0.1's abstract stands in ``views/release_2_0_1``, and
-the timing models that releases 2.0 and 2.0.1 share with release 2.0's own
-abstract in ``views/release_2_0``. The final DEFs of releases 1.0, 1.1, 1.2, 2.0 and 2.1 hash as
-``eco/start.sha256``, ``eco/1_2/start.sha256``, ``grade/start.sha256``,
-``grade/final_2_0.sha256`` and ``grade/final_2_1.sha256`` record, and the
-project folder rebuilt release 2.1 byte for byte after release 3.0's flow
-changes. The
-views that ``make handoff`` builds are listed in the integration notes
-(Hand-off views).
+Release 3.0 is built from release 2.1's sources (``grade/2_1/design.json``)
+with 2.1's settings and its own (the ``RELEASE=3.0`` block of the Makefile;
+specification, Release 3.0: a compact derivative of release 2.1); its
+synthesized netlist equals 2.1's. Release 2.1 adds its settings to those of
+release 2.0, which builds ``grade/design.json``; none of these settings is on
+for releases 1.x. Release 2.0.1 has no layout stages of its own: its hand-off
+copies release 2.0's views but for the abstract, which ``flow/abstract.tcl``
+writes from 2.0's final database. Releases 1.1 and 1.2 start from release
+1.0's layout stages (``build/layout``): the 1.1 change order runs on 1.0's
+final database and the 1.2 metal-only change on 1.1's. The final DEFs of
+releases 1.0, 1.1, 1.2, 2.0 and 2.1 hash as ``eco/start.sha256``,
+``eco/1_2/start.sha256``, ``grade/start.sha256``, ``grade/final_2_0.sha256``
+and ``grade/final_2_1.sha256`` record. The change orders check their start
+against them, and so do ``grade-start``, ``grade-final`` and
+``grade-final-2-1``, which rebuild releases 1.2, 2.0 and 2.1 through their
+final stage.
 
-Make targets
-------------
+Flow stages
+-----------
+
+For release 3.0 the targets write into ``build/g30``: ``make synth`` the
+netlist ``synth/dongying_pcp.v``; ``make floorplan``, ``pdn``, ``place``,
+``cts``, ``route`` and ``eco`` the databases ``layout/1_floorplan`` to
+``layout/6_final`` (scan chains stitched at placement, ``5_global_route`` saved
+before ``5_route``); ``make gds`` ``layout/6_final.gds``; ``make handoff`` the
+GDS, abstract, netlist with and without supply pins, SPEF and Liberty at slow
+and fast, SDC of each mode and the scan chain order in ``handoff/``, then the
+view check (``scripts/check_views.tcl``). ``make views`` copies the checked
+abstract and models into the release's committed folder (the table above; for
+releases 1.x the models alone).
+
+Each stage saves its database (``.odb`` with a DEF beside it) in the layout
+folder, and from placement on a report. A stage depends on a stamp, such as
+``layout/3_place.sha256``, that holds the sha256 of each input (the earlier
+database, the scripts, the constraints, the SRAM Liberty) and the settings; the
+stamp is rewritten only when that content differs, so a stage is redone only
+when the content of an input or a setting changes, and an earlier stage is
+brought up to date first.
+
+``make RELEASE=2.1 place`` builds release 2.1 through placement in
+``build/g21``, and so on for the folders of the table. The change orders have
+targets of their own: ``eco-src``, ``eco-synth``, ``eco-netlist`` (stage 7),
+``eco-clock-report``, ``eco-rounds`` (stage 8) and ``eco-final`` (stage 9) for
+release 1.1; ``eco12-src``, ``eco12-synth``, ``eco12-equiv``, ``eco12-change``
+(stage 10) and ``eco12-final`` (stage 11) for release 1.2. ``eco-src`` and
+``eco12-src`` apply the patches of ``eco/`` and ``eco/1_2/`` to copies of the
+sources, whose bench the later releases use as well.
+
+Tests and sign-off
+------------------
+
+``make ci`` is the test command that continuous integration runs (through
+``.ci/run``). It applies the 1.1 and 1.2 patches; runs the lock, design,
+bench, coverage and mutant checks of ``signoff`` with release 3.0's
+configuration (release 2.1's RTL, the locked bench and the coefficient bank's
+extra bench) and the four-state reset check; runs 3.0's synthesis and flow
+through placement with the floorplan and scan checks, the equivalence of the
+placed netlist with the RTL and ``signoff run --early``; then the 1.0, 1.1 and
+1.2 synthesis, the cones that the 1.1 change order copies, the equivalence of
+the 1.1 and 1.2 netlists with their RTL, the proof of release 1.1's surviving
+mutant, three checks of the grade's RTL changes (``check-butterfly``,
+``check-prefix-adder``, ``check-coef-latency``), the bank's unit proof
+(``coef-bank-proof``) and that no committed report excerpt quotes an absolute
+path (``excerpt-paths``). The routed databases, the change orders' stages,
+the hand-off and the whole sign-off run only in ``make signoff``.
+
+``make signoff`` for release 3.0 builds 3.0's hand-off and rebuilds release
+2.1 (``grade-final-2-1``), releases 1.0 to 1.2 (``grade-start``) and release
+2.0 (``grade-final``), each final DEF checked against its recorded hash, so
+that releases 1.0 to 2.1 must rebuild byte for byte. Then it runs the whole
+sign-off (``signoff run signoff/dongying_pcp_3_0.toml`` into
+``build/signoff/full_3_0``), which also compares 3.0's abstract and models
+with ``views/``. After it come the own checks (``own_checks``: clock insertion
+and skew at every corner, utilization, the window's area ratio and read path,
+no TopMetal2, the scan flush, the four-state reset check and the layout check
+on the final database), ``path_reports``, ``path-classes``,
+``netlist-equal-2-1``, ``floorplan-table-equal``, ``compare-views-3-0`` with
+its probe, the chip-level trial on 3.0's views with its probes,
+``check-coef-bank`` and ``coef-bank-proof``, and the hand-off views of
+releases 2.1, 2.0.1, 2.0, 1.2, 1.1 and 1.0, each compared with its committed
+copy (``views-equal``), and last ``port-classes-equal``. With ``RELEASE=1.2`` to ``2.1`` the target signs off
+that release with its own comparisons, trial and tests, and compares the views
+of the releases before it with their committed copies; releases 1.1 and 1.0
+are signed off alone. ``make signoff-timing`` runs the sign-off's timing,
+electrical and clock checks alone on the final database.
+
+Other targets
+-------------
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Result
-   * - ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``route``, ``eco``
-     - each stage of release 2.1 under ``build/g21`` (of release 2.0 under
-       ``build/g20`` with ``RELEASE=2.0``, of release 1.0 under
-       ``build/layout`` with ``RELEASE=1.0``)
-   * - ``make path-classes``
-     - worst setup slack at slow of each path class of the release 2.0 plan at
-       placement, clock tree, global routing (its placement routed again),
-       routing and the final stage
-   * - ``make check-coef-bank``, ``make coef-bank-proof``
-     - the coefficient bank's own bench with its coefficient and read-bound
-       checks on release 2.1's RTL, on eight faulty banks and on release 2.0's
-       RTL (``tests/cases/coef_bank``); the unit proof of the lanes'
-       coefficients against release 2.0's coefficient memory
-       (``tests/cases/coef_bank_proof``), seen to fail on a faulty bank
-   * - ``make compare-views-2-1``, ``compare-views-2-1-probe``
-     - release 2.1's abstract and models against 2.0.1's
-       (``scripts/compare_models.py``): footprint, pins and obstructions, and
-       the arcs that differ named; the probe must fail on a moved pin and a
-       renamed model pin
-   * - ``make trial-2-1``, ``trial-probe-2-1``, ``trial-gds-2-1``,
-       ``trial-connectivity-2-1``, ``trial-drc-2-1``, ``trial-gds-probe-2-1``
-     - the chip-level trial on release 2.1's abstract and GDS, in run folders
-       of their own (run records, Chip-level trial of the abstract, Release
-       2.1)
-   * - ``make grade-start``, ``make grade-pins``, ``make grade-spares-table``
-     - release 1.2's final DEF with its hash checked (the grade's ``[frozen]``
-       start), the grade's pin places from it, the grade's spare table
-   * - ``make eco-src``, ``eco-synth``, ``eco-netlist``, ``eco-clock-report``,
-       ``eco-rounds``, ``eco-final``
-     - the change order of release 1.1 under ``build/eco``: patched sources,
-       1.1 netlist, stage 7 with the clock report at every corner, the routing
-       and repair rounds with their sign-off timing checks, stage 9 with the
-       frozen table's and the rewired nets' checks
-   * - ``make eco12-src``, ``eco12-synth``, ``eco12-equiv``, ``eco12-change``,
-       ``eco12-final``
-     - the metal-only change of release 1.2 under ``build/eco12``: patched
-       sources, 1.2 netlist and its equivalence with the 1.2 RTL, stage 10 (the
-       change and its routing), the sign-off timing round, stage 11 with the
-       record and the frozen table's check
-   * - ``make eco-frozen``, ``make eco12-frozen``, ``make spares-table``
-     - writes the ``[frozen]`` tables of the 1.1 and 1.2 sign-offs and the spare
-       table of the integration notes from the changes' records
-   * - ``make spare_probe``
-     - wires one spare unfinished on the final database and shows the layout
-       check, the clock report and the chain tracer fail on it
-   * - ``make gds``, ``make handoff``
-     - GDS, LEF, netlist with and without supply pins, SPEF and Liberty at slow
-       and fast, SDC of each mode and the scan chain order, then the view check
-       (``scripts/check_views.tcl``)
-   * - ``make views``
-     - copies the checked timing models and abstract of release 2.1 into
-       ``views/`` (release 2.0.1's abstract into ``views/release_2_0_1``, release
-       2.0's views into ``views/release_2_0``), or the models into
-       ``views/release_1_*`` for an older release
-   * - ``make grade-final``, ``make compare-views``, ``make abstract-probe``
-     - release 2.0's final DEF with its hash checked: release 2.0.1 hands off
-       that layout; release 2.0.1's views against 2.0's
-       (``scripts/compare_models.py --same-layout``); the view check's open rule
-       on the abstract and on a copy with one opening too narrow, which must
-       fail
-   * - ``make trial``, ``trial-probe``, ``trial-gds``, ``trial-connectivity``,
-       ``trial-drc``, ``trial-gds-probe``
-     - the chip-level trial (``tests/cases/chip_trial``, run records, Chip-level
-       trial of the abstract): two instances routed on a trial die with the
-       chip's grid and the TopVia2 count; release 2.0's abstract and the
-       shifted-pin copies; the merged GDS, its connectivity check and the kit's
-       DRC over the pin spans and the top metals, each seen to fail on its
-       fault
+   * - ``make compare-views-3-0``, ``compare-views-3-0-probe``
+     - 3.0's built abstract and models against release 2.1's committed ones
+       (``scripts/compare_models.py --new-outline``); the probe must fail on
+       two pins that trade places and on a renamed model pin.
+       ``compare-views-2-1`` and ``RELEASE=2.0.1 compare-views`` compare 2.1
+       with 2.0.1 and 2.0.1 with 2.0
+   * - ``make trial-3-0``, ``trial-probe-3-0``, ``trial-gds-3-0``,
+       ``trial-connectivity-3-0``, ``trial-drc-3-0``, ``trial-gds-probe-3-0``
+     - the chip-level trial on 3.0's committed abstract and hand-off GDS (run
+       records, Chip-level trial of the abstract, Release 3.0); the ``-2-1``
+       targets and the unsuffixed ones do the same for releases 2.1 and 2.0.1
+   * - ``make port-classes``, ``port-classes-equal``
+     - the worst setup and hold slack of each port class at slow and fast, from
+       the view checks of releases 3.0 and 1.2 (``runs/excerpts/port_classes.txt``,
+       ``runs/release_1_2/excerpts/port_classes.txt``); the script must fail on
+       a cut result and on a port of no class; ``-equal`` compares with the
+       committed excerpts
+   * - ``make density-3-0``
+     - the kit's density rules on 3.0's final GDS (``signoff/dongying_pcp_3_0_density.toml``,
+       ``--only drc`` into ``build/signoff/density-3-0``) and its excerpt
+       ``runs/excerpts/density.txt``; not part of ``make signoff`` (integration
+       notes, Fill and density)
+   * - ``make floorplan-table``, ``area-record``
+     - ``doc/floorplan_3_0.rst`` and ``runs/area_3_0.rst`` (3.0 against 2.1),
+       each script seen to fail on a bad input first
    * - ``make power-units``, ``power-bench``, ``power-monitor``,
        ``power-states``, ``power-tables``, ``power-sram-estimate``
-     - power by unit and by operating state of release 2.1
-       (``tests/cases/power``, ``signoff/dongying_pcp_2_1_power.toml``; run
-       records, Power by unit and by state of release 2.1), of release 2.0.1
-       with ``RELEASE=2.0.1``; ``make -j2``, about 20 minutes; the state runs
-       are redone when the final DEF is written again
-   * - ``make grade-checks`` (``check-butterfly``, ``check-prefix-adder``,
-       ``check-coef-word``, ``check-coef-latency``, ``check-bench-mutants``)
-     - the checks of release 2.0's RTL changes, each on its bad input too
-       (``tests/cases``; run records, Release 2.0 record)
-   * - ``make repair-study``
-     - the record of release 2.0's repair at global routing, on a copy of its
-       clock-tree database (run records, Setup repair at global routing in
-       release 2.0)
-   * - ``make ci``
-     - the test command (README, Building and testing)
-   * - ``make signoff``
-     - the hand-off views, the whole sign-off run, then ``make own_checks`` and
-       ``make path_reports``; for release 3.0 first release 2.1's final DEF,
-       checked by its hash, which its ``[frozen]`` table starts from
-       (``grade-final-2-1``), and the final DEFs of releases 1.2 and 2.0,
-       each checked by its hash (``grade-start``, ``grade-final``), and after it ``make path-classes``,
-       ``netlist-equal-2-1``, ``floorplan-table-equal``, ``compare-views-3-0``
-       with its probe, the chip-level trial on 3.0's views with its probes,
-       ``check-coef-bank``, ``coef-bank-proof``, and the hand-off views of
-       releases 2.1, 2.0.1, 2.0, 1.2, 1.1 and 1.0, each compared with its
-       committed copy; for release 2.1 first release 2.0's final DEF,
-       which its ``[frozen]`` table starts from (``grade-final``), and after it
-       ``make path-classes``, ``compare-views-2-1`` with its probe, the
-       chip-level trial on 2.1's views with its probes, ``check-coef-bank``,
-       ``coef-bank-proof``, and the hand-off views of releases 2.0.1, 2.0, 1.2,
-       1.1 and 1.0, each compared with its committed copy; for release 2.0.1 first release 1.2's final DEF,
-       which its ``[frozen]`` table starts from, and release 2.0's
-       (``grade-final``), and after it ``make path-classes``, ``compare-views``,
-       ``abstract-probe``, the chip-level trial with its probes and the hand-off
-       views of releases 2.0, 1.2, 1.1 and 1.0, each compared with its committed
-       copy (``views-equal``); for release 2.0 first release 1.2's final DEF, and
-       after it the views of 1.2, 1.1 and 1.0
-   * - ``make floorplan-table``, ``make area-record``
-     - release 3.0's floorplan table (``doc/floorplan_3_0.rst``) and its area
-       record against release 2.1 (``runs/area_3_0.rst``), each script seen to
-       fail on a bad input first
-   * - ``make path_reports``
-     - the worst hold endpoints at fast by class, the lockup latches' paths at
-       slow and fast, and for release 1.2 the paths through the change's nets
-       in each mode at every corner
-   * - ``make excerpts RUN=... COMMIT=...``
-     - short excerpts of a whole run's reports into ``runs/excerpts/``
-   * - ``make runs/layout.png``
-     - the layout picture of the README, drawn from the final database
-   * - ``make own_checks``
-     - clock insertion and skew at every corner, utilization, the window's area
-       ratio and read path, no TopMetal2, the scan flush, the four-state reset
-       check, the layout check on the final database
-   * - ``make bench-four-state``
-     - every bench run in the four-state simulator
-   * - ``build/eco12/src/tb/run_bench.sh``, ``build/eco/src/tb/run_bench.sh``,
-       ``tb/run_bench.sh``
-     - every bench run of release 1.2, 1.1 or 1.0 in Verilator (release 2.0's
-       runs through ``signoff run signoff/dongying_pcp_2_0.toml --only bench``)
+     - power by unit and by operating state of release 3.0
+       (``signoff/dongying_pcp_3_0_power.toml``; run records, Power by unit
+       and by state of release 3.0), of 2.1 with ``RELEASE=2.1``, of 2.0.1
+       with any other ``RELEASE``; with ``make -j2`` (the state runs of run
+       ``power-states-4`` took 18 minutes 45 s). A state run is redone when the
+       final DEF is written again
+   * - ``make path-classes``
+     - worst setup slack at slow of each path class that the release 2.0 plan
+       names, at placement, clock tree, global routing, routing and the end
+   * - ``make check-coef-bank``, ``coef-bank-proof``
+     - the bank's own bench and checks on release 2.1's RTL, on eight faulty
+       banks and on release 2.0's RTL; the proof of the lanes' coefficients
+       against release 2.0's, seen to fail on a faulty bank
+   * - ``make grade-checks``, ``repair-study``
+     - the five checks of release 2.0's RTL changes, each on a bad input too
+       (run records, Release 2.0 record); the record of 2.0's repair at global
+       routing (run records, Setup repair at global routing in release 2.0)
+   * - ``make grade-pins``, ``spares-table``,
+       ``RELEASE=2.0 grade-spares-table``, ``eco-frozen``, ``eco12-frozen``
+     - ``grade/pins.tcl`` from release 1.2's final DEF; ``doc/spares.rst``
+       and ``doc/spares_2_0.rst``; the ``[frozen]`` tables of the 1.1 and 1.2
+       sign-offs
 
-Continuous integration
-----------------------
-
-``make ci`` applies the release 1.1 and 1.2 patches (the bench of release 1.2
-is the grade's too) and runs the lock, design, bench, coverage and mutant
-checks of ``signoff`` on release 3.0 (release 2.1's design, the grade's bench
-and the bank's extra bench) and its four-state reset check. Then it
-runs 3.0's synthesis and flow through placement with the floorplan and
-scan checks, the equivalence of the placed netlist with the grade's RTL and
-``signoff run --early`` in both modes. Of the 1.1 change order it runs what
-needs no routed database (the 1.1 synthesis, the equivalence of its netlist
-with the 1.1 RTL and the cones to copy), then the 1.2 synthesis with the
-equivalence of its netlist with the 1.2 RTL, the proof of the surviving
-mutant of release 1.1, and three checks of the grade's RTL changes
-(``check-butterfly``, ``check-prefix-adder``, ``check-coef-latency``) and the
-bank's unit proof (``coef-bank-proof``), and that no committed report excerpt
-quotes an absolute path (``excerpt-paths``). The routed databases, the change orders' stages, the
-hand-off and the whole sign-off run only in ``make signoff``.
+``make excerpts RUN=... COMMIT=...`` writes short excerpts of a whole sign-off
+run's reports into ``runs/excerpts/``; ``make runs/layout.png`` draws the
+final layout's picture; ``make power-sources`` gives the feed points for the
+``[power]`` table of the sign-off configuration; ``make spare_probe`` shows the
+layout check, the clock report and the chain tracer fail on one spare wired
+unfinished; ``make bench-four-state`` runs every bench run in the four-state
+simulator.

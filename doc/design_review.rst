@@ -612,3 +612,93 @@ fix and the run, record or test that covers it.
      - The floorplan table after placement and on the final layout (slices
        0.59 to 0.62 placed, 0.66 to 0.72 final; release 2.1's held 0.71 of
        3.0's slice area); the hold classes at fast (``hold_classes_func_fast``).
+
+Review of the hand-off documents plan
+-------------------------------------
+
+The plan of the hand-off documents of release 3.0 (specification, Hand-off
+documents of release 3.0) was read with the README, the integration notes, the
+build notes, the release notes, the run list, the sign-off records and the
+views, as a chip team integrating release 3.0 would read them. Each finding has
+its fix and the document, run or record that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HD-1
+     - The integration notes' general sections, untitled by release, carried
+       release 1.0 to 1.2 figures that a chip team takes for 3.0's: ``clk`` at
+       9.71 ns and release 1.1's means at the port registers (``cfg_clk``
+       0.693 ns at slow against 3.0's 0.477 ns, 0.216 ns off where 3.0's
+       worst port hold at fast is 0.130 ns), the 9.71 ns port budgets and
+       release 1.0's input room (2.324 against 1.430 ns), 45 straps and 315
+       crossings, 4,144 scan flops.
+     - serious
+     - The notes open with release 3.0 whole: views and the area a roll-up
+       takes, outline and pins, supplies with the straps' x and the chip
+       grid's y, clocks with the means at slow, typical and fast, port budgets
+       at 8.69 ns with the worst slack of each port class, resets, scan with
+       the chain lengths, spares, power and budget, fill and density, the
+       chip-level trial and the open items, each figure with its run. The
+       older releases follow, each part titled with its release, and every
+       shared section is titled with the releases it holds for.
+     - The integration notes, Release 3.0, the current release; the port
+       slacks by class (``runs/excerpts/port_classes.txt``, ``make
+       port-classes``, compared in ``make signoff``).
+   * - HD-2
+     - The build notes said that ``make views`` copies release 2.1's views,
+       that the stage targets build 2.1 under ``build/g21`` and that the power
+       targets run 2.1, and put release 2.0's models in ``views/``.
+     - serious
+     - The build notes rewritten from the make files: the releases, folders,
+       committed view folders and targets as they are, 3.0 the default.
+     - The build notes.
+   * - HD-3
+     - The integration notes are a build input: each release's view check
+       reads its pin table by the section's exact title ("Outline and pins"
+       for 3.0, "Outline and pins of releases 1.0 to 2.1" for the others); a
+       renamed or demoted section fails the view check in ``make signoff``,
+       which continuous integration does not run.
+     - serious
+     - Both titles kept at their level (underlined with ``-``); the releases'
+       parts are one level above. The view checks of all seven releases were
+       run again on the new notes, and ``make signoff`` on a clean clone.
+     - The view checks of releases 1.0 to 3.0 (``make RELEASE=x.y handoff``);
+       ``make signoff`` on a clean clone (run records, Run list).
+   * - HD-4
+     - The kit's density deck writes a ratio into the marker of a failing
+       rule only; a passing rule leaves no marker, and measuring it would be
+       the project's own density check. The sign-off's DRC takes the kit's
+       SRAMs as black boxes.
+     - serious
+     - The density rules run once on release 3.0's final GDS in a variant
+       configuration with its own folder; each rule's verdict, the ratio or
+       windows of a failing rule against its limit, "passes; the run gives no
+       figure" for a passing windowed rule (the deck's log table gives a
+       passing global rule's figure), and how the run treated the SRAMs.
+     - Run ``density-3-0`` (``make density-3-0``,
+       ``signoff/dongying_pcp_3_0_density.toml``, ``runs/excerpts/density.txt``);
+       the integration notes, Fill and density.
+   * - HD-5
+     - "The margins that fill may use" claimed more than any run supports:
+       ``signoff-25`` is without fill, its hold at fast is +0.016 ns on a bank
+       path whose capture clock arrives 0.175 ns after launch, and the power
+       margin (0.145 mW) is already under the trial layouts' spread (0.351 mW).
+     - serious
+     - The margins given as measured without fill, with the statement that no
+       run with fill exists and what the chip must do if its fill enters the
+       outline: keep the abstract's openings free, extract the block with the
+       fill, time it again at slow and fast and measure its power again.
+     - The integration notes, Fill and density.
+
+Also in the plan and covered: the README's register-port row now gives the
+register port's paths, and the scan-shift row names its recovery check; the
+chip-level trial and the views comparison ran again on the released views
+(run ``trial-4``; run records, Chip-level trial of the abstract, Release 3.0);
+the integration notes say which area a chip's roll-up takes (Release 3.0,
+Views).

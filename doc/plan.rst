@@ -1625,3 +1625,35 @@ Flow. Release 2.1's settings, judged again at the new density, and for 3.0:
 - in the change stage, a logic cell over a slew limit gets a buffer beside it
   that drives the wire: a NOR2 had driven 1,300 um to a repair buffer at its
   far loads.
+
+Hand-off documents of release 3.0
+---------------------------------
+
+What a chip team and a reviewer read about release 3.0 is written for the
+current release first. No RTL, constraint, layout or view changes: every
+release still builds byte for byte, and every committed view stays as it is.
+
+- README: what the block is, the picture of the current release, one target
+  table with the limit, release 1.2 (the 103 MHz grade on the 53% outline, run
+  ``signoff-16``) and release 3.0 (run ``signoff-25``), each row's figure the
+  path or item that the row names and 3.0's own limits marked; a table of the
+  releases; the open items, one line each with where each is recorded; build,
+  test and the documents. The history stands in the release notes.
+- Integration notes: release 3.0 first and whole (views and the area a chip's
+  roll-up takes, outline and pins, supplies with the strap positions and feed
+  points, clocks with the means at the port registers at slow, typical and
+  fast, port budgets at 8.69 ns with the worst slack of each port class,
+  resets, scan with the chain lengths, spares, power and the budget, fill and
+  density, the chip-level trial, what is open); the older releases after it,
+  each part titled with its release. The sections whose titles the view check
+  reads ("Outline and pins", "Outline and pins of releases 1.0 to 2.1") keep
+  their titles and level.
+- Build notes: the releases, folders and targets as they are, 3.0 the default.
+- Fill and density: the kit's density rules run once on 3.0's final GDS in a
+  variant configuration (``signoff/dongying_pcp_3_0_density.toml``, ``make
+  density-3-0``), each rule's verdict recorded; the release's own sign-off
+  configuration does not claim them. The margins are given as measured without
+  fill, and the notes state what the chip must do if its fill enters the
+  outline.
+- The chip-level trial and the views comparison run again on the released
+  views.

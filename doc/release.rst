@@ -88,6 +88,8 @@ Checks of this release:
   in the bands and top metals; its probes (the whole-layer abstract, the count
   against 315, a cut wire, shifted pins, planted DRC faults) fail as they must.
   ``make compare-views-3-0`` with its probe (two pins swapped, one renamed).
+  Both ran on the views of commit ``31529e1``; run ``trial-4`` repeated them on
+  the released views with the same figures (below).
 - The bank's tests and unit proof (``make check-coef-bank``, ``make
   coef-bank-proof``), as for 2.1.
 
@@ -128,16 +130,44 @@ again on their layouts in the project folder, whose final DEFs hash as
 runs and the own checks on them. Every committed excerpt now quotes paths
 relative to the project (``make excerpt-paths``, in continuous integration).
 
+Hand-off documents. After the release commit the documents were rewritten
+for the hand-off, with no RTL, constraint, layout or view change
+(specification, Hand-off documents of release 3.0; review HD-1 to HD-5):
+
+- The README: the target table against the specification's limits with
+  release 1.2's and 3.0's figures, the releases, the open items; the history
+  stands in these notes.
+- The integration notes: release 3.0 first and whole, with the clock means at
+  the port registers at three corners, the port budgets at 8.69 ns with the
+  worst slack of each port class (``make port-classes``, run ``signoff-25``'s
+  view check: stream inputs +1.430 ns of setup at slow, stream outputs +0.130
+  ns of hold at fast), the chain lengths, the strap positions and the area a
+  chip's roll-up takes (the footprint, 2,544,959 um2; the models' 2,409,620
+  um2 is the sum of the instances' Liberty areas); the older releases after it,
+  each titled with its release. The view checks of all seven releases read
+  their pin tables from the new notes and passed.
+- The build notes: the releases, folders and targets as they are.
+- Run ``density-3-0``: the kit's density rules on 3.0's final GDS in a variant
+  configuration, ``SIGNOFF FAIL`` on 12 density rules (above), the main and
+  extra rules clean in the same run.
+- Run ``trial-4``: the chip-level trial and the views comparison on the
+  released views, every figure equal to run ``trial-3``'s (run records,
+  Chip-level trial of the abstract, Release 3.0).
+
 Known to be open in release 3.0:
 
 - As in release 2.1: the equivalence checker's unit proof of the bank,
   undecided (the inductive proof with SymbiYosys stands in); the sign-off's
   mutant figure of 86.7% with four survivors in the bank, each failing an own
   test; the check's SRAM figure over windows of partial use, a lower bound (the
-  planning figure takes the project's own estimate); the kit's density rules,
-  not run (no metal fill in the block); the timing models cannot carry the
+  planning figure takes the project's own estimate); the timing models cannot carry the
   reset inputs' bound; 160 of the ``rtl`` check's 17,691 compare points on
   random cycles (159 in 2.1's run); the flow's own bound on the core reset's scan-bypass path.
+- The kit's density rules fail on the block without fill: 12 rules, the
+  global minimums of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and the
+  windowed minimums of Metal2 to Metal5 (run ``density-3-0``; integration
+  notes, Fill and density). No run with fill exists; the margins stand as
+  measured without fill.
 - The starting utilization of 70%, against the 53% at which the requirements
   size the outline (above).
 - The workload power's margin to the goal, 0.15 mW, is smaller than the
