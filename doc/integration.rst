@@ -79,10 +79,11 @@ equal to freshly built ones. Release 2.1's views are in ``views/release_2_1``.
 Area. A chip's area roll-up takes the abstract's footprint, 2,009.76 x 1,266.30
 um = 2,544,959 um2: the block holds its whole outline, and nothing of the chip
 may be placed in it below TopMetal2. The timing models' ``area`` attribute,
-2,409,620 um2, is the sum of the Liberty areas of the final layout's instances
-(standard cells with fillers and tap cells, and the six SRAMs), which the model
-writer adds up; it leaves out the parts of the core that no row covers and the
-core's margins, and is not the block's footprint.
+2,409,620 um2, is the sum of the Liberty areas of the final layout's 96,148
+instances (standard cells with fillers and tap cells, and the six SRAMs): a
+sum read once over the final database in a session of the project's own gave
+the same figure within 0.1 um2. It leaves out the parts of the core that no row
+covers and the core's margins, and is not the block's footprint.
 
 Timing models. Each model is written in a session with its corner alone, from
 the functional constraints without the board's driving cells. One instance
@@ -129,8 +130,8 @@ obstructions cover Metal1 to TopMetal1 and open as follows (view check):
      - the chip's
 
 A TopVia2 array centred on a strap therefore stays clear of the obstruction.
-Against release 2.1's views (``make compare-views-3-0``; run records,
-Chip-level trial of the abstract, Release 3.0): the footprint, the pin places
+Against release 2.1's views (``make compare-views-3-0`` in run ``trial-4``; run
+records, Chip-level trial of the abstract, Release 3.0): the footprint, the pin places
 and the strap count differ by design; the pin names, each pin's edge and
 layer, the pins' order along each edge, their directions and uses are equal;
 every timing arc that differs is named (235 at each corner).
@@ -197,7 +198,7 @@ The view check reads this table and checks every pin of the LEF against it.
 There are 174 signal pins: 34 on the west edge, 43 on the east edge and 97 on
 the north edge. Against release 2.1 every pin moved along its edge, each edge's
 row by one amount (west -194.88 um, east -6.72 um, north -118.08 um), and kept
-its layer, shape and order (``make compare-views-3-0``). The sample stream comes
+its layer, shape and order (``make compare-views-3-0``, run ``trial-4``). The sample stream comes
 from the decimator on the west side, the spectra leave for the averager on the
 east side, and the register port, clocks, resets and test pins meet the chip at
 the middle of the north edge. Orientations R0 and MY were tried in the
