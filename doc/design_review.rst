@@ -669,7 +669,7 @@ its fix and the document, run or record that covers it.
        parts are one level above. The view checks of all seven releases were
        run again on the new notes, and ``make signoff`` on a clean clone.
      - The view checks of releases 1.0 to 3.0 (``make RELEASE=x.y handoff``);
-       ``make signoff`` on a clean clone (run records, Run list).
+       ``make signoff`` on a clean clone (run ``signoff-29``).
    * - HD-4
      - The kit's density deck writes a ratio into the marker of a failing
        rule only; a passing rule leaves no marker, and measuring it would be

@@ -153,6 +153,16 @@ for the hand-off, with no RTL, constraint, layout or view change
 - Run ``trial-4``: the chip-level trial and the views comparison on the
   released views, every figure equal to run ``trial-3``'s (run records,
   Chip-level trial of the abstract, Release 3.0).
+- ``make signoff`` on a clean clone of commit ``1e182a1`` with an empty
+  ``HOME`` (run ``signoff-29``, 80 minutes): releases 1.0, 1.1, 1.2, 2.0 and
+  2.1 rebuilt byte for byte, each final DEF checked against its recorded hash;
+  the view checks of all seven releases passed on the new integration notes
+  and found every committed view equal; release 3.0's final DEF equal to the
+  project folder's and ``SIGNOFF PASS`` with 31 checks passed and the record
+  equal; the own checks, the comparisons (netlist, floorplan table, port
+  classes, views), the chip-level trial with its probes and the bank's tests
+  and proof passed. Continuous integration passed on a clean clone of commit
+  ``a57629e`` in 6 minutes 59 s, with that run on the machine.
 
 Known to be open in release 3.0:
 

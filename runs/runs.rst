@@ -701,5 +701,22 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 
      - 0 (trial die)
      - 
+   * - ``signoff-29``
+     - ``make signoff`` on a clean clone of ``1e182a1`` (the hand-off documents)
+       with an empty ``HOME`` (80 minutes): releases 1.0, 1.1, 1.2, 2.0 and 2.1
+       rebuilt byte for byte (each final DEF checked against its recorded
+       hash), the view checks of all seven releases passed on the new
+       integration notes, the views of 2.1, 2.0.1, 2.0, 1.2, 1.1 and 1.0 equal
+       to the committed ones; release 3.0's final DEF equal to the project
+       folder's, ``SIGNOFF PASS`` with 31 checks passed and the record equal;
+       own checks, path classes, the netlists', floorplan table's and port
+       classes' comparisons, the views' comparison, the trial and its probes,
+       the bank's tests and proof passed
+     - +0.437
+     - 0
+     - +0.072 / +0.016
+     - 564 (global routing)
+     - 0 (main and extra rules), LVS clean
+     - 675,006
 
 The records of these runs are in this folder, one file a stage.
