@@ -19,215 +19,13 @@ RELEASE ?= 3.0
 GRADE_RELEASES := 2.0 2.0.1 2.1 3.0
 # the releases with the coefficient bank: 2.1, and 3.0, 2.1's netlist on a compact outline
 BANK_RELEASES := 2.1 3.0
-# the design file, netlist constraints and settings of the layout stages: release 1.0's unless
-# the grade's are given below
-DESIGN_FILE := design.json
-FUNC_SDC := constraints/func.sdc
-# The grade's layout and check settings, off for releases 1.x; set here so that a make of a 1.x
-# release called from a make of the grade does not take the grade's from its environment.
-export FLOW_SIGNOFF_RC := 0
-export FLOW_SHARE_TIES := 0
-export FLOW_SPARES := 0
-export CTS_SRAM_LEAD :=
-export CTS_SHARED_LANE_LEAVES := 0
-export FLOW_PIN_PLACES :=
-export FLOW_HOLD_PORT_BUFFERS := 0
-export FLOW_BANK_DENSITY :=
-export CTS_SINK_SLEW :=
-export CTS_LEAF_CAP_SHARE :=
-export CTS_GATED_SLEW :=
-export CTS_BRANCH_OPTIONS_ONLY := 0
-export CTS_SRAM_PIN_BUFFER := 0
-export CTS_GATED_LANES := 0
-export CTS_ROOT_BESIDE_GATE := 0
-export CTS_HOLD_CAPTURE := 0
-export FLOW_SCAN_RESET_BOUND :=
-export FLOW_ECO_ROUNDS :=
-export FLOW_CLOCK_SKEW :=
-export FLOW_CLOCK_SLEW :=
-export FLOW_CLOCK_LEAD :=
-export FLOW_WINDOW_JOIN := 0
-export FLOW_PIN_ROWS := 2
-export FLOW_ROUTE_SETUP_MARGIN :=
-export FLOW_SPARE_TARGET :=
-export FLOW_PORT_CELLS_AT_PINS := 0
-export FLOW_COMPACT := 0
-export FLOW_SPARE_COUNT :=
-export FLOW_SPARE_LIMIT :=
-export FLOW_SPARE_REACH :=
-export FLOW_CHANNEL_ROWS :=
-export FLOW_COLUMN_SHIFT :=
-export FLOW_CAPTURE_AT_PINS :=
-export CLOCK_SRAM_LEAD :=
-export CLOCK_SLEW_LIMIT :=
-export CHECK_SRAM_CAPTURE :=
-export CHECK_START_UTILIZATION :=
-export CHECK_SPARE_REACH :=
-ifneq ($(filter $(GRADE_RELEASES),$(RELEASE)),)
-GRADE_DIR := $(BUILD)/g20
-SYNTH_DIR := $(GRADE_DIR)/synth
-LAYOUT_DIR := $(GRADE_DIR)/layout
-DESIGN_FILE := grade/design.json
-FUNC_SDC := constraints/func_2_0.sdc
-CONFIG := signoff/$(DESIGN)_2_0.toml
-FINAL_DIR := $(LAYOUT_DIR)
-FINAL_STAGE := 6_final
-HANDOFF_DIR := $(GRADE_DIR)/handoff
-SIGNOFF_RUN := $(SIGNOFF_DIR)/full_2_0
-CHECK_DIR := $(BUILD)/checks_2_0
-COMMITTED_VIEW_DIR := views/release_2_0
-SHIFT_SDC := constraints/shift.sdc
-RELEASE_DESIGN := grade/design.json
-RELEASE_TESTS := $(BUILD)/eco12/src/tests
-RELEASE_SRC := eco12-src
-# The grade's layout settings: parasitics estimated and extracted as sign-off extracts them,
-# shared tie cells, spare groups placed with the logic, SRAM clock pins ahead of their capture
-# registers by CTS_SRAM_LEAD ns at the slow corner, and each lane's clock gates on one leaf.
-export FLOW_SIGNOFF_RC := 1
-export FLOW_SHARE_TIES := 1
-export FLOW_SPARES := 1
-export CTS_SRAM_LEAD := 0.2
-export CTS_SHARED_LANE_LEAVES := 1
-export FLOW_PIN_PLACES := grade/pins.tcl
-export FLOW_HOLD_PORT_BUFFERS := 1
-# The own checks of the grade: the SRAM clock pins' lead on their capture registers (least at
-# slow, most), the highest clock slew at a sink, and one capture flop alone within 25 um of each
-# corner-turn read-data pin.
-export CLOCK_SRAM_LEAD := 0.10 0.25
-export CLOCK_SLEW_LIMIT := 0.15
-export CHECK_SRAM_CAPTURE := 25
-# release 1.0's outline with the grade's netlist: 53.8% at the start, not 1.0's 53%
-export CHECK_START_UTILIZATION := 53.8
-# Release 2.0.1: release 2.0's layout and views, with the abstract opened around the pins
-ifeq ($(RELEASE),2.0.1)
-CONFIG := signoff/$(DESIGN)_2_0_1.toml
-HANDOFF_DIR := $(BUILD)/g201/handoff
-SIGNOFF_RUN := $(SIGNOFF_DIR)/full_2_0_1
-CHECK_DIR := $(BUILD)/checks_2_0_1
-endif
-# Release 2.1: the grade with the coefficient bank, a new layout with the power recovery settings;
-# release 3.0 starts from the same settings
-ifneq ($(filter $(BANK_RELEASES),$(RELEASE)),)
-GRADE_DIR := $(BUILD)/g21
-SYNTH_DIR := $(GRADE_DIR)/synth
-LAYOUT_DIR := $(GRADE_DIR)/layout
-DESIGN_FILE := grade/2_1/design.json
-CONFIG := signoff/$(DESIGN)_2_1.toml
-FINAL_DIR := $(LAYOUT_DIR)
-HANDOFF_DIR := $(GRADE_DIR)/handoff
-SIGNOFF_RUN := $(SIGNOFF_DIR)/full_2_1
-CHECK_DIR := $(BUILD)/checks_2_1
-RELEASE_DESIGN := grade/2_1/design.json
-COMMITTED_VIEW_DIR := views/release_2_1
-# the coefficient bank's slices under the coefficient SRAMs, at this placement density
-export FLOW_BANK_DENSITY := 0.6
-# power recovery: the cells behind the clock gates sized down after the builder to this slew
-# aim at their loads (ns); the branches' tree built for the same aim at the registers with its
-# cells driving their whole capacitance limit; setup repair at global routing only below this
-# slack (ns)
-export CTS_GATED_SLEW := 0.12
-export CTS_SINK_SLEW := 0.12
-export CTS_LEAF_CAP_SHARE := 1.0
-export CTS_BRANCH_OPTIONS_ONLY := 1
-export FLOW_ROUTE_SETUP_MARGIN := 0.25
-# a buffer at each coefficient SRAM's clock pin, and the SRAM lead aimed at 0.18 ns, so that the
-# routed lead stays within 0.25 ns
-export CTS_SRAM_PIN_BUFFER := 1
-export CTS_SRAM_LEAD := 0.18
-# rows beside each coefficient SRAM's pins left outside the channel's blockage and the regions
-export FLOW_PIN_ROWS := 2
-# the change stage's aims for the clock's skew and slew at slow (ns), under the rules' 0.6 and 0.15
-export FLOW_CLOCK_SKEW := 0.55
-export FLOW_CLOCK_SLEW := 0.145
-# and the corner-turn SRAMs' lead, within the rule's 0.10 to 0.25
-export FLOW_CLOCK_LEAD := 0.11 0.24
-# each gated tree's first cell beside its gate, which has the kit's one clock gate size
-export CTS_ROOT_BESIDE_GATE := 1
-# the cells that the flow adds and whose loads all lie in the window join its region
-export FLOW_WINDOW_JOIN := 1
-# the corner-turn SRAMs' capture registers held at their pins through the clock tree stage
-export CTS_HOLD_CAPTURE := 1
-# the core reset's scan bypass timed at the shift constraints' bound (ns)
-export FLOW_SCAN_RESET_BOUND := 20.0
-# up to five rounds of the change stage on the final wires
-export FLOW_ECO_ROUNDS := 5
-# spare groups: fill-in centres within 140 um of every cell, so that legalization keeps 160
-export FLOW_SPARE_TARGET := 140
-# each port's only cell at its pin
-export FLOW_PORT_CELLS_AT_PINS := 1
-# release 1.0's outline with 2.1's netlist, the bank included: 56.0% at the start
-export CHECK_START_UTILIZATION := 56.0
-endif
-# Release 3.0: release 2.1's netlist on a compact outline for the chip's revised slot, with a
-# floorplan of its own (flow/floorplan.tcl, FLOW_COMPACT), in folders of its own
-ifeq ($(RELEASE),3.0)
-GRADE_DIR := $(BUILD)/g30
-SYNTH_DIR := $(GRADE_DIR)/synth
-LAYOUT_DIR := $(GRADE_DIR)/layout
-CONFIG := signoff/$(DESIGN)_3_0.toml
-FINAL_DIR := $(LAYOUT_DIR)
-HANDOFF_DIR := $(GRADE_DIR)/handoff
-SIGNOFF_RUN := $(SIGNOFF_DIR)/full_3_0
-CHECK_DIR := $(BUILD)/checks_3_0
-COMMITTED_VIEW_DIR := views
-export FLOW_COMPACT := 1
-# the channel between the corner-turn rows in rows of 3.78 um, and the corner-turn columns'
-# shift east of the middle (um), which widens the west strip for the window
-export FLOW_CHANNEL_ROWS := 50
-export FLOW_COLUMN_SHIFT := 100.0
-# each corner-turn capture register left farther than this from its read-data pin moves to it (um)
-export FLOW_CAPTURE_AT_PINS := 25
-# release 2.1's 61 spare groups, centres planned within 136 um of every cell so that each cell is
-# within 140 um of a group's centre once placed (review finding CD-4)
-export FLOW_SPARE_COUNT := 61
-export FLOW_SPARE_TARGET := 136
-export FLOW_SPARE_LIMIT := 140
-# a group's cells within 60 um of its target (50 um in release 2.1)
-export FLOW_SPARE_REACH := 60
-# 70% at the start, the outline's sizing (review finding CD-3)
-export CHECK_START_UTILIZATION := 70.0
-# every standard cell within 140 um of a spare group's centre (review finding CD-4)
-export CHECK_SPARE_REACH := 140
-endif
-else ifeq ($(RELEASE),1.0)
-CONFIG := signoff/$(DESIGN)_1_0.toml
-FINAL_DIR := $(LAYOUT_DIR)
-FINAL_STAGE := 6_final
-HANDOFF_DIR := $(BUILD)/handoff
-SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_0
-CHECK_DIR := $(BUILD)/checks_1_0
-COMMITTED_VIEW_DIR := views/release_1_0
-SHIFT_SDC := constraints/shift.sdc
-RELEASE_DESIGN := design.json
-RELEASE_TESTS := tests
-RELEASE_SRC :=
-else ifeq ($(RELEASE),1.1)
-CONFIG := signoff/$(DESIGN).toml
-FINAL_DIR := $(ECO_LAYOUT_DIR)
-FINAL_STAGE := 9_final
-HANDOFF_DIR := $(ECO_DIR)/handoff
-SIGNOFF_RUN := $(SIGNOFF_DIR)/full
-CHECK_DIR := $(BUILD)/checks
-COMMITTED_VIEW_DIR := views/release_1_1
-SHIFT_SDC := constraints/shift.sdc
-RELEASE_DESIGN := eco/design.json
-RELEASE_TESTS := $(ECO_DIR)/src/tests
-RELEASE_SRC := eco-src
-else ifeq ($(RELEASE),1.2)
-CONFIG := signoff/$(DESIGN)_1_2.toml
-FINAL_DIR := $(BUILD)/eco12/layout
-FINAL_STAGE := 11_final
-HANDOFF_DIR := $(BUILD)/eco12/handoff
-SIGNOFF_RUN := $(SIGNOFF_DIR)/full_1_2
-CHECK_DIR := $(BUILD)/checks_1_2
-COMMITTED_VIEW_DIR := views/release_1_2
-SHIFT_SDC := constraints/shift.sdc constraints/shift_1_2.sdc
-RELEASE_DESIGN := eco/1_2/design.json
-RELEASE_TESTS := $(BUILD)/eco12/src/tests
-RELEASE_SRC := eco12-src
-else
+# Each release's folders and settings are in a make file of its own (mk/releases/), which starts
+# from an earlier release's file or from the defaults that every release starts from.
+ifeq ($(filter 1.0 1.1 1.2 2.0 2.0.1 2.1 3.0,$(RELEASE)),)
 $(error RELEASE is 3.0, 2.1, 2.0.1, 2.0, 1.2, 1.1 or 1.0)
 endif
+include mk/releases/defaults.mk
+include mk/releases/$(subst .,_,$(RELEASE)).mk
 FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
 RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
 
@@ -250,15 +48,8 @@ SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_VIEWS := $(foreach size,1024x64 64x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,\
 	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
 FLOW_SCRIPTS := flow/setup.tcl flow/scan.tcl $(SRAM_VIEWS)
-# the grade's settings and the scripts that only its placement reads, in the stages' stamps
-GRADE_SETTINGS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)), grade $(FLOW_SIGNOFF_RC) $(FLOW_SHARE_TIES) $(FLOW_SPARES) \
-	$(CTS_SRAM_LEAD) $(CTS_SHARED_LANE_LEAVES) $(FLOW_HOLD_PORT_BUFFERS))$(if $(filter $(BANK_RELEASES),$(RELEASE)), $(FLOW_BANK_DENSITY) \
-	$(CTS_SINK_SLEW) $(CTS_LEAF_CAP_SHARE) $(FLOW_ROUTE_SETUP_MARGIN) $(FLOW_SPARE_TARGET) $(FLOW_PORT_CELLS_AT_PINS) \
-	$(CTS_BRANCH_OPTIONS_ONLY) $(CTS_SRAM_PIN_BUFFER) $(CTS_GATED_LANES) $(FLOW_CLOCK_SKEW) $(FLOW_CLOCK_SLEW) $(FLOW_PIN_ROWS) \
-	$(CTS_ROOT_BESIDE_GATE) $(FLOW_CLOCK_LEAD) $(FLOW_WINDOW_JOIN) $(CTS_HOLD_CAPTURE) $(FLOW_SCAN_RESET_BOUND) \
-	$(FLOW_ECO_ROUNDS))$(if $(filter 3.0,$(RELEASE)), compact $(FLOW_COMPACT) \
-	$(FLOW_SPARE_COUNT) $(FLOW_SPARE_LIMIT) $(FLOW_SPARE_REACH) $(FLOW_CHANNEL_ROWS) $(FLOW_COLUMN_SHIFT) $(FLOW_CAPTURE_AT_PINS))
-GRADE_PLACE_SCRIPTS := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),flow/ties.tcl flow/eco_spares.tcl)
+# the release's settings in the stages' stamps (RELEASE_STAMP of its make file), none for 1.x
+GRADE_SETTINGS := $(if $(RELEASE_STAMP), $(RELEASE_STAMP))
 
 export LAYOUT_DIR WINDOW_DENSITY PLACE_DENSITY PLACE_TIMING_DRIVEN
 export FLOW_THREADS := $(THREADS)
@@ -370,15 +161,14 @@ $(FINAL).gds: $(FINAL)_gds.sha256
 # constraints of each mode. Each timing model is written on its corner's parasitics in a session
 # with that corner alone, from the functional constraints without the board's driving cells:
 # the model would count the clock port's driver into every arc. The abstract and the timing
-# models are committed in views/ as well (make views), and their first line says so.
+# models are committed in the release's view folder as well (make views), and their first line
+# says so.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _pg.v _slow.spef _fast.spef \
 	_slow.lib _fast.lib _func.sdc _shift.sdc _scan_chains.txt)
 COMMITTED_VIEWS := $(addprefix $(COMMITTED_VIEW_DIR)/$(DESIGN),_slow.lib _fast.lib)
-# the abstract of release 1.0 stands for releases 1.0 to 1.2, which rebuild it unchanged; the
-# grade has its own, release 2.0.1 the revised one (views/release_2_0_1) and release 2.1 its own
-# in views/
-COMMITTED_LEF := $(if $(filter 3.0,$(RELEASE)),views,$(if $(filter 2.1,$(RELEASE)),views/release_2_1,$(if $(filter 2.0.1,$(RELEASE)),views/release_2_0_1,$(if $(filter 2.0,$(RELEASE)),views/release_2_0,views/release_1_2))))/$(DESIGN).lef
-COMMITTED_VIEWS += $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(COMMITTED_LEF))
+# the abstract (COMMITTED_LEF of the release's make file): release 1.0's stands for releases 1.0
+# to 1.2, which rebuild it unchanged; each release of the grade commits its own
+COMMITTED_VIEWS += $(COMMITTED_ABSTRACT)
 VIEW_NOTE := generated from the final layout by make handoff and committed by make views; do not edit
 VIEW_SETTINGS := VIEW_DIR=$(HANDOFF_DIR) VIEW_STAGE=$(FINAL_STAGE) LAYOUT_DIR=$(FINAL_DIR)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -391,8 +181,6 @@ ifeq ($(RELEASE),2.0.1)
 # Release 2.0.1 hands off release 2.0's views unchanged, copied from its hand-off, but for the
 # abstract, which flow/abstract.tcl writes from the final database and 2.0's abstract: the
 # obstructions open around each signal pin and each supply strap.
-GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
-GRADE_ABSTRACT := views/release_2_0/$(DESIGN).lef
 
 .PHONY: grade-handoff
 
@@ -451,13 +239,9 @@ endif
 VIEW_CHECKS := abstract:lef constraints:func constraints:shift flat:slow flat:fast model:slow model:fast
 VIEW_CHECK_DIR := $(HANDOFF_DIR)/check
 VIEW_NOTES ?= doc/integration.rst
-# the notes' section with the release's pin table, and release 3.0's outline (um)
-VIEW_NOTES_SECTION := $(if $(filter 3.0,$(RELEASE)),Outline and pins,Outline and pins of releases 1.0 to 2.1)
-VIEW_DIE := $(if $(filter 3.0,$(RELEASE)),2009.76 1266.30)
-# Release 2.0.1's abstract opens around its pins and straps, each opening as the check recomputes
-# it, and keeps release 2.0's pin sections; the others cover each layer whole.
-ABSTRACT_RULE := $(if $(filter 2.0.1 $(BANK_RELEASES),$(RELEASE)),open,whole)
-ABSTRACT_BASE := $(if $(filter 2.0.1,$(RELEASE)),$(GRADE_ABSTRACT),$(if $(filter $(BANK_RELEASES),$(RELEASE)),$(HANDOFF_DIR)/whole/$(DESIGN).lef))
+# The notes' section with the release's pin table, the release's outline where the check has one
+# (um), and the abstract's rule and base: VIEW_NOTES_SECTION, VIEW_DIE, ABSTRACT_RULE and
+# ABSTRACT_BASE of the release's make file.
 
 $(HANDOFF_DIR)/check_views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl $(VIEW_NOTES) $(FUNC_SDC) $(ABSTRACT_BASE)
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -507,7 +291,12 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # trial with its probes, and the views of release 2.0 too; for release 2.1 release 2.0's final
 # DEF first (its [frozen] table's start) and the 1.2 bench, and after the sign-off the
 # comparison of its views with 2.0.1's and its probe, the chip-level trial on 2.1's abstract
-# with its probes, the bank's tests and unit proof, and the views of 2.0.1 and 2.0 too
+# with its probes, the bank's tests and unit proof, and the views of 2.0.1 and 2.0 too; for
+# release 3.0 (make's default) release 2.1's final DEF first (its [frozen] table's start), release
+# 1.2's and 2.0's and the 1.2 bench, and after the sign-off its netlist against 2.1's, its
+# floorplan table, the comparison of its views with 2.1's and its probe, the chip-level trial on
+# its abstract with its probes, the bank's tests and unit proof, the views of 2.1, 2.0.1, 2.0,
+# 1.2, 1.1 and 1.0, and its port classes against the committed excerpts
 signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final) \
 		$(if $(filter 2.0 2.0.1,$(RELEASE)),grade-start) $(if $(filter 2.0.1 2.1,$(RELEASE)),grade-final $(RELEASE_SRC)) \
 		$(if $(filter 3.0,$(RELEASE)),grade-final-2-1 grade-start grade-final $(RELEASE_SRC))
@@ -699,10 +488,8 @@ views-equal: $(HANDOFF_VIEWS)
 signoff-timing: $(FINAL).odb
 	signoff run $(CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_RUN)_timing
 
-# sign-off of the constraints on the placed design of the layout stages' release (2.0, or 1.0
-# for releases 1.x), in every mode
-EARLY_CONFIG := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(CONFIG),signoff/$(DESIGN)_1_0.toml)
-EARLY_RUN := $(if $(filter 3.0,$(RELEASE)),early_3_0,$(if $(filter 2.1,$(RELEASE)),early_2_1,$(if $(filter $(GRADE_RELEASES),$(RELEASE)),early_2_0,early)))
+# sign-off of the constraints on the placed design of the layout stages' release (release 1.0's
+# for releases 1.x), in every mode: EARLY_CONFIG and EARLY_RUN of the release's make file
 early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(EARLY_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(SIGNOFF_DIR)/$(EARLY_RUN)
 
@@ -730,8 +517,8 @@ check_final: $(FINAL).odb
 		tail -1 $$log; \
 	done
 
-# the netlist of the first placement, scan chains stitched, against the RTL
-EQUIV_DIR := $(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(GRADE_DIR)/equiv,$(BUILD)/equiv)
+# the netlist of the first placement, scan chains stitched, against the RTL, in EQUIV_DIR of the
+# release's make file
 equiv: $(LAYOUT_DIR)/3_place.odb
 	$(call equivalence,$(DESIGN),$(RTL_FILES),$(LAYOUT_DIR)/3_global_place.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 
@@ -833,12 +620,10 @@ spare_probe: $(FINAL).odb
 
 # Reports for the run records, on the parasitics that the whole sign-off run extracted: the
 # worst hold endpoints at fast in each mode, by class, the lockup latches' paths in shift mode
-# at slow and fast, and for release 1.2 the paths through the change's nets.
+# at slow and fast, and for release 1.2 the paths through the change's nets (RELEASE_PATH_REPORTS
+# of its make file).
 PATH_REPORTS := hold:func:fast hold:shift:fast lockup:shift:slow lockup:shift:fast
-# release 1.2: the paths through the nets of the metal-only change, in each mode at every corner
-ifeq ($(RELEASE),1.2)
-PATH_REPORTS += $(foreach mode,func shift,$(foreach corner,slow typ fast,change:$(mode):$(corner)))
-endif
+PATH_REPORTS += $(RELEASE_PATH_REPORTS)
 
 path_reports: $(FINAL_DATABASE)
 	@mkdir -p $(CHECK_DIR)/paths
