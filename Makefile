@@ -27,6 +27,17 @@ endif
 include mk/releases/defaults.mk
 include mk/releases/$(subst .,_,$(RELEASE)).mk
 FINAL := $(FINAL_DIR)/$(FINAL_STAGE)
+
+# A target of one release's chain, or one that writes one release's committed file, serves only
+# the releases that it names. Under any other release it has no prerequisites, and the first line
+# of its recipe refuses, naming the releases it serves, before anything is built.
+#   $(call serving,RELEASES,PREREQUISITES)   the prerequisites under RELEASES, none otherwise
+#   $(call refuse,RELEASES)                  the refusal under any other release
+#   $(call serving_file,RELEASES,PREREQUISITES)  the same for a file target, whose refusal must
+#                                             run when the file is there: FORCE otherwise
+serving = $(if $(filter $(1),$(RELEASE)),$(2))
+serving_file = $(if $(filter $(1),$(RELEASE)),$(2),FORCE)
+refuse = $(if $(filter $(1),$(RELEASE)),,@echo "make $@: refused under release $(RELEASE): it serves only release $(1)"; exit 1)
 RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
 
 # floorplan and placement settings
@@ -293,13 +304,13 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 # comparison of its views with 2.0.1's and its probe, the chip-level trial on 2.1's abstract
 # with its probes, the bank's tests and unit proof, and the views of 2.0.1 and 2.0 too; for
 # release 3.0 (make's default) release 2.1's final DEF first (its [frozen] table's start), release
-# 1.2's and 2.0's and the 1.2 bench, and after the sign-off its netlist against 2.1's, its
+# 1.2's and 2.0's, its own against the hash of signoff-25's, and the 1.2 bench, and after the sign-off its netlist against 2.1's, its
 # floorplan table, the comparison of its views with 2.1's and its probe, the chip-level trial on
 # its abstract with its probes, the bank's tests and unit proof, the views of 2.1, 2.0.1, 2.0,
 # 1.2, 1.1 and 1.0, and its port classes against the committed excerpts
 signoff: handoff $(if $(filter 1.1,$(RELEASE)),eco-final) $(if $(filter 1.2,$(RELEASE)),eco12-final) \
 		$(if $(filter 2.0 2.0.1,$(RELEASE)),grade-start) $(if $(filter 2.0.1 2.1,$(RELEASE)),grade-final $(RELEASE_SRC)) \
-		$(if $(filter 3.0,$(RELEASE)),grade-final-2-1 grade-start grade-final $(RELEASE_SRC))
+		$(if $(filter 3.0,$(RELEASE)),grade-final-2-1 grade-start grade-final grade-final-3-0 $(RELEASE_SRC))
 	signoff run $(CONFIG) --out $(SIGNOFF_RUN)
 	$(MAKE) own_checks path_reports
 	$(if $(filter $(GRADE_RELEASES),$(RELEASE)),$(MAKE) path-classes)
@@ -459,6 +470,26 @@ grade-final-2-1:
 	$(MAKE) RELEASE=2.1 eco
 	sha256sum -c grade/final_2_1.sha256 || { echo "MISS: the final 2.1 DEF differs from release 2.1's"; exit 1; }
 
+# Release 3.0's final DEF must be the one that run signoff-25 signed off (its hash is in
+# grade/final_3_0.sha256). The check is first seen to fail on a copy of the DEF with one byte
+# changed, in a folder of its own; the build's own DEF is never changed, since the final stage
+# would not write it again and the GDS stage would take it.
+.PHONY: grade-final-3-0
+
+FINAL_3_0_PROBE := $(BUILD)/g30/hash_probe
+
+grade-final-3-0:
+	$(MAKE) RELEASE=3.0 eco
+	@rm -rf $(FINAL_3_0_PROBE) && mkdir -p $(FINAL_3_0_PROBE)/build/g30/layout
+	@cp $(BUILD)/g30/layout/6_final.def $(FINAL_3_0_PROBE)/build/g30/layout/6_final.def
+	@python3 -c 'import sys; path = sys.argv[1]; data = bytearray(open(path, "rb").read()); \
+		data[len(data) // 2] ^= 1; open(path, "wb").write(data)' $(FINAL_3_0_PROBE)/build/g30/layout/6_final.def
+	@if (cd $(FINAL_3_0_PROBE) && sha256sum -c $(CURDIR)/grade/final_3_0.sha256) > $(FINAL_3_0_PROBE)/check.log 2>&1; then \
+		echo "grade-final-3-0: FAIL, a copy of the DEF with one byte changed was taken"; exit 1; \
+	else echo "grade-final-3-0: a copy of the DEF with one byte changed fails, as it must: $$(head -1 $(FINAL_3_0_PROBE)/check.log)"; fi
+	@rm -f $(FINAL_3_0_PROBE)/build/g30/layout/6_final.def
+	sha256sum -c grade/final_3_0.sha256 || { echo "MISS: the final 3.0 DEF differs from release 3.0's"; exit 1; }
+
 netlist-equal-2-1:
 	$(MAKE) RELEASE=2.1 synth
 	$(MAKE) RELEASE=3.0 synth
@@ -528,7 +559,8 @@ equiv: $(LAYOUT_DIR)/3_place.odb
 # order what needs no routed database (the 1.1 synthesis, its equivalence with the 1.1 RTL and
 # the cones that it copies); the 1.2 synthesis and its equivalence with the 1.2 RTL; the proof
 # of the surviving mutant of release 1.1; the three shortest checks of release 2.0's RTL changes
-# (mk/checks.mk), the unit proof of 2.1's coefficient bank and the paths in the report excerpts
+# (mk/checks.mk), the unit proof of 2.1's coefficient bank, the paths in the report excerpts and
+# the refusals of the targets that serve only some releases
 ci: eco12-src
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 	$(MAKE) reset_x
@@ -540,6 +572,14 @@ ci: eco12-src
 	$(MAKE) mutant-proof
 	$(MAKE) -j3 check-butterfly check-prefix-adder check-coef-latency coef-bank-proof
 	$(MAKE) excerpt-paths
+	$(MAKE) refusal-probe
+
+# each target that serves only some releases refused under one that it does not serve, with
+# nothing built (scripts/refusal_probe.sh)
+.PHONY: refusal-probe
+
+refusal-probe:
+	scripts/refusal_probe.sh $(BUILD)/refusal_probe
 
 # the committed report excerpts quote no absolute path (scripts/excerpts.py --check-paths)
 .PHONY: excerpt-paths
@@ -689,12 +729,15 @@ bench-four-state: $(RELEASE_SRC)
 
 pictures: $(LAYOUT_DIR)/1_floorplan.png $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
 
-# the small pictures of the final and the placed layout that the run records show
-runs/layout.png: $(FINAL).odb
+# the small pictures of the final and the placed layout that the run records show: release 3.0's
+# final layout, and release 1.0's placement
+runs/layout.png: $(call serving_file,3.0,$(FINAL).odb)
+	$(call refuse,3.0)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=720 \
 		openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/layout_picture.log 2>&1
 
-runs/placement.png: $(LAYOUT_DIR)/3_place.odb
+runs/placement.png: $(call serving_file,1.0,$(LAYOUT_DIR)/3_place.odb)
+	$(call refuse,1.0)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=720 \
 		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/placement_picture.log 2>&1
 
@@ -703,10 +746,11 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb
 		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1
 
 # Short excerpts of a whole sign-off run and of the own checks and path reports made after it,
-# for the run records: make excerpts RUN=signoff-8 COMMIT=abc1234
+# for the run records: make excerpts RUN=signoff-8 COMMIT=abc1234, into the release's own excerpt
+# folder (RELEASE_EXCERPT_DIR of its make file) unless EXCERPT_DIR is given
 EXCERPT_RUN_DIR ?= $(SIGNOFF_RUN)
 EXCERPT_CHECK_DIR ?= $(CHECK_DIR)
-EXCERPT_DIR ?= runs/excerpts
+EXCERPT_DIR ?= $(RELEASE_EXCERPT_DIR)
 
 .PHONY: excerpts
 
@@ -720,6 +764,9 @@ excerpts:
 # are patches in eco/, applied to a copy of rtl/, tb/ and tests/ in build/eco/src; eco/design.json
 # names the patched files.
 ECO_SRC := $(ECO_DIR)/src
+# the releases whose layout stages are release 1.0's, under which the change orders of releases 1.1
+# and 1.2 start from the right database, netlist and constraints
+ECO_RELEASES := 1.0 1.1 1.2
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 # the benches of release 1.0's own checks; tests/cases holds the test inputs of later releases
@@ -748,7 +795,8 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 .PHONY: eco-synth eco-equiv eco-netlist eco-clock-report eco-rounds eco-final
 
-eco-synth: $(ECO_NETLIST)
+eco-synth: $(call serving,$(ECO_RELEASES),$(ECO_NETLIST))
+	$(call refuse,$(ECO_RELEASES))
 
 $(ECO_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO_SRC)/applied
 	$(call stamp,eco/design.json $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC_INPUTS),)
@@ -770,7 +818,8 @@ $(ECO_LAYOUT_DIR)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.txt flow/eco_co
 		--tcl $@ --report $(ECO_LAYOUT_DIR)/cones.txt
 
 # the 1.1 netlist against the 1.1 RTL
-eco-equiv: $(ECO_NETLIST) $(ECO_LAYOUT_DIR)/cones.tcl
+eco-equiv: $(call serving,$(ECO_RELEASES),$(ECO_NETLIST) $(ECO_LAYOUT_DIR)/cones.tcl)
+	$(call refuse,$(ECO_RELEASES))
 	$(call equivalence,$(DESIGN),$(ECO_RTL_FILES),$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv)
 
 # Stage 7: the netlist change, the new cells' places and the spare cells, on the final 1.0
@@ -780,7 +829,8 @@ ECO_SCRIPTS := flow/setup.tcl flow/scan.tcl flow/eco_lib.tcl $(SRAM_VIEWS)
 ECO_SETTINGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_DIR=$(ECO_LAYOUT_DIR) ECO_START_DIR=$(LAYOUT_DIR)
 ECO_LAST_ROUND := 2
 
-eco-netlist: $(ECO_LAYOUT_DIR)/7_netlist.odb
+eco-netlist: $(call serving,$(ECO_RELEASES),$(ECO_LAYOUT_DIR)/7_netlist.odb)
+	$(call refuse,$(ECO_RELEASES))
 
 # The start must be the final 1.0 database of the release runs: its DEF has the hash in
 # eco/start.sha256, that of the DEF which run signoff-10 rebuilt on a clean clone.
@@ -798,7 +848,8 @@ $(ECO_LAYOUT_DIR)/7_netlist.odb: $(ECO_LAYOUT_DIR)/7_netlist.sha256
 	@grep '^eco: \|^spares: ' $(ECO_LAYOUT_DIR)/7_netlist.log
 
 # the clock report at every corner before routing (review finding ECO-1), on placement estimates
-eco-clock-report: $(ECO_LAYOUT_DIR)/clock_report.log
+eco-clock-report: $(call serving,$(ECO_RELEASES),$(ECO_LAYOUT_DIR)/clock_report.log)
+	$(call refuse,$(ECO_RELEASES))
 
 $(ECO_LAYOUT_DIR)/clock_report.log: $(ECO_LAYOUT_DIR)/7_netlist.odb scripts/clock_report.tcl scripts/spare_cells.tcl
 	@status=0; for corner in $(CLOCK_CORNERS); do \
@@ -807,7 +858,8 @@ $(ECO_LAYOUT_DIR)/clock_report.log: $(ECO_LAYOUT_DIR)/7_netlist.odb scripts/cloc
 		grep -E '^(MISS|insertion|skew|SRAM|clock_report|Error)' $$log; \
 	done > $@.new; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
-eco-rounds: $(SIGNOFF_DIR)/eco_round_$(ECO_LAST_ROUND)/report.json
+eco-rounds: $(call serving,$(ECO_RELEASES),$(SIGNOFF_DIR)/eco_round_$(ECO_LAST_ROUND)/report.json)
+	$(call refuse,$(ECO_RELEASES))
 
 $(ECO_LAYOUT_DIR)/8_round_0.sha256: FORCE | $(ECO_LAYOUT_DIR)/7_netlist.odb $(ECO_LAYOUT_DIR)/clock_report.log
 	$(call stamp,$(ECO_LAYOUT_DIR)/7_netlist.odb $(ECO_SCRIPTS) flow/eco_route.tcl $(FUNC_SDC_INPUTS),)
@@ -835,7 +887,9 @@ $(ECO_LAYOUT_DIR)/8_round_$(1).odb: $(ECO_LAYOUT_DIR)/8_round_$(1).sha256
 endef
 $(foreach round,$(shell seq 1 $(ECO_LAST_ROUND)),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
 
-eco-final: $(ECO_LAYOUT_DIR)/9_final.odb $(ECO_LAYOUT_DIR)/frozen_check.log $(ECO_LAYOUT_DIR)/nets_rerouted.txt
+eco-final: $(call serving,$(ECO_RELEASES),$(ECO_LAYOUT_DIR)/9_final.odb $(ECO_LAYOUT_DIR)/frozen_check.log \
+		$(ECO_LAYOUT_DIR)/nets_rerouted.txt)
+	$(call refuse,$(ECO_RELEASES))
 
 # the nets that the change order rewired, by cause; a port net among them is a miss
 $(ECO_LAYOUT_DIR)/nets_rerouted.txt: $(ECO_LAYOUT_DIR)/9_final.odb scripts/eco_nets.py
@@ -851,19 +905,16 @@ ECO_RECORDS := $(addprefix $(ECO_LAYOUT_DIR)/,removed_cells.txt new_cells.txt sp
 
 .PHONY: eco-frozen spares-table
 
-# the spare groups' table of the integration notes, from the change order's listing, with the
-# cells that release 1.2 uses
-spares-table: $(ECO_LAYOUT_DIR)/9_final.odb $(ECO12_LAYOUT_DIR)/10_change.odb
-	python3 scripts/spares_table.py $(ECO_LAYOUT_DIR)/spares.txt doc/spares.rst 1.2=$(ECO12_LAYOUT_DIR)/used_spares.txt
-
 # the spare groups that release 2.0 places with its logic, for its integration notes
 .PHONY: grade-spares-table
 
-grade-spares-table: $(LAYOUT_DIR)/3_place.odb
+grade-spares-table: $(call serving,2.0 2.0.1,$(LAYOUT_DIR)/3_place.odb)
+	$(call refuse,2.0 2.0.1)
 	SPARES_SOURCE="release 2.0's listing of spare cells\n   (make grade-spares-table)" \
 		python3 scripts/spares_table.py $(LAYOUT_DIR)/spares.txt doc/spares_2_0.rst
 
-eco-frozen: $(ECO_LAYOUT_DIR)/9_final.odb
+eco-frozen: $(call serving,$(ECO_RELEASES),$(ECO_LAYOUT_DIR)/9_final.odb)
+	$(call refuse,$(ECO_RELEASES))
 	python3 scripts/eco_frozen.py $(ECO_RECORDS) $(ECO_FROZEN)
 
 $(ECO_LAYOUT_DIR)/frozen_check.log: $(ECO_LAYOUT_DIR)/9_final.odb scripts/eco_frozen.py $(ECO_FROZEN)
@@ -905,7 +956,8 @@ ECO12_SYNTH_DIR := $(ECO12_DIR)/synth
 ECO12_NETLIST := $(ECO12_SYNTH_DIR)/$(DESIGN).v
 ECO12_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/1_2/design.json"))["files"]))')
 
-eco12-synth: $(ECO12_NETLIST)
+eco12-synth: $(call serving,$(ECO_RELEASES),$(ECO12_NETLIST))
+	$(call refuse,$(ECO_RELEASES))
 
 $(ECO12_SYNTH_DIR)/inputs.sha256: FORCE | $(ECO12_SRC)/applied
 	$(call stamp,eco/1_2/design.json $(ECO12_RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC_INPUTS),)
@@ -916,7 +968,8 @@ $(ECO12_NETLIST): $(ECO12_SYNTH_DIR)/inputs.sha256
 	@grep -m1 -E 'cells' $(ECO12_SYNTH_DIR)/cell_counts.txt
 
 # the 1.2 netlist against the 1.2 RTL
-eco12-equiv: $(ECO12_NETLIST)
+eco12-equiv: $(call serving,$(ECO_RELEASES),$(ECO12_NETLIST))
+	$(call refuse,$(ECO_RELEASES))
 	$(call equivalence,$(DESIGN),$(ECO12_RTL_FILES),$(ECO12_NETLIST),$(ECO12_SYNTH_DIR)/stages,$(ECO12_DIR)/equiv)
 
 # Stage 10: the metal-only change on the final 1.1 database. Its wires may take only the layers
@@ -929,7 +982,8 @@ MO_SETTINGS := LAYOUT_DIR=$(ECO12_LAYOUT_DIR) MO_DIR=$(ECO12_LAYOUT_DIR) MO_STAR
 
 .PHONY: eco12-change
 
-eco12-change: $(ECO12_LAYOUT_DIR)/10_change.odb
+eco12-change: $(call serving,$(ECO_RELEASES),$(ECO12_LAYOUT_DIR)/10_change.odb)
+	$(call refuse,$(ECO_RELEASES))
 
 # The start must be the final 1.1 database of the release runs: its DEF has the hash in
 # eco/1_2/start.sha256, that of the DEF which run signoff-12 signed off.
@@ -977,7 +1031,15 @@ ECO12_FROZEN := signoff/$(DESIGN)_1_2_frozen.toml
 ECO12_RECORD := $(ECO12_LAYOUT_DIR)/record.txt
 
 # the sign-off of release 1.2 reads its patched sources and the synthesised 1.2 netlist too
-eco12-final: $(ECO12_LAYOUT_DIR)/11_final.odb $(ECO12_LAYOUT_DIR)/frozen_check.log $(ECO12_NETLIST)
+eco12-final: $(call serving,$(ECO_RELEASES),$(ECO12_LAYOUT_DIR)/11_final.odb $(ECO12_LAYOUT_DIR)/frozen_check.log \
+		$(ECO12_NETLIST))
+	$(call refuse,$(ECO_RELEASES))
+
+# the spare groups' table of the integration notes, from the change order's listing, with the
+# cells that release 1.2 uses
+spares-table: $(call serving,$(ECO_RELEASES),$(ECO_LAYOUT_DIR)/9_final.odb $(ECO12_LAYOUT_DIR)/10_change.odb)
+	$(call refuse,$(ECO_RELEASES))
+	python3 scripts/spares_table.py $(ECO_LAYOUT_DIR)/spares.txt doc/spares.rst 1.2=$(ECO12_LAYOUT_DIR)/used_spares.txt
 
 $(ECO12_RECORD): $(ECO12_LAYOUT_DIR)/11_final.odb scripts/mo_record.py
 	python3 scripts/mo_record.py $(ECO_LAYOUT_DIR)/9_final.def $(ECO12_LAYOUT_DIR)/11_final.def \
@@ -985,7 +1047,8 @@ $(ECO12_RECORD): $(ECO12_LAYOUT_DIR)/11_final.odb scripts/mo_record.py
 	@mv $@.new $@
 	@cat $@
 
-eco12-frozen: $(ECO12_RECORD)
+eco12-frozen: $(call serving,$(ECO_RELEASES),$(ECO12_RECORD))
+	$(call refuse,$(ECO_RELEASES))
 	cp $(ECO12_LAYOUT_DIR)/frozen.toml $(ECO12_FROZEN)
 
 $(ECO12_LAYOUT_DIR)/frozen_check.log: $(ECO12_RECORD) $(ECO12_FROZEN)
@@ -993,8 +1056,15 @@ $(ECO12_LAYOUT_DIR)/frozen_check.log: $(ECO12_RECORD) $(ECO12_FROZEN)
 		{ echo "MISS: $(ECO12_FROZEN) differs from the change order's records (make eco12-frozen)"; exit 1; }
 	@echo "frozen table equals the change order's records" > $@
 
+# the chosen release's own folders and runs (RELEASE_FOLDERS of its make file); clean-all removes
+# everything in the build folder, every release's
+.PHONY: clean-all
+
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(SIGNOFF_DIR) $(ECO_DIR) $(ECO12_DIR) $(HANDOFF_DIR) $(MUTANT_PROOF_DIR)
+	rm -rf $(RELEASE_FOLDERS)
+
+clean-all:
+	$(if $(BUILD),rm -rf $(BUILD)/*,@echo "make clean-all: BUILD is empty"; exit 1)
 
 FORCE:
 

@@ -57,10 +57,11 @@ abstract-probe: abstract-2-0-1
 
 # Release 2.0.1's hand-off against release 2.0's (scripts/compare_models.py --same-layout): at
 # each corner the timing models equal in every arc, and the abstracts equal but for the
-# obstructions, whose difference it names layer by layer
+# obstructions, whose difference it names layer by layer; under release 2.0.1 only
 .PHONY: compare-views
 
-compare-views: handoff
+compare-views: $(call serving,2.0.1,handoff)
+	$(call refuse,2.0.1)
 	@status=0; for corner in slow fast; do \
 		python3 scripts/compare_models.py --same-layout $(BUILD)/g20/handoff/$(DESIGN)_$$corner.lib \
 			$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib views/release_2_0/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).lef \

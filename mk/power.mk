@@ -1,9 +1,9 @@
 # Power by unit and by operating state, from the sign-off's own power check, of release 2.0.1
-# (release 2.0's layout) or, with RELEASE=2.1 or 3.0, of that release in folders and runs of its
-# own.
+# (release 2.0's layout), 2.1 or 3.0, each in folders and runs of its own; under any other
+# release each target refuses, naming the releases it serves.
 #   power-units    the per-instance power of a sign-off power run grouped by unit (POWER_RECORD,
-#                  default signoff-19's record of release 2.0, or 2.1's whole sign-off run); the
-#                  script must fail on a copy of the listing cut short
+#                  for 2.0.1 signoff-19's record of release 2.0, for 2.1 and 3.0 the release's whole
+#                  sign-off run); the script must fail on a copy of the listing cut short
 #   power-bench    the state bench (tests/cases/power) on the RTL: every run must end BENCH PASS,
 #                  and the 1-tap run must fail with a sign error in the lanes' products
 #   power-monitor  the phase times of the locked bench's workload run, from a monitor around it
@@ -15,8 +15,19 @@
 # Each sign-off power run takes about two minutes; run at most two at once (make -j2).
 .PHONY: power-units power-bench power-monitor power-states power-tables power-sram-estimate
 
+POWER_RELEASES := 2.0.1 2.1 3.0
 POWER_CASES := tests/cases/power
 POWER_CORES ?= 2
+# the states, listed for every release: make clean removes the state runs of the one chosen
+POWER_FRAME_STATES := frame_configure frame_compression frame_fft frame_tail frame_fast
+POWER_BENCH_STATES := continuous_40 continuous_40_compression_fft continuous_40_compression continuous_1 \
+	idle reset continuous_40_fast continuous_1_compression_fft continuous_1_compression
+POWER_STATES := $(POWER_FRAME_STATES) $(POWER_BENCH_STATES)
+
+ifeq ($(filter $(POWER_RELEASES),$(RELEASE)),)
+power-units power-bench power-monitor power-states power-tables power-sram-estimate:
+	$(call refuse,$(POWER_RELEASES))
+else
 # release 3.0 is release 2.1's RTL and bench on its own layout
 ifneq ($(filter 2.1 3.0,$(RELEASE)),)
 POWER_RELEASE := $(subst .,_,$(RELEASE))
@@ -32,6 +43,7 @@ POWER_GRADE_DESIGN := grade/2_1/design.json
 POWER_FAULT_COPY = cp -r grade/rtl $(POWER_BENCH_DIR)/fault/grade/ && mkdir -p $(POWER_BENCH_DIR)/fault/grade/2_1 && \
 	cp -r grade/2_1/rtl $(POWER_BENCH_DIR)/fault/grade/2_1/
 else
+# release 2.0.1, release 2.0's layout
 POWER_DIR := $(BUILD)/power
 POWER_RUNS := $(SIGNOFF_DIR)/power
 POWER_RECORD ?= $(SIGNOFF_DIR)/full_2_0_record
@@ -115,11 +127,6 @@ $(POWER_MONITOR_LOG): $(POWER_CASES)/phase_monitor.sv $(POWER_GRADE_DESIGN) | ec
 # printed; a [vars] entry reaches the check only as text, which it takes for a FIGURE name, so
 # these windows stand in a copy of POWER_CONFIG written for each phase. The other states are
 # runs of the state bench, windowed at the FIGURE times that it prints.
-POWER_FRAME_STATES := frame_configure frame_compression frame_fft frame_tail frame_fast
-POWER_BENCH_STATES := continuous_40 continuous_40_compression_fft continuous_40_compression continuous_1 \
-	idle reset continuous_40_fast continuous_1_compression_fft continuous_1_compression
-POWER_STATES := $(POWER_FRAME_STATES) $(POWER_BENCH_STATES)
-
 POWER_FROM_frame_compression := first_input_ns
 POWER_FROM_frame_fft := engine_start_ns
 POWER_FROM_frame_tail := last_output_ns
@@ -261,3 +268,4 @@ $(POWER_SRAM_DIR)/estimate.rst: scripts/sram_energy.py $(POWER_CASES)/sram_count
 		else echo "power-sram-estimate: a Liberty cut short fails, as it must"; fi
 	$(call power_sram_estimate,$(POWER_SRAM_LIBS),$@.part,$(POWER_SRAM_STATES))
 	@mv $@.part $@
+endif

@@ -17,13 +17,14 @@ repair_study_step = REPAIR_STUDY_STEP=$(1) REPAIR_STUDY_DIR=$(REPAIR_STUDY_DIR) 
 
 .PHONY: repair-study
 
-# Release 2.0's settings whatever RELEASE says; the layout folder of release 2.0 must exist and is
-# not rebuilt from here.
+# Under release 2.0 or 2.0.1 only, whose flow settings are release 2.0's: under another release
+# the routing would take that release's settings (release 3.0's routing margin and reset bound),
+# so the target refuses. The layout folder of release 2.0 must exist and is not rebuilt from here.
 repair-study: THREADS = $(REPAIR_STUDY_THREADS)
 repair-study: export FLOW_THREADS = $(REPAIR_STUDY_THREADS)
 repair-study: export FLOW_SDC = $(REPAIR_STUDY_SDC)
-repair-study: export FLOW_SIGNOFF_RC = 1
-repair-study: scripts/repair_study.tcl scripts/path_classes.tcl flow/route.tcl flow/setup.tcl
+repair-study: $(call serving,2.0 2.0.1,scripts/repair_study.tcl scripts/path_classes.tcl flow/route.tcl flow/setup.tcl)
+	$(call refuse,2.0 2.0.1)
 	@for file in 4_cts.odb 3_place.rpt 6_final.odb 6_final_slow.spef 5_global_route.def; do \
 		test -f $(REPAIR_STUDY_SOURCE)/$$file || { echo "repair-study: no $(REPAIR_STUDY_SOURCE)/$$file"; exit 1; }; \
 	done

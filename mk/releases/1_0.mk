@@ -12,3 +12,7 @@ SHIFT_SDC := constraints/shift.sdc
 RELEASE_DESIGN := design.json
 RELEASE_TESTS := tests
 RELEASE_SRC :=
+# what make clean removes: the release's own folders and runs
+RELEASE_FOLDERS = $(SYNTH_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(CHECK_DIR) $(SIGNOFF_RUN) $(SIGNOFF_DIR)/$(EARLY_RUN) $(EQUIV_DIR)
+# the excerpts of its reports in the run records (make excerpts)
+RELEASE_EXCERPT_DIR := runs/release_1_0/excerpts

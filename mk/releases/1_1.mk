@@ -13,3 +13,6 @@ COMMITTED_VIEW_DIR := views/release_1_1
 RELEASE_DESIGN := eco/design.json
 RELEASE_TESTS := $(ECO_DIR)/src/tests
 RELEASE_SRC := eco-src
+# make clean: the change order's folder, its rounds' runs and the proof of its surviving mutant
+RELEASE_FOLDERS = $(ECO_DIR) $(CHECK_DIR) $(SIGNOFF_RUN) $(addprefix $(SIGNOFF_DIR)/eco_round_,0 1 2) $(BUILD)/mutant_proof
+RELEASE_EXCERPT_DIR := runs/release_1_1/excerpts

@@ -17,3 +17,6 @@ RELEASE_TESTS := $(BUILD)/eco12/src/tests
 RELEASE_SRC := eco12-src
 # the paths through the nets of the metal-only change, in each mode at every corner
 RELEASE_PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typ fast,change:$(mode):$(corner)))
+# make clean: the metal-only change's folder and its round's run
+RELEASE_FOLDERS = $(BUILD)/eco12 $(CHECK_DIR) $(SIGNOFF_RUN) $(SIGNOFF_DIR)/mo_round_0
+RELEASE_EXCERPT_DIR := runs/release_1_2/excerpts

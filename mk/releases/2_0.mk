@@ -49,3 +49,6 @@ COMMITTED_ABSTRACT = $(COMMITTED_LEF)
 EARLY_CONFIG = $(CONFIG)
 EARLY_RUN := early_2_0
 EQUIV_DIR = $(GRADE_DIR)/equiv
+# make clean: the release's folder and runs
+RELEASE_FOLDERS = $(GRADE_DIR) $(CHECK_DIR) $(SIGNOFF_RUN) $(SIGNOFF_RUN)_timing $(SIGNOFF_DIR)/$(EARLY_RUN)
+RELEASE_EXCERPT_DIR := runs/release_2_0/excerpts

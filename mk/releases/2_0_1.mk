@@ -16,3 +16,6 @@ COMMITTED_LEF := views/release_2_0_1/$(DESIGN).lef
 # keeps release 2.0's pin sections
 ABSTRACT_RULE := open
 ABSTRACT_BASE = $(GRADE_ABSTRACT)
+# make clean: its own folder, runs and power runs (release 2.0's layout stays)
+RELEASE_FOLDERS = $(BUILD)/g201 $(CHECK_DIR) $(SIGNOFF_RUN) $(POWER_DIR) $(addprefix $(POWER_RUNS)_,$(POWER_STATES))
+RELEASE_EXCERPT_DIR := runs/release_2_0_1/excerpts

@@ -63,3 +63,6 @@ COMMITTED_LEF := views/release_2_1/$(DESIGN).lef
 ABSTRACT_RULE := open
 ABSTRACT_BASE = $(HANDOFF_DIR)/whole/$(DESIGN).lef
 EARLY_RUN := early_2_1
+# make clean: release 2.0's list in this release's folders, and its power runs
+RELEASE_FOLDERS += $(POWER_DIR) $(addprefix $(POWER_RUNS)_,$(POWER_STATES))
+RELEASE_EXCERPT_DIR := runs/release_2_1/excerpts

@@ -40,3 +40,6 @@ COMMITTED_LEF := views/$(DESIGN).lef
 VIEW_NOTES_SECTION := Outline and pins
 VIEW_DIE := 2009.76 1266.30
 EARLY_RUN := early_3_0
+# make clean: release 2.1's list in this release's folders, and the density run
+RELEASE_FOLDERS += $(SIGNOFF_DIR)/density-3-0
+RELEASE_EXCERPT_DIR := runs/excerpts
