@@ -660,22 +660,42 @@ spare_probe: $(FINAL).odb
 
 # Reports for the run records, on the parasitics that the whole sign-off run extracted: the
 # worst hold endpoints at fast in each mode, by class, the lockup latches' paths in shift mode
-# at slow and fast, and for release 1.2 the paths through the change's nets (RELEASE_PATH_REPORTS
-# of its make file).
-PATH_REPORTS := hold:func:fast hold:shift:fast lockup:shift:slow lockup:shift:fast
+# at slow and fast, the worst port paths in the functional mode (setup at slow, hold at fast),
+# and for release 1.2 the paths through the change's nets (RELEASE_PATH_REPORTS of its make
+# file). scripts/path_report.tcl times as the sign-off does: in openroad, whose timer the
+# sign-off uses, on the run's own database and with the same reads in the same order (review
+# finding FM-1). The port reports' stream output s_axis_tready must agree with the sign-off's
+# own slack within PORT_AGREEMENT_PS (scripts/port_agreement.py), which first must fail on a
+# copy of the report with that slack 10 ps off.
+PATH_REPORTS := hold:func:fast hold:shift:fast lockup:shift:slow lockup:shift:fast port:func:slow port:func:fast
 PATH_REPORTS += $(RELEASE_PATH_REPORTS)
+PATH_REPORT_DATABASE := $(SIGNOFF_RUN)/layout/final.odb
+PORT_AGREEMENT_PORT := s_axis_tready
+PORT_AGREEMENT_PS := 5
 
-path_reports: $(FINAL_DATABASE)
+path_reports:
 	@mkdir -p $(CHECK_DIR)/paths
+	@test -s $(PATH_REPORT_DATABASE) || { echo "MISS: no $(PATH_REPORT_DATABASE) (the whole sign-off run first)"; exit 1; }
 	@for item in $(PATH_REPORTS); do \
 		report=$${item%%:*}; rest=$${item#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
 		spef=$$(ls $(SIGNOFF_RUN)/parasitics/$${corner}_*.spef 2> /dev/null); \
 		[ -n "$$spef" ] || { echo "MISS: no extracted parasitics at $$corner"; exit 1; }; \
 		out=$(CHECK_DIR)/paths/$${report}_$${mode}_$${corner}; \
-		PATH_REPORT=$$report PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DATABASE=$< PATH_SPEF=$$spef \
+		PATH_REPORT=$$report PATH_MODE=$$mode PATH_CORNER=$$corner PATH_DATABASE=$(PATH_REPORT_DATABASE) PATH_SPEF=$$spef \
 			PATH_CHANGE=$(FINAL_DIR)/change.txt PATH_SDC="$$([ $$mode = shift ] && echo '$(SHIFT_SDC)' || echo $(FUNC_SDC))" \
-			PATH_OUT=$$out.txt $(call layout,scripts/path_report.tcl,$$out.log) || { tail -3 $$out.log; exit 1; }; \
+			PATH_OUT=$$out.txt $(OPENROAD) scripts/path_report.tcl > $$out.log 2>&1 || { tail -3 $$out.log; exit 1; }; \
 		tail -1 $$out.log; \
+		[ $$report = port ] || continue; \
+		timing=$$(ls -d $(SIGNOFF_RUN)/timing/$$mode/$${corner}_* 2> /dev/null); \
+		[ -n "$$timing" ] || { echo "MISS: no sign-off timing of $$mode at $$corner"; exit 1; }; \
+		awk '$$3 == "$(PORT_AGREEMENT_PORT)" { $$2 = sprintf("%.3f", $$2 + 0.010) } { print }' $$out.txt > $$out.probe.txt; \
+		if python3 scripts/port_agreement.py $$out.probe.txt $$timing $(PORT_AGREEMENT_PORT) $(PORT_AGREEMENT_PS) > $$out.probe.log 2>&1; then \
+			echo "MISS: the port agreement passed a report with $(PORT_AGREEMENT_PORT) 10 ps off"; exit 1; \
+		fi; \
+		python3 scripts/port_agreement.py $$out.txt $$timing $(PORT_AGREEMENT_PORT) $(PORT_AGREEMENT_PS) > $$out.agreement \
+			|| { cat $$out.agreement; exit 1; }; \
+		echo "port_agreement: a report with $(PORT_AGREEMENT_PORT) 10 ps off fails, as it must" >> $$out.agreement; \
+		cat $$out.agreement; \
 	done
 
 # starting utilization from the floorplan, final utilization, the window's area ratio and read path

@@ -568,13 +568,17 @@ def path_report_entries(report, timing, run_dir, check_dir, kind, mode, role):
     if kind == 'change':
         summary = needed_line(log, rf'^path_report: change {mode} {role} hold worst -?[\d.]+ ns$', log_path,
                               'path_report summary')
+    elif kind == 'port':
+        summary = needed_line(log, rf'^path_report: port {mode} {role} (?:setup|hold), \d+ of \d+ timed ports listed, '
+                                   rf'worst -?[\d.]+ ns at \S+$', log_path, 'path_report summary')
     else:
         noun = 'endpoints' if kind == 'hold' else 'lockup paths'
         summary = needed_line(log, rf'^path_report: \d+ {noun} in {mode} at {role}$', log_path, 'path_report summary')
     if re.search(r'^(Error|\[ERROR)', log, re.M):
         raise Missing(f'{shown(log_path)}: the report ended in an error')
     title = {'hold': 'worst hold endpoints', 'lockup': 'lockup latch paths',
-             'change': 'paths through the nets of the change'}[kind]
+             'change': 'paths through the nets of the change',
+             'port': 'worst (?:setup|hold) path of each port'}[kind]
     head = needed_line(text, rf'^# {title}, mode {mode}, corner {role}, parasitics (\S+)$', text_path, 'header')
     parasitics_of_run(head, run_dir, shown(text_path))
     return text_path, log_path, text, summary
@@ -616,6 +620,30 @@ def lockup_excerpt(report, timing, run_dir, check_dir, mode, role):
     lines += ['report: ' + line[2:] for line in text.splitlines() if line.startswith('# ')]
     lines += body + [summary]
     return [report.path, text_path, log_path], lines
+
+
+# The worst port paths of one mode at one corner (setup at slow, hold at fast), with the sign-off's
+# port slack items and the agreement of one stream output with the sign-off's own slack.
+def port_excerpt(report, timing, run_dir, check_dir, mode, role):
+    text_path, log_path, text, summary = path_report_entries(report, timing, run_dir, check_dir, 'port', mode, role)
+    body = [line for line in text.splitlines() if line.strip() and not line.startswith('#')]
+    rows = [line for line in body if re.match(r'^\s*\d+\s+-?[\d.]+\s+\S+\s+(input|output)\s+\S+ clock \S.*$', line)]
+    listed = int(re.search(r'(\d+) of \d+ timed ports listed', summary).group(1))
+    if len(rows) != len(body) or len(rows) != listed or listed == 0:
+        raise Missing(f'{shown(text_path)}: {len(rows)} port rows of {len(body)} lines, the log says {listed}')
+    agreement_path = text_path.with_suffix('.agreement')
+    agreement = read_text(agreement_path)
+    made_after(agreement_path, report)
+    agreed = re.findall(rf'^port_agreement: \S+ (?:setup|hold) {mode} {role}: .*: pass$', agreement, re.M)
+    probed = re.findall(r'^port_agreement: a report with \S+ 10 ps off fails, as it must$', agreement, re.M)
+    if len(agreed) != 1 or len(probed) != 1:
+        raise Missing(f'{shown(agreement_path)}: no passed agreement and failed probe')
+    corner = timing.corner(mode, role)
+    kinds = ('setup', 'output_setup') if role == 'slow' else ('hold', 'output_hold')
+    lines = [report.verdict()] + report.items('slack', [f'{kind}/{mode}/{corner}' for kind in kinds])
+    lines += ['report: ' + line[2:] for line in text.splitlines() if line.startswith('# ')]
+    lines += body + [summary] + agreed + probed
+    return [report.path, text_path, log_path, agreement_path], lines
 
 
 def scan_excerpt(report, check_dir):
@@ -880,17 +908,18 @@ def main():
             problems.append('no path report is listed')
         for entry in entries:
             parts = entry.split(':')
-            if len(parts) != 3 or parts[0] not in ('hold', 'lockup', 'change'):
-                problems.append(f'path report {entry!r} is not hold:MODE:CORNER, lockup:MODE:CORNER or '
-                                f'change:MODE:CORNER')
+            if len(parts) != 3 or parts[0] not in ('hold', 'lockup', 'change', 'port'):
+                problems.append(f'path report {entry!r} is not hold:MODE:CORNER, lockup:MODE:CORNER, '
+                                f'change:MODE:CORNER or port:MODE:CORNER')
                 continue
             kind, mode, role = parts
             if mode not in timing.modes:
                 problems.append(f'path report {entry}: mode {mode} is not timed in the run')
                 continue
-            make = {'hold': hold_classes_excerpt, 'lockup': lockup_excerpt, 'change': change_excerpt}[kind]
+            make = {'hold': hold_classes_excerpt, 'lockup': lockup_excerpt, 'change': change_excerpt,
+                    'port': port_excerpt}[kind]
             name = {'hold': f'hold_classes_{mode}_{role}.txt', 'lockup': f'lockup_{mode}_{role}.txt',
-                    'change': f'change_{mode}_{role}.txt'}[kind]
+                    'change': f'change_{mode}_{role}.txt', 'port': f'port_{mode}_{role}.txt'}[kind]
             build(name, make, report, timing, run_dir, check_dir, mode, role)
         build('scan_flush.txt', scan_excerpt, report, check_dir)
         build('checks.txt', checks_excerpt, report)
