@@ -34,7 +34,11 @@ def read_lines(path):
 def quoted_lines(path):
     quoted = []
     for number, line in enumerate(read_lines(path), 1):
-        if line.startswith(('#', 'sign-off verdict', 'slack ', 'classes: ', 'path_report: ')):
+        # the verdict, the sign-off's items and the log's summary are not the report's text; a
+        # change report's worst lines are
+        if line.startswith(('#', 'sign-off verdict', 'slack ', 'classes: ')):
+            continue
+        if line.startswith('path_report: ') and not line.startswith('path_report: change '):
             continue
         quoted.append((number, line[len('report: '):] if line.startswith('report: ') else line))
     if not quoted:
