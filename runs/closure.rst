@@ -44,7 +44,8 @@ Before and after
    * - ten worst hold endpoints at fast
      - all ten port class, ``s_axis_tdata`` into ``u_in.skid``, 32 to 46 ps
      - nine scan class and one other, 71 to 100 ps; worst port endpoint
-       139 ps
+       139 ps (140 ps, ``scan_in[5]``, timed as the sign-off times it; see
+       Hold at the fast corner)
    * - hold slack (func, fast)
      - +0.033 ns
      - +0.071 ns
@@ -284,6 +285,15 @@ What limits the scan and other classes is the repair margin of 30 ps and the
 step of the delay cells: these are hops between neighbouring flops on one
 clock tree inside the block, which the chip's tree cannot shift, so the layout
 was left as it is for them.
+
+These figures were taken with the path report as it then ran, in the router's
+timer, which took the port budgets' reference register at its early arrival
+(run records, Flow maintenance after release 3.0, run ``paths-1``). Timed as the
+sign-off times it, on the same final layout (run ``signoff-26``'s folder),
+``cfg_rdata[2]`` has +0.170 ns of hold at fast (the sign-off's own +0.169507 ns)
+and the worst port endpoint is ``scan_in[5]`` at +0.140 ns; the ten worst
+endpoints are the same. The port figures of the Before column, on the layout of
+run ``signoff-7``, which is no longer built, were not timed again.
 
 5. Whole sign-off
 -----------------

@@ -718,5 +718,56 @@ without fill; the six SRAMs add 1,156,763 um2.
      - 564 (global routing)
      - 0 (main and extra rules), LVS clean
      - 675,006
+   * - ``listing-1``
+     - the release listing of all seven releases, alone and as a sub-make of
+       3.0, on the files of commit ``47abb33`` and again on those of
+       ``0681f62``, with every release's settings moved into ``mk/releases/``:
+       the fourteen listings equal byte for byte, the comparison first failing
+       on a copy with one setting changed (``runs/flow_maintenance.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``refusals-1``
+     - ``make refusal-probe`` on the files of commit ``ff18ca4``: 27 targets
+       refused under a release that they do not serve, nothing built; seen to
+       fail once with one refusal taken out (``runs/flow_maintenance.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``paths-1``
+     - the path report's port-path offset on release 3.0's final layout with
+       ``signoff-25``'s parasitics: the router's timer took the output budget
+       from the reference register's early arrival with a reconvergence credit
+       (117.5 ps) and chose another register (18.7 ps); the script in openroad
+       on the run's own database: ``s_axis_tready`` within 0.5 ps of the
+       sign-off at slow and fast; ``make path-report-changes`` on the older
+       releases' runs (``runs/path_report_changes.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff-30``
+     - ``make signoff`` on a clean clone of ``0ca9414`` (the flow maintenance)
+       with an empty ``HOME`` (82 minutes): releases 1.0, 1.1, 1.2, 2.0, 2.1 and
+       3.0 rebuilt byte for byte, each final DEF checked against its committed
+       hash (3.0's for the first time); ``SIGNOFF PASS`` with 31 checks passed
+       and the record equal; the path reports with ``s_axis_tready`` within
+       0.5 ps of the sign-off; the view checks of all seven releases passed and
+       the views of 2.1 to 1.0 equal to the committed ones; own checks, path
+       classes, comparisons, trial, probes, the bank's tests and proof passed
+     - +0.437
+     - 0
+     - +0.072 / +0.016
+     - 564 (global routing)
+     - 0 (main and extra rules), LVS clean
+     - 675,006
 
 The records of these runs are in this folder, one file a stage.
