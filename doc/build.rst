@@ -77,22 +77,70 @@ Releases
      - ``views/release_1_0``: models
      - ``signoff/dongying_pcp_1_0.toml``
 
-Release 3.0 is built from release 2.1's sources (``grade/2_1/design.json``)
-with 2.1's settings and its own (the ``RELEASE=3.0`` block of the Makefile;
-specification, Release 3.0: a compact derivative of release 2.1); its
-synthesized netlist equals 2.1's. Release 2.1 adds its settings to those of
-release 2.0, which builds ``grade/design.json``; none of these settings is on
-for releases 1.x. Release 2.0.1 has no layout stages of its own: its hand-off
-copies release 2.0's views but for the abstract, which ``flow/abstract.tcl``
-writes from 2.0's final database. Releases 1.1 and 1.2 start from release
-1.0's layout stages (``build/layout``): the 1.1 change order runs on 1.0's
-final database and the 1.2 metal-only change on 1.1's. The final DEFs of
-releases 1.0, 1.1, 1.2, 2.0 and 2.1 hash as ``eco/start.sha256``,
-``eco/1_2/start.sha256``, ``grade/start.sha256``, ``grade/final_2_0.sha256``
-and ``grade/final_2_1.sha256`` record. The change orders check their start
-against them, and so do ``grade-start``, ``grade-final`` and
-``grade-final-2-1``, which rebuild releases 1.2, 2.0 and 2.1 through their
-final stage.
+Each release's folders and flow settings are in a make file of its own under
+``mk/releases/``, which the Makefile reads for the release chosen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make file
+     - Starts from
+     - What it sets or changes
+   * - ``defaults.mk``
+     - 
+     - release 1.0's design file and netlist constraints; every layout and check
+       setting of the grade off, exported, so that a make of an older release
+       called from a make of a newer one does not take the newer one's settings
+       from its environment
+   * - ``1_0.mk``
+     - the defaults
+     - sign-off configuration, final stage, hand-off, sign-off run, check and
+       view folders, shift constraints, bench, ``make clean``'s folders
+   * - ``1_1.mk``
+     - release 1.0
+     - the change order's final folder and stage (``build/eco``, ``9_final``),
+       its configuration, folders and patched sources
+   * - ``1_2.mk``
+     - release 1.1
+     - the metal-only change's final folder and stage (``build/eco12``,
+       ``11_final``), its configuration, folders, shift constraints, patched
+       sources and the path reports of the change
+   * - ``2_0.mk``
+     - the defaults
+     - the grade's folders (``build/g20``), design file and constraints, its
+       layout and check settings and the settings in the stages' stamps
+   * - ``2_0_1.mk``
+     - release 2.0
+     - its configuration, hand-off and check folders and the opened abstract
+   * - ``2_1.mk``
+     - release 2.0
+     - its folders (``build/g21``), design file with the bank and the power
+       recovery settings
+   * - ``3_0.mk``
+     - release 2.1
+     - its folders (``build/g30``), the compact floorplan, spare and check
+       settings, ``views/`` and its own section of the integration notes
+
+Each file opens with the release it starts from and what it changes, each
+setting with its reason (specification, Release 3.0: a compact derivative of
+release 2.1, and the sections of the other releases). ``make release-listing``
+prints a release's variables, the recipes' environment and the text of each
+stage's stamp; ``scripts/release_listing.sh OUT [REFERENCE]`` writes it for the
+seven releases, alone and as a sub-make of 3.0, and compares it with a listing
+made before a change of the make files (run ``listing-1``). Release 3.0's
+synthesized netlist equals 2.1's. Release 2.0.1 has no layout stages of its
+own: its hand-off copies release 2.0's views but for the abstract, which
+``flow/abstract.tcl`` writes from 2.0's final database. Releases 1.1 and 1.2
+start from release 1.0's layout stages (``build/layout``): the 1.1 change
+order runs on 1.0's final database and the 1.2 metal-only change on 1.1's. The
+final DEFs of releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0 hash as
+``eco/start.sha256``, ``eco/1_2/start.sha256``, ``grade/start.sha256``,
+``grade/final_2_0.sha256``, ``grade/final_2_1.sha256`` and
+``grade/final_3_0.sha256`` record. The change orders check their start against
+them, and so do ``grade-start``, ``grade-final``, ``grade-final-2-1`` and
+``grade-final-3-0``, which rebuild releases 1.2, 2.0, 2.1 and 3.0 through
+their final stage; ``grade-final-3-0`` first sees its check fail on a copy of
+the DEF with one byte changed.
 
 Flow stages
 -----------
@@ -118,12 +166,27 @@ brought up to date first.
 
 ``make RELEASE=2.1 place`` builds release 2.1 through placement in
 ``build/g21``, and so on for the folders of the table. The change orders have
-targets of their own: ``eco-src``, ``eco-synth``, ``eco-netlist`` (stage 7),
-``eco-clock-report``, ``eco-rounds`` (stage 8) and ``eco-final`` (stage 9) for
-release 1.1; ``eco12-src``, ``eco12-synth``, ``eco12-equiv``, ``eco12-change``
-(stage 10) and ``eco12-final`` (stage 11) for release 1.2. ``eco-src`` and
-``eco12-src`` apply the patches of ``eco/`` and ``eco/1_2/`` to copies of the
-sources, whose bench the later releases use as well.
+targets of their own: ``eco-src``, ``eco-synth``, ``eco-equiv``,
+``eco-netlist`` (stage 7), ``eco-clock-report``, ``eco-rounds`` (stage 8) and
+``eco-final`` (stage 9) for release 1.1; ``eco12-src``, ``eco12-synth``,
+``eco12-equiv``, ``eco12-change`` (stage 10) and ``eco12-final`` (stage 11) for
+release 1.2. ``eco-src`` and ``eco12-src`` apply the patches of ``eco/`` and
+``eco/1_2/`` to copies of the sources, whose bench the later releases use as
+well; they serve every release. The others start from release 1.0's layout,
+netlist and constraints and serve releases 1.0 to 1.2 only: ``make RELEASE=1.1
+eco-final``, ``make RELEASE=1.2 eco12-final``.
+
+A target that belongs to one release's chain or writes one release's committed
+file serves only the releases that it names. Under any other release it has no
+prerequisites and its recipe refuses first, naming them (``make eco-final:
+refused under release 3.0: it serves only release 1.0 1.1 1.2``), so nothing is
+built; no refusal stops the reading of the make files. ``make refusal-probe``
+(``scripts/refusal_probe.sh``, part of ``make ci``) makes 27 such targets under
+a release that they do not serve in an empty build folder and finds each
+refused with nothing built, and a dry run of each under a release that it serves
+going ahead. ``make clean`` removes the chosen release's folders and runs
+(``RELEASE_FOLDERS`` of its make file); ``make clean-all`` removes everything in
+``build/``.
 
 Tests and sign-off
 ------------------
@@ -139,20 +202,25 @@ placed netlist with the RTL and ``signoff run --early``; then the 1.0, 1.1 and
 the 1.1 and 1.2 netlists with their RTL, the proof of release 1.1's surviving
 mutant, three checks of the grade's RTL changes (``check-butterfly``,
 ``check-prefix-adder``, ``check-coef-latency``), the bank's unit proof
-(``coef-bank-proof``) and that no committed report excerpt quotes an absolute
-path (``excerpt-paths``). The routed databases, the change orders' stages,
+(``coef-bank-proof``), that no committed report excerpt quotes an absolute
+path (``excerpt-paths``) and the refusals (``refusal-probe``). The routed databases, the change orders' stages,
 the hand-off and the whole sign-off run only in ``make signoff``.
 
 ``make signoff`` for release 3.0 builds 3.0's hand-off and rebuilds release
 2.1 (``grade-final-2-1``), releases 1.0 to 1.2 (``grade-start``) and release
-2.0 (``grade-final``), each final DEF checked against its recorded hash, so
-that releases 1.0 to 2.1 must rebuild byte for byte. Then it runs the whole
+2.0 (``grade-final``), and checks 3.0's own (``grade-final-3-0``), each final
+DEF against its recorded hash, so that releases 1.0 to 3.0 must rebuild byte
+for byte. Then it runs the whole
 sign-off (``signoff run signoff/dongying_pcp_3_0.toml`` into
 ``build/signoff/full_3_0``), which also compares 3.0's abstract and models
 with ``views/``. After it come the own checks (``own_checks``: clock insertion
 and skew at every corner, utilization, the window's area ratio and read path,
 no TopMetal2, the scan flush, the four-state reset check and the layout check
-on the final database), ``path_reports``, ``path-classes``,
+on the final database), ``path_reports`` (the worst hold endpoints by class,
+the lockup latches' paths and the worst port paths, timed in openroad as the
+sign-off times them on the run's own database; ``s_axis_tready``'s slack must
+agree with the sign-off's within 5 ps at slow and at fast, which first must
+fail on a copy 10 ps off), ``path-classes``,
 ``netlist-equal-2-1``, ``floorplan-table-equal``, ``compare-views-3-0`` with
 its probe, the chip-level trial on 3.0's views with its probes,
 ``check-coef-bank`` and ``coef-bank-proof``, and the hand-off views of
@@ -201,7 +269,7 @@ Other targets
      - power by unit and by operating state of release 3.0
        (``signoff/dongying_pcp_3_0_power.toml``; run records, Power by unit
        and by state of release 3.0), of 2.1 with ``RELEASE=2.1``, of 2.0.1
-       with any other ``RELEASE``; with ``make -j2`` (the state runs of run
+       with ``RELEASE=2.0.1``; refused under any other release; with ``make -j2`` (the state runs of run
        ``power-states-4`` took 18 minutes 45 s). A state run is redone when the
        final DEF is written again
    * - ``make path-classes``
@@ -211,19 +279,30 @@ Other targets
      - the bank's own bench and checks on release 2.1's RTL, on eight faulty
        banks and on release 2.0's RTL; the proof of the lanes' coefficients
        against release 2.0's, seen to fail on a faulty bank
-   * - ``make grade-checks``, ``repair-study``
+   * - ``make grade-checks``, ``RELEASE=2.0 repair-study``
      - the five checks of release 2.0's RTL changes, each on a bad input too
        (run records, Release 2.0 record); the record of 2.0's repair at global
-       routing (run records, Setup repair at global routing in release 2.0)
-   * - ``make grade-pins``, ``spares-table``,
-       ``RELEASE=2.0 grade-spares-table``, ``eco-frozen``, ``eco12-frozen``
+       routing (run records, Setup repair at global routing in release 2.0),
+       under 2.0 or 2.0.1 only
+   * - ``make grade-pins``, ``RELEASE=1.2 spares-table``,
+       ``RELEASE=2.0 grade-spares-table``, ``RELEASE=1.1 eco-frozen``,
+       ``RELEASE=1.2 eco12-frozen``
      - ``grade/pins.tcl`` from release 1.2's final DEF; ``doc/spares.rst``
-       and ``doc/spares_2_0.rst``; the ``[frozen]`` tables of the 1.1 and 1.2
-       sign-offs
+       (releases 1.0 to 1.2) and ``doc/spares_2_0.rst`` (2.0 and 2.0.1); the
+       ``[frozen]`` tables of the 1.1 and 1.2 sign-offs (releases 1.0 to 1.2)
+   * - ``make path-report-changes``
+     - the path reports of releases 1.0 to 2.1 on the sign-off run folders that
+       their committed excerpts name, set against those excerpts figure by figure
+       (``runs/path_report_changes.txt``, ``scripts/excerpt_changes.py``); in the
+       project folder, where those runs are
+   * - ``make release-listing``, ``refusal-probe``, ``clean``, ``clean-all``
+     - as above
 
 ``make excerpts RUN=... COMMIT=...`` writes short excerpts of a whole sign-off
-run's reports into ``runs/excerpts/``; ``make runs/layout.png`` draws the
-final layout's picture; ``make power-sources`` gives the feed points for the
+run's reports into the release's own folder (``runs/excerpts/`` for 3.0,
+``runs/release_x_y/excerpts/`` for the others); ``make runs/layout.png`` draws
+release 3.0's final layout and ``RELEASE=1.0 runs/placement.png`` release 1.0's
+placement; ``make power-sources`` gives the feed points for the
 ``[power]`` table of the sign-off configuration; ``make spare_probe`` shows the
 layout check, the clock report and the chain tracer fail on one spare wired
 unfinished; ``make bench-four-state`` runs every bench run in the four-state

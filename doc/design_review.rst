@@ -702,3 +702,89 @@ chip-level trial and the views comparison ran again on the released views
 (run ``trial-4``; run records, Chip-level trial of the abstract, Release 3.0);
 the integration notes say which area a chip's roll-up takes (Release 3.0,
 Views).
+
+Review of the flow maintenance plan
+-----------------------------------
+
+The plan of the flow maintenance after release 3.0 (specification, Flow
+maintenance after release 3.0) was read with the Makefile, the make files,
+``scripts/path_report.tcl``, the view check's timing step, the build notes and
+the committed hold excerpts. Each finding has its fix and the run, check or
+record that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FM-1
+     - The plan blamed the order of the constraints and the clocks'
+       propagation in the path report, but the script sets
+       ``::clock_tree_built`` first, so the constraint procedures already
+       propagate the clocks before they take the mean arrival; swapping the
+       order changes nothing. The script ran in the router's session on the
+       layout's database, not in the sign-off's timer.
+     - serious
+     - Find the cause first, printing the reference register in both sessions
+       on 3.0's final layout, then time as the sign-off does.
+     - Run ``paths-1`` (run records, Flow maintenance after release 3.0): the
+       router's timer took the output budget from the reference register's
+       early arrival with a reconvergence credit (117.5 ps) and chose another
+       register (18.7 ps of the 136.2 ps); the script now runs in openroad on
+       the sign-off run's own database with the sign-off's reads, and
+       ``make path_reports`` compares ``s_axis_tready`` with the sign-off's own
+       slack within 5 ps at slow and fast (-0.2 and -0.5 ps on ``signoff-25``'s
+       folder), after seeing that comparison fail on a copy 10 ps off.
+   * - FM-2
+     - The 5 ps check could not be shown: the script wrote hold at fast, hold
+       in shift and the lockup paths only, and 3.0's worst hold endpoints are
+       all scan paths. Release 2.0's and 2.0.1's hold-class excerpts list
+       ``m_axis_tdata[19]`` at +0.100 ns against the sign-off's +0.148 ns.
+     - serious
+     - The reports gain the worst port paths (setup at slow, hold at fast);
+       excerpts that cannot be regenerated keep a record of the offset.
+     - The port reports (``port_func_slow``, ``port_func_fast``) and their
+       excerpts; 3.0's path-report excerpts regenerated from the clean-clone
+       run; ``runs/path_report_changes.txt`` (``make path-report-changes``)
+       for releases 1.0 to 2.1, where the script now gives
+       ``m_axis_tdata[19]`` +0.148 ns, off the sign-off's 0.148323 ns by 0.3 ps.
+   * - FM-3
+     - Targets ran another release's chain under make's default:
+       ``spares-table`` under 3.0 ran the 1.1 change order on 3.0's layout;
+       ``eco-frozen`` and ``eco12-frozen`` rewrote committed tables from that
+       chain; ``repair-study`` passed 3.0's routing margin and reset bound to
+       2.0's routing; ``make clean`` under 3.0 deleted every release's folders.
+     - serious
+     - Each such target calls its own release or refuses any other; ``clean``
+       removes the chosen release's folders only.
+     - ``make refusal-probe`` (in ``make ci``): 27 targets, each refused under a
+       release that it does not serve with nothing built and a dry run going
+       ahead under one that it serves; the probe seen to fail once with one
+       refusal taken out (run ``refusals-1``); ``make clean`` and ``clean-all``.
+   * - FM-4
+     - The DEF hashes and the view comparison cover only what the layout
+       stamps and the view check read; a wrong threshold, configuration,
+       sign-off or check folder of 1.0 to 2.1 after the move would pass every
+       target, and a changed stamp text would rebuild every layout stage.
+     - serious
+     - Before and after the move, a listing of every release variable,
+       exported setting and stamp text for each release, alone and as a
+       sub-make of 3.0, equal byte for byte.
+     - Run ``listing-1``: the fourteen listings of commit ``0681f62`` equal to
+       those of ``47abb33`` byte for byte, the comparison first failing on a
+       copy with one setting changed; the DEF hashes and the clean-clone run
+       beside it.
+   * - FM-5
+     - A refusal in a recipe runs after its prerequisites, and a parse-time
+       refusal in a make file that every release reads would stop ``make
+       signoff``'s sub-makes; a hash probe on the build's own final DEF would
+       never be undone and would pass into the GDS and hand-off.
+     - moderate
+     - Refusing targets have no prerequisites under other releases; no
+       parse-time refusal; the hash probe runs on a copy.
+     - ``make refusal-probe`` (nothing built in an empty build folder);
+       ``grade-final-3-0``, whose check first fails on a copy of the DEF with
+       one byte changed in a folder of its own, in ``make signoff``.

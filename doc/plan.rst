@@ -1657,3 +1657,37 @@ release still builds byte for byte, and every committed view stays as it is.
   outline.
 - The chip-level trial and the views comparison run again on the released
   views.
+
+Flow maintenance after release 3.0
+----------------------------------
+
+The make files and one report script are put right for a chip team and a
+later release. No RTL, constraint, layout, view or sign-off configuration
+changes and no new release: every release's final DEF stays equal by hash and
+every committed view stays as it is.
+
+- Each release's folders and flow settings stand in a make file of its own
+  (``mk/releases/``), which the Makefile reads for the release chosen; each
+  opens with the release it starts from and what it changes, each setting with
+  its reason. Target names, and what ``make``, ``make ci`` and ``make
+  signoff`` do, stay. The defaults that every release starts from are
+  exported, so that a make of an older release called from a make of a newer
+  one starts from the same settings as a make of it alone. A listing of every
+  release variable, every exported setting and each stage's stamp text, for
+  each release alone and as a sub-make of 3.0's, is equal byte for byte
+  before and after the move.
+- A target that belongs to one release's chain or writes one release's
+  committed file serves only the releases that it names: under any other it
+  has no prerequisites and refuses before anything is built, naming the
+  releases it serves. No refusal is a parse-time error. ``make clean``
+  removes the chosen release's folders; ``make clean-all`` removes all.
+- The path report times as the sign-off does, its cause found first, and
+  gains the worst port paths (setup at slow, hold at fast, functional mode);
+  one stream output's slack agrees with the sign-off's within 5 ps at each
+  corner on 3.0. Excerpts that it feeds are regenerated where their sign-off
+  runs are made again; every other changed figure is recorded with its size
+  and cause.
+- Release 3.0's final DEF has a committed hash (that of run ``signoff-25``),
+  checked by ``make signoff`` as 2.1's is.
+- Each refusal and the hash check are seen to fail once on a bad input: a
+  wrong release, with nothing built; a copy of the DEF with one byte changed.

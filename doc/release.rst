@@ -164,6 +164,35 @@ for the hand-off, with no RTL, constraint, layout or view change
   and proof passed. Continuous integration passed on a clean clone of commit
   ``a57629e`` in 6 minutes 59 s, with that run on the machine.
 
+Flow maintenance. After the hand-off documents the make files and the path
+report were put right, with no RTL, constraint, layout, view or sign-off
+configuration change (specification, Flow maintenance after release 3.0;
+review FM-1 to FM-5; run records, Flow maintenance after release 3.0):
+
+- Each release's folders and settings are in a make file of its own
+  (``mk/releases/``); the listing of every release variable, exported setting
+  and stamp text of all seven releases, alone and under 3.0, was equal byte for
+  byte before and after the move (run ``listing-1``).
+- Targets that serve only some releases refuse any other before building
+  anything (27 refusals in ``make refusal-probe``, part of continuous
+  integration); ``make clean`` removes the chosen release's folders.
+- The path report times as the sign-off does: the router's timer had taken the
+  port budgets' reference register at its early arrival and chosen another
+  register (run ``paths-1``: ``s_axis_tready`` +1.230 against +1.366 ns). It
+  now runs in openroad on the sign-off run's database, lists the worst port
+  paths, and agrees with the sign-off on ``s_axis_tready`` within 0.5 ps at
+  slow and fast on every release. The older releases' excerpts stay; the
+  figures that the script now gives otherwise are in
+  ``runs/path_report_changes.txt`` (release 2.0's and 2.0.1's
+  ``m_axis_tdata[19]``: +0.148 ns, not +0.100 ns).
+- Release 3.0's final DEF has a committed hash (``grade/final_3_0.sha256``),
+  checked by ``make signoff``.
+- ``make signoff`` on a clean clone of commit ``0ca9414`` with an empty
+  ``HOME`` (run ``signoff-30``, 82 minutes): releases 1.0 to 3.0 rebuilt byte
+  for byte against their committed hashes, every committed view equal,
+  ``SIGNOFF PASS`` for 3.0 with the record equal. Continuous integration passed
+  on a clean clone of the same commit in 6 minutes 39 s.
+
 Known to be open in release 3.0:
 
 - As in release 2.1: the equivalence checker's unit proof of the bank,
