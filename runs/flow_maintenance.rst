@@ -35,8 +35,12 @@ the view comparisons of the clean-clone run (``signoff-30``).
 
 The refusals of commit ``ff18ca4`` change the listing on purpose: under
 releases 1.0, 1.1, 1.2 and 2.0 the power targets' variables (``POWER_DIR`` to
-``POWER_GRADE_DESIGN``) are now empty, where they took release 2.0.1's. Every
-other line, the stamps included, is as before for all seven releases.
+``POWER_GRADE_DESIGN``) are now empty, where they took release 2.0.1's; and
+commit ``0ca9414`` adds the port reports to ``PATH_REPORTS`` of every release.
+Against the listing of ``47abb33``, the listing of the final commit differs in
+those lines only (``PATH_REPORTS`` in all fourteen listings, the eight power
+variables in the eight listings of 1.0 to 2.0); every stamp text and every
+other line is as before.
 
 Refusals
 --------
