@@ -146,11 +146,16 @@ The register port is a four-phase handshake on ``cfg_clk``:
    has fallen. A ``cfg_req`` that is still high when ``cfg_ack`` falls is a new
    request.
 
-An access takes about two ``cfg_clk`` cycles and three ``clk`` cycles for the
-request, the access itself (longer for a coefficient), and two ``cfg_clk``
-cycles for the acknowledge. In release 2.0 a ``COEF_DATA`` access takes one
-``clk`` cycle more inside the core (5 instead of 4), since the coefficient word
-is registered before its slot is selected; every other access is unchanged.
+From ``cfg_req`` rising to ``cfg_ack`` rising, for a request raised after
+``cfg_ack`` has fallen, an access takes at most five ``cfg_clk`` cycles and
+four ``clk`` cycles, and a ``COEF_DATA`` access at most five ``cfg_clk`` cycles
+and nine ``clk`` cycles (eight in releases 1.0 to 1.2, which do not register
+the coefficient word before its slot is selected), whatever the input does, a
+sample taken in every ``clk`` cycle included. From ``cfg_req`` falling to
+``cfg_ack`` falling an access takes at most two ``cfg_clk`` cycles. These
+maxima hold while neither reset is low (see Resets) and while three ``clk``
+cycles are shorter than two ``cfg_clk`` cycles, as at the block's clock
+periods.
 
 Registers
 ---------
@@ -229,8 +234,9 @@ address not listed reads 0 and ignores writes; the access is acknowledged.
      - 0
 
 RUN: while 0, a frame's first sample (SOF and SOC) is not taken
-(``s_axis_tready`` low once it reaches the input buffer); a frame that is open
-runs to its end. A sample that would be dropped is taken whatever RUN is.
+(``s_axis_tready`` low once it reaches the input buffer, after at most one more
+sample); a frame that is open runs to its end. A sample that would be dropped
+is taken whatever RUN is.
 
 STATUS bits 4:0 are sticky. Bits 3:0 are set by the checks of the specification
 (Chirp and frame checks). SATURATION is set in the ``clk`` cycle in which
@@ -239,6 +245,9 @@ and the counter agree on which range samples count. A write clears each of bits
 4:0 whose write data bit is 1 and leaves the others, and the core reset clears
 all five. FRAME_OPEN is 1 while a frame is open at the input, FFT_BUSY while the
 engine holds a half, FREE_HALVES counts the halves free for the input.
+FRAME_OPEN rises when a frame's first sample leaves the input buffer. While a
+half passes between the input and the engine, it may show in none of
+FRAME_OPEN, FFT_BUSY and FREE_HALVES.
 
 COEF_DATA: a write stores HI and HQ as tap TAP of type TYPE; a read returns
 them, with the other bits 0. Either access then advances COEF_ADDR: TAP
@@ -268,8 +277,9 @@ Requests that meet
   it (specification, Release 2.1), so the lanes take in every step the
   coefficient that the SRAMs hold, as before. A coefficient access takes one
   idle step that the sequencer inserts before its next step, so it is
-  acknowledged in bounded time whatever the input does. A type's coefficients must be loaded only while no chirp of that type is
-  in flight or arriving. If that rule is broken, each tap of an affected range
+  acknowledged within the maximum given in Register port whatever the input
+  does. A type's coefficients must be loaded only while no chirp of that type
+  is in flight or arriving. If that rule is broken, each tap of an affected range
   sample uses the old or the new coefficient, and which is not specified. Other
   types are unaffected.
 - Settings against chirps and frames: TAPS and SHIFT are taken at the handshake

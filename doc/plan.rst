@@ -99,7 +99,8 @@ Chirp and frame checks
 
 ``pcp_in`` tracks whether a frame is open, the chirp index ``c`` (0 to 63) and
 the index ``g`` of the next sample within its chirp. Every sample taken by the
-port handshake is classified as below, in this order.
+port handshake is classified as below, in this order, when it leaves the input
+buffer. A sample that one rule drops is not checked by the rules after it.
 
 1. A sample with SOF and SOC starts a new frame with chirp 0, gate 0. If a frame
    was open, that frame is aborted and FRAME_LENGTH is set.
@@ -115,11 +116,13 @@ port handshake is classified as below, in this order.
    (an early EOC is a short chirp, a missing EOC a long one).
 
 A sample that aborts a frame is dropped, and so is every later sample until the
-next sample with SOF and SOC. The samples of an aborted frame that were already
-accepted are processed and written, but the frame is never transformed: its
-half stays with the input side and the next frame is written into it. Every
-sample that is processed gives exactly one range sample. After the last sample
-of chirp 63 the frame is complete and is handed to the FFT engine.
+next sample with SOF and SOC. An aborted frame is no longer open, so each of
+these samples sets OUT_OF_FRAME (rule 2). The samples of an aborted frame that
+were already accepted are processed and written, but the frame is never
+transformed: its half stays with the input side and the next frame is written
+into it. Every sample that is processed gives exactly one range sample. After
+the last sample of chirp 63 the frame is complete and is handed to the FFT
+engine.
 
 The status bits are sticky and are listed in the interface description
 (STATUS register). Chirps of one frame may be of different types.
@@ -224,8 +227,10 @@ are used in turn (0, 1, 0, ...), by the writer and by the engine alike.
 ``pcp_in`` keeps a count of free halves: a half is taken when a frame's first
 sample is processed and no half is held, and is returned when the engine has
 read the last bin of the frame's last spectrum. A frame's first sample waits in
-the input buffer (``s_axis_tready`` low) while no half is free, because the
-multiply-accumulate pipeline cannot stall. ``GATES`` is stored with the half.
+the input buffer (``s_axis_tready`` low once it reaches the input buffer, after
+at most one more sample) while no half is free, because the multiply-accumulate
+pipeline cannot stall. A frame's first sample that the checks drop waits neither
+for RUN nor for a free half. ``GATES`` is stored with the half.
 
 Doppler FFT
 -----------
@@ -278,12 +283,13 @@ domain; ``scan_mode`` bypasses both synchronizers.
 - Core reset (``rst_n``) alone clears the datapath, both halves' state, the
   FFT engine, the output FIFO and the core registers (settings return to their
   reset values, and counters and the sticky STATUS bits, SATURATION included,
-  to 0). SRAM contents are kept but are not valid data. Range samples in flight
-  are not written and are not counted. While the core is in reset,
-  ``s_axis_tready`` and ``m_axis_tvalid`` are low; a spectrum in progress is
-  withdrawn without ``m_axis_tlast``, so the receiving block must be reset with
-  this one. A register request waits, unacknowledged, until the core is out of
-  reset.
+  to 0). The coefficient SRAMs keep their contents, except the word of a
+  ``COEF_DATA`` write in flight at the reset; the corner-turn contents are not
+  valid data. Range samples in flight are not written and are not counted.
+  While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
+  low; a spectrum in progress is withdrawn without ``m_axis_tlast``, so the
+  receiving block must be reset with this one. A register request waits,
+  unacknowledged, until the core is out of reset.
 - Register-port reset (``cfg_rst_n``) alone clears the ``cfg_clk`` side
   (``cfg_ack`` low). The core registers keep their values, the STATUS bits
   and the counters included.
