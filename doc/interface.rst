@@ -233,10 +233,9 @@ address not listed reads 0 and ignores writes; the access is acknowledged.
      - range samples in which the shift saturated I, Q or both
      - 0
 
-RUN: while 0, a frame's first sample (SOF and SOC) is not taken
-(``s_axis_tready`` low once it reaches the input buffer, after at most one more
-sample); a frame that is open runs to its end. A sample that would be dropped
-is taken whatever RUN is.
+RUN: while 0, a frame's first sample (SOF and SOC) waits in the input buffer
+(``s_axis_tready`` low once it reaches it, after at most one more sample),
+unless the checks drop it; a frame that is open runs to its end.
 
 STATUS bits 4:0 are sticky. Bits 3:0 are set by the checks of the specification
 (Chirp and frame checks). SATURATION is set in the ``clk`` cycle in which
